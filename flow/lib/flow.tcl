@@ -42,13 +42,15 @@ proc flow_save {block stage} {
 
 # The flow times shift and function together: scan_en is left free, so that the hops of every chain get hold
 # repair. Sign-off holds it by case analysis in each mode. Its delays count from the mean register clock arrival
-# like those of the other inputs, or hold repair would delay the whole scan_en tree by the clock insertion.
+# like those of the other inputs, or hold repair would delay the whole scan_en tree by the clock insertion. Its
+# setup is left out, because scan_en only changes between shift cycles of the 100 MHz test clock.
 proc flow_read_sdc {block} {
     read_sdc constraints/$block.func.sdc
     unset_case_analysis [get_ports scan_en]
     set core [at_mean_arrival clk]
     set_input_delay {*}$core -max 450 [get_ports scan_en]
     set_input_delay {*}$core -min 0 [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 proc flow_report {block stage} {

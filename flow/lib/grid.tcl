@@ -7,10 +7,11 @@ set grid_m7_offset(VDD) 2.7
 set grid_m7_offset(VSS) 8.1
 
 # slice M6 straps, which are its supply pins
-# They are 0.864 um wide, because the current of the macro row runs along them to the few points where the M7
-# straps cross.
+# Each supply has a pair of straps 1.35 um apart, centred on its offset, because the current of the macro row runs
+# along them to the few points where the M7 straps cross. A single strap can be no wider than 0.64 um on M6.
 set grid_m6_pitch 5.4
-set grid_m6_width 0.864
+set grid_m6_width 0.544
+set grid_m6_pair 1.35
 set grid_m6_offset(VDD) 1.35
 set grid_m6_offset(VSS) 4.05
 

@@ -59,11 +59,14 @@ if {$slices != 8} {
     error "floorplan: $slices slices found, 8 expected"
 }
 
-# rows in the spine and the north strip only
+# rows in the spine, and in the north strip only the four that take the port buffers
+# Logic placed elsewhere in the strip sits 100 um from the spine across the upper slices, where the clock tree
+# reached it up to 200 ps late, so the strip has no other rows.
+set port_rows_bottom [expr {floor(($die_height - $floorplan_halo) / $row_height + 1e-6) * $row_height - 4 * $row_height}]
 foreach row [$block getRows] {
     set y [expr {[lindex [$row getOrigin] 1] / 1000.0}]
     set in_spine [expr {$y >= $spine_bottom + $floorplan_halo && $y + $row_height <= $spine_top - $floorplan_halo}]
-    set in_strip [expr {$y >= $strip_bottom + $floorplan_halo}]
+    set in_strip [expr {$y >= $port_rows_bottom - 1e-6 && $y + $row_height <= $die_height - $floorplan_halo + 1e-6}]
     if {!$in_spine && !$in_strip} {
         odb::dbRow_destroy $row
     }

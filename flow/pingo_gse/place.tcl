@@ -144,10 +144,14 @@ global_placement -timing_driven -density $place_density
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
+# The clock nets are left whole for the clock tree stage, which would otherwise inherit repair's wire buffers.
+set clock_nets [get_nets {clk pclk}]
+set_dont_touch $clock_nets
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+unset_dont_touch $clock_nets
 detailed_placement
 global_connect
 

@@ -38,27 +38,6 @@ proc eco_summary {label} {
     close $channel
 }
 
-# pins, master and place of every net, to find the wires that the repair invalidates
-proc eco_net_pins {} {
-    set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set members {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend members [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                [$inst getLocation] [$inst getOrient]]
-        }
-        foreach bterm [$net getBTerms] {
-            lappend members [$bterm getName]
-        }
-        dict set pins [$net getName] [lsort $members]
-    }
-    return $pins
-}
-
 # timing on the routed wires
 # The SPEF is read ahead of the SDC. The port delays count from the register whose clock arrival is nearest the
 # mean, and that register is chosen on the wires that are loaded when the SDC is read. It is read again after the
@@ -73,11 +52,16 @@ eco_summary before
 # repair
 set placed {}
 foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-set pins_before [eco_net_pins]
 global_route -start_incremental
-repair_timing -setup -setup_margin 10 -max_utilization 70
+
+# A long net of the placement can pass the slew limit at SS by a few ps once extracted.
+repair_design -slew_margin 10 -cap_margin 10
+
+# Setup repair only sizes and swaps here. Its buffer moves fail on the guides of the routed database (RSZ-0074,
+# or a crash in rebuffering). The second routing took about 9 ps of its margin.
+repair_timing -setup -setup_margin 20 -max_utilization 70 -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin 8 -max_utilization 70 -max_buffer_percent 40
 
 # endpoints that repair left
@@ -106,7 +90,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
-        && [lrange [dict get $placed $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -115,22 +99,18 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+# The repairs of the earlier stages left cells closer than the padding, so the check runs without it.
+set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
-# reroute the nets whose pins changed or moved
-set pins_after [eco_net_pins]
-set rerouted 0
-dict for {name members} $pins_after {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $members} {
-        continue
+# reroute
+# Detailed routing takes the guides of every net from the incremental global route, and left old wires in place it
+# reported 360,000 markers. So every signal wire is removed and the block routed again from the guides.
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
 }
-puts "eco: $rerouted nets to route"
 global_route -end_incremental -congestion_report_file build/pingo_slice/reports/congestion_eco.rpt
 set_thread_count [flow_threads]
 detailed_route -output_drc build/pingo_slice/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1

@@ -10,12 +10,15 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-# The shared offsets are strap centres from the die edge, and pdngen counts from the core edge.
+# The shared offsets are the centres of each supply's strap pair from the die edge, and pdngen counts from the core
+# edge to the first strap.
 set core_bottom [expr {double([[[ord::get_db_block] getCoreArea] yMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-foreach net {VDD VSS} {
-    add_pdn_stripe -grid core -layer M6 -width $grid_m6_width -pitch $grid_m6_pitch \
-        -offset [expr {$grid_m6_offset($net) - $core_bottom}] -nets $net -extend_to_boundary
+if {abs($grid_m6_offset(VSS) - $grid_m6_offset(VDD) - 2 * $grid_m6_pair) > 1e-6} {
+    error "power: the M6 pairs of VDD and VSS must stand two strap pitches apart"
 }
+add_pdn_stripe -grid core -layer M6 -width $grid_m6_width -spacing [expr {$grid_m6_pair - $grid_m6_width}] \
+    -pitch $grid_m6_pitch -offset [expr {$grid_m6_offset(VDD) - $grid_m6_pair / 2 - $core_bottom}] \
+    -nets {VDD VDD VSS VSS} -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
