@@ -50,14 +50,17 @@ always @* begin
         CLEAR: if (clear_started && all_idle) state_next = IDLE;
         IDLE: if (start_take) state_next = SWAP;
         SWAP: if (swap_end) state_next = SWEEP;
-        SWEEP: if (sweep_end) state_next = DRAIN;
+        SWEEP: if (sweep_end && !rec_fire) state_next = DRAIN;
         DRAIN: if (drain_end) state_next = IDLE;
         default: state_next = CLEAR;
     endcase
 end
 
-// The load port's ready is decoded from the SWAP entry and exit alone, to keep the slices' idle flags off it.
-assign stream_open_next = state_next == SWEEP;
+// A record taken at the edge that ends the sweep keeps the core in SWEEP until its gather has left the path, or
+// the drain would meet it. The streams' ready is decoded without rec_fire, to keep rec_valid out of its cone, so
+// in that case ready drops for one cycle. The load port's ready is decoded from the SWAP entry and exit alone, to
+// keep the slices' idle flags off it.
+assign stream_open_next = swap_end || (state == SWEEP && !sweep_end);
 assign load_open_next = !start_take && !(state == SWAP && !swap_end);
 assign drain_mode = state == DRAIN;
 
