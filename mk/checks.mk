@@ -73,10 +73,10 @@ check-cases:
 
 # sign-off steps of CI
 ci-signoff-slice:
-	signoff run signoff/pingo_slice.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/slice
+	signoff run signoff/pingo_slice.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/slice
 
 ci-signoff-top:
-	signoff run signoff/pingo_gse.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/top
+	signoff run signoff/pingo_gse.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/top
 
 ci-early-slice:
 	signoff run signoff/pingo_slice.toml --early $(SLICE_PLACED_DB) -j $(CI_JOBS) --out $(CI_OUT)/slice_early
