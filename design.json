@@ -50,7 +50,9 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=aging"
+      "+test=aging",
+      "+test=sweep_edge",
+      "+test=skid_last"
     ]
   },
   "spec": "doc/interface.rst",

@@ -233,9 +233,9 @@ findings are P1 to P7.
        and cleared, and that the broadcast register takes the skid
        register's beat ahead of the port register's.
      - drained sums of every bench sweep (a repeated beat doubles a sum, a
-       stuck one hangs the sweep), ``backpressure`` with ``COUNT`` 1 and a
+       stuck one hangs the sweep), ``skid_last`` with ``COUNT`` 1 and with a
        last beat waiting behind a full skid register
-     - open, the two ``backpressure`` sweeps not yet written
+     - passed
    * - P4
      - An APB master holds a START write across ``presetn``, and the
        specification did not say whether the write survives the reset.
@@ -264,8 +264,9 @@ findings are P1 to P7.
      - The specification gives when the counter is cleared, starts and
        stops in every case, and 0 for any sweep without a record.
      - ``CYCLES`` check after every bench sweep, count 0 included, ``apb``
-       sweep without records
-     - open, the sweep without records not yet written
+       sweep of 5 beats without records, and the sweeps without records in
+       ``sweep_edge`` and ``skid_last``
+     - passed
    * - P7
      - The idle rule names stages I to O, while the write that ends a sweep
        is taken at *t* + 7, one cycle after O, so the two statements differ

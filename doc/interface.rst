@@ -311,16 +311,18 @@ accepted.
 The sweep ends once ``count`` scatter beats have been accepted and taken by
 every slice, every slice is idle (every update is written to its accumulator),
 and the gather path is empty (no record in the window, in flight or in the
-output FIFO). The core enters DRAIN at the next edge. When every scatter beat
-follows its record's gather transfer, as the kernel array's results do, all
-``count`` records have then completed. The drain starts by itself. It sends
-all 2,048 nodes in ascending node order, one per cycle while ``drn_ready`` is
-high, and leaves every accumulator at +0. The core sets the done flag and
-returns to IDLE at the first edge after the last drain transfer at which every
-slice is idle, with its last +0 written. ``STATUS.ready`` rises one ``clk``
-cycle after done, so ``CYCLES`` is captured on the APB side no later than the
-edge at which the next START can be accepted. With a count of 0 the sweep ends
-at once and the drain runs. Gather and drain never overlap.
+output FIFO). The core enters DRAIN at the next edge. A record accepted at
+that edge keeps the core in SWEEP until its gather has left the path, and
+``rec_ready`` may be low for the one cycle after that edge. When every scatter
+beat follows its record's gather transfer, as the kernel array's results do,
+all ``count`` records have then completed. The drain starts by itself. It
+sends all 2,048 nodes in ascending node order, one per cycle while
+``drn_ready`` is high, and leaves every accumulator at +0. The core sets the
+done flag and returns to IDLE at the first edge after the last drain transfer
+at which every slice is idle, with its last +0 written. ``STATUS.ready`` rises
+one ``clk`` cycle after done, so ``CYCLES`` is captured on the APB side no
+later than the edge at which the next START can be accepted. With a count of 0
+the sweep ends at once and the drain runs. Gather and drain never overlap.
 
 The rate of a sweep is ``count`` divided by ``CYCLES``. The core's cycle
 counter is cleared to 0 at the edge that takes a START. The edge that

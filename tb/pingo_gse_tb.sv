@@ -179,6 +179,7 @@ module pingo_gse_tb;
   int skipped_lanes = 0;
   int checked_lanes = 0;
   int unsigned next_tag = 1;
+  bit kernel_answers = 1;
 
   // stream drivers
   typedef struct packed {
@@ -207,6 +208,8 @@ module pingo_gse_tb;
   logic [127:0] rec_current = '0;
   bit rec_busy = 0;
   bit rec_withdraw = 0;
+  longint rec_release = 0;
+  int rec_offer_after = -1;
 
   beat_t sca_queue [$];
   beat_t sca_current = '0;
@@ -238,6 +241,14 @@ module pingo_gse_tb;
   int drn_force = -1;
   int gat_stall_left = 0;
   int drn_stall_left = 0;
+
+  // sweep end and scatter port probes
+  longint rec_ready_last = -1;
+  bit rec_ready_at [longint];
+  bit log_rec_ready = 0;
+  longint first_beat_cycle = -1;
+  longint done_first_beat_cycle = -1;
+  int beats_at_sca_block = -1;
 
   // output hold checks
   bit gat_waiting = 0;
@@ -660,6 +671,17 @@ module pingo_gse_tb;
     ld_queue.push_back(item);
   endfunction
 
+  // a beat of the kernel array's stream that follows no gather
+  function automatic void push_beat(logic [87:0] index, logic [767:0] data);
+    beat_t beat;
+    beat.index = index;
+    beat.data = data;
+    beat.ready = '0;
+    beat.gap = '0;
+    beat.probe = 0;
+    sca_queue.push_back(beat);
+  endfunction
+
   function automatic void push_record(logic [87:0] index, logic [7:0] color);
     rec_queue.push_back(make_record(index, color, next_tag++));
   endfunction
@@ -731,6 +753,8 @@ module pingo_gse_tb;
     first_rec_cycle = -1;
     first_drain_cycle = -1;
     last_beat_cycle = -1;
+    first_beat_cycle = -1;
+    beats_at_sca_block = -1;
   endfunction
 
   function automatic void take_gather();
@@ -807,7 +831,7 @@ module pingo_gse_tb;
     last_gather_rounds = pend_rounds[tag];
 
     // kernel array answers in gather order
-    begin
+    if (kernel_answers) begin
       beat_t beat;
       script_t step;
       beat.index = record[87:0];
@@ -897,8 +921,14 @@ module pingo_gse_tb;
     end
     if (sca_current.probe)
       probe_spacing[cycle - sca_last_accept > 11 ? 11 : cycle - sca_last_accept]++;
+    if (sweep_beats == 0)
+      first_beat_cycle = cycle;
     sweep_beats++;
     last_beat_cycle = cycle;
+
+    // a held record is offered a set number of edges after the sweep's last beat
+    if (rec_offer_after > 0 && sweep_beats == sweep_count)
+      rec_release = cycle + longint'(rec_offer_after);
     sca_last_accept = cycle;
     sca_busy = 0;
   endfunction
@@ -988,6 +1018,7 @@ module pingo_gse_tb;
       done_first_rec_cycle = first_rec_cycle;
       done_first_drain_cycle = first_drain_cycle;
       done_last_beat_cycle = last_beat_cycle;
+      done_first_beat_cycle = first_beat_cycle;
       done_count = sweep_count;
       sweeps_done++;
     end
@@ -1004,6 +1035,8 @@ module pingo_gse_tb;
       fail("drn_valid high with no sweep open");
     if (drn_valid && sweep_open && sweep_beats < sweep_count)
       fail($sformatf("drn_valid high after %0d of %0d scatter beats", sweep_beats, sweep_count));
+    if (gat_valid && drn_valid)
+      fail("gat_valid and drn_valid high together");
   endfunction
 
   function automatic void check_holds();
@@ -1044,7 +1077,7 @@ module pingo_gse_tb;
       rec_busy = 0;
       rec_withdraw = 0;
     end
-    if (!rec_busy && rec_queue.size() > 0 && !chance(rec_gap_pct)) begin
+    if (!rec_busy && rec_queue.size() > 0 && cycle + 1 >= rec_release && !chance(rec_gap_pct)) begin
       rec_current = rec_queue.pop_front();
       rec_busy = 1;
     end
@@ -1098,6 +1131,15 @@ module pingo_gse_tb;
           fail("ld_ready still low 4 edges after rst_n rose");
         check_holds();
         check_levels();
+        if (rec_ready)
+          rec_ready_last = cycle;
+        if (log_rec_ready)
+          rec_ready_at[cycle] = rec_ready;
+
+        // beats accepted when sca_ready first turns a waiting beat away in mid-sweep, with the skid register full
+        if (sweep_open && sca_valid && !sca_ready && sweep_beats > 0 && sweep_beats < sweep_count
+            && beats_at_sca_block < 0)
+          beats_at_sca_block = sweep_beats;
         if (gat_valid && gat_ready)
           take_gather();
         if (rec_valid && rec_ready)
@@ -1463,7 +1505,7 @@ module pingo_gse_tb;
     check_status("after the drain");
     apb_read(REG_CYCLES, cycles_value);
     cycles_read = int'(cycles_value);
-    if (done_count > 0) begin
+    if (done_count > 0 && done_first_rec_cycle >= 0) begin
       own = done_first_drain_cycle - done_first_rec_cycle;
       if (!(longint'(cycles_value) < own && own - longint'(cycles_value) <= 64))
         fail($sformatf("CYCLES %0d against %0d cycles from the first record to the first drain output",
@@ -1477,7 +1519,7 @@ module pingo_gse_tb;
         fail($sformatf("CYCLES %0d, below the %0d edges to the last scatter beat plus 11", cycles_value,
                        done_last_beat_cycle - done_first_rec_cycle + 1));
     end else if (cycles_value != 0)
-      fail($sformatf("CYCLES %0d after a sweep of count 0", cycles_value));
+      fail($sformatf("CYCLES %0d after a sweep of count %0d without records", cycles_value, done_count));
   endtask
 
   task automatic set_stalls(int percent, int burst);
@@ -1953,6 +1995,170 @@ module pingo_gse_tb;
       fail($sformatf("%0d gathered lanes were not checked", skipped_lanes));
   endtask
 
+  // One sweep of the edge runs. A record held back until offer_after edges after the last beat is accepted then,
+  // or waits for the next START when the sweep has ended before it.
+  task automatic edge_sweep(input logic [87:0] beats [], input int offer_after, output longint beat_edge,
+                            output longint end_edge, output longint drain_edge, output longint record_edge,
+                            output int cycles_read);
+    int done_before;
+    done_before = sweeps_done;
+    rec_ready_at.delete();
+    log_rec_ready = 1;
+    start_sweep(beats.size());
+    rec_ready_last = -1;
+    foreach (beats[n])
+      push_beat(beats[n], element_result(next_tag++));
+    if (offer_after > 0) begin
+      rec_release = 64'h7fff_ffff_ffff_ffff;
+      rec_offer_after = offer_after;
+      push_record(free_index(), 8'(rnd_below(8)));
+    end
+    finish_sweep(done_before, cycles_read);
+    log_rec_ready = 0;
+    rec_offer_after = -1;
+    rec_release = 0;
+    beat_edge = done_last_beat_cycle;
+    end_edge = rec_ready_last;
+    drain_edge = done_first_drain_cycle;
+    record_edge = done_first_rec_cycle;
+    if (done_last_beat_cycle - done_first_beat_cycle != longint'(beats.size() - 1))
+      fail($sformatf("%0d beats took %0d edges, expected back to back", beats.size(),
+                     done_last_beat_cycle - done_first_beat_cycle + 1));
+  endtask
+
+  // A sweep whose beats are all taken before its records, with a record offered at each edge from 5 before to 2
+  // after the edge at which the sweep would end without it. Every beat names one node in each slice and no node
+  // twice, so the last write is taken 11 edges after the last beat and the sweep would end at the edge after.
+  task automatic test_sweep_edge();
+    int cycles_read, cleanup_cycles, done_before, end_after, drain_after, expected;
+    longint beat_edge, end_edge, drain_edge, record_edge, offer_edge;
+    logic [87:0] beats [];
+    logic [23:0] order;
+    int beats_per_sweep [2] = '{6, 1};
+    value_profile = 2;
+    kernel_answers = 0;
+    load_all_nodes(10);
+    wait_loads();
+    wait_ready();
+
+    foreach (beats_per_sweep[c]) begin
+      beats = new[beats_per_sweep[c]];
+      foreach (beats[n]) begin
+        order = slice_permutation();
+        for (int lane = 0; lane < 8; lane++)
+          beats[n][11 * lane +: 11] = {8'(100 + 3 * n), order[3 * lane +: 3]};
+      end
+
+      // without a record the last edge with rec_ready high is the edge that ends the sweep
+      edge_sweep(beats, 0, beat_edge, end_edge, drain_edge, record_edge, cycles_read);
+      end_after = int'(end_edge - beat_edge);
+      drain_after = int'(drain_edge - beat_edge);
+      $display("sweep_edge: %0d beats, no record: rec_ready last high %0d edges and drn_valid first high %0d edges after the last beat",
+               beats.size(), end_after, drain_after);
+      if (end_after != 12)
+        fail($sformatf("sweep of %0d beats ended %0d edges after its last beat, expected 12", beats.size(), end_after));
+
+      for (int offset = end_after - 5; offset <= end_after + 2; offset++) begin
+        edge_sweep(beats, offset, beat_edge, end_edge, drain_edge, record_edge, cycles_read);
+        offer_edge = beat_edge + offset;
+        if (offset <= end_after) begin
+          expected = end_after - offset > 1 ? end_after - offset : 1;
+          if (record_edge != offer_edge)
+            fail($sformatf("record offered %0d edges after the last beat was accepted at %0d", offset,
+                           record_edge - beat_edge));
+          else if (cycles_read != expected)
+            fail($sformatf("record accepted %0d edges after the last beat: CYCLES %0d, expected %0d", offset,
+                           cycles_read, expected));
+          if (last_gather_cycle < record_edge || last_gather_cycle >= drain_edge)
+            fail($sformatf("record accepted %0d edges after the last beat: gather at %0d, first drain output at %0d",
+                           offset, last_gather_cycle - beat_edge, drain_after));
+          if (offset == end_after && drain_edge - beat_edge <= drain_after)
+            fail("a record accepted at the edge that ends the sweep did not hold the drain back");
+
+          // rec_ready may drop for the one cycle after the edge that ends the sweep
+          if (offset == end_after && beats.size() > 1)
+            for (longint later = offer_edge + 2; later < offer_edge + 6; later++)
+              if (!rec_ready_at.exists(later) || rec_ready_at[later] !== 1'b1)
+                fail($sformatf("rec_ready low %0d edges after a record was accepted at the edge that ends the sweep",
+                               later - offer_edge));
+        end else begin
+          if (record_edge >= 0)
+            fail($sformatf("record offered %0d edges after the last beat, after the sweep ended, was accepted",
+                           offset));
+          if (end_edge - beat_edge != end_after || drain_edge - beat_edge != drain_after)
+            fail($sformatf("record offered after the sweep ended: sweep end %0d and drain %0d edges after the last beat",
+                           end_edge - beat_edge, drain_edge - beat_edge));
+
+          // the record waits for the next START
+          done_before = sweeps_done;
+          start_sweep(1);
+          push_beat(free_index(), element_result(next_tag++));
+          finish_sweep(done_before, cleanup_cycles);
+        end
+        $display("sweep_edge: record offered %0d edges after the last beat: %0s, first drain output %0d edges after it, CYCLES %0d",
+                 offset, record_edge == offer_edge ? "accepted" : "left for the next sweep", drain_edge - beat_edge,
+                 cycles_read);
+      end
+    end
+    kernel_answers = 1;
+  endtask
+
+  // The last beat of a sweep as the only beat, and as a beat that waits in the port register behind a full skid
+  // register. Beats naming only slice 0, 16 of their updates on one node, hold its queue up until the skid
+  // register fills.
+  task automatic test_skid_last();
+    int done_before, cycles_read, blocked;
+    logic [87:0] beats [12];
+    value_profile = 2;
+    load_all_nodes(10);
+    wait_loads();
+    wait_ready();
+
+    // count 1: one record and the kernel array's beat, then a beat beyond the count that waits for the next START
+    done_before = sweeps_done;
+    start_sweep(1);
+    push_record(free_index(), 8'd0);
+    wait_gathered();
+    push_beat(free_index(), element_result(next_tag++));
+    finish_sweep(done_before, cycles_read);
+    done_before = sweeps_done;
+    start_sweep(1);
+    finish_sweep(done_before, cycles_read);
+
+    foreach (beats[n])
+      for (int lane = 0; lane < 8; lane++)
+        beats[n][11 * lane +: 11] = 11'(8 * (n < 2 ? 60 : 60 + 8 * n + lane));
+    kernel_answers = 0;
+
+    // all beats in one sweep, to find the beat at whose transfer the skid register fills
+    done_before = sweeps_done;
+    start_sweep(12);
+    foreach (beats[n])
+      push_beat(beats[n], element_result(next_tag++));
+    while (sweep_open && beats_at_sca_block < 0)
+      @(posedge clk);
+    blocked = beats_at_sca_block;
+    finish_sweep(done_before, cycles_read);
+    $display("skid_last: sca_ready turned a beat away after %0d of 12 beats", blocked);
+    if (blocked < 2)
+      fatal("the skid register never filled in mid-sweep");
+
+    // the sweep's last beat is the one before, the one at and the one after the skid register fills
+    for (int last = blocked - 1; last <= blocked + 1; last++) begin
+      done_before = sweeps_done;
+      start_sweep(last);
+      for (int n = 0; n < last; n++)
+        push_beat(beats[n], element_result(next_tag++));
+      finish_sweep(done_before, cycles_read);
+      if (last <= blocked && done_last_beat_cycle - done_first_beat_cycle != longint'(last - 1))
+        fail($sformatf("%0d beats took %0d edges, the skid register filled early", last,
+                       done_last_beat_cycle - done_first_beat_cycle + 1));
+      $display("skid_last: sweep of %0d beats, last beat accepted %0d edges after the first, first drain output %0d edges after it",
+               last, done_last_beat_cycle - done_first_beat_cycle, done_first_drain_cycle - done_last_beat_cycle);
+    end
+    kernel_answers = 1;
+  endtask
+
   // sweeps that gather every node of the active bank, which alternates
   task automatic check_bank_contents(input int sweeps, input int min_checked = 1);
     int done_before, cycles_read, checked_before;
@@ -2134,6 +2340,17 @@ module pingo_gse_tb;
     for (int n = 0; n < 31; n++)
       push_record(conflict_index(), 8'(rnd_below(8)));
     finish_sweep(done_before, cycles_read);
+    last_cycles = cycles_read;
+
+    // scatter beats without records give CYCLES 0 after a sweep that counted
+    done_before = sweeps_done;
+    start_sweep(5);
+    for (int n = 0; n < 5; n++)
+      push_beat(free_index(), element_result(next_tag++));
+    finish_sweep(done_before, cycles_read);
+    if (last_cycles == 0)
+      fail("the sweep before the one without records read CYCLES 0");
+    $display("apb: CYCLES %0d after 31 records, %0d after 5 beats without records", last_cycles, cycles_read);
 
     // count 0 ends at once and drains
     apb_write(REG_COUNT, 32'd0);
@@ -2667,6 +2884,8 @@ module pingo_gse_tb;
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
       "aging": test_aging();
+      "sweep_edge": test_sweep_edge();
+      "skid_last": test_skid_last();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_cycles(40);
