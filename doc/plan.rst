@@ -429,39 +429,57 @@ Floorplan
 Slice floorplan
 ---------------
 
-All slice signal pins are on the north edge, 1,218 of them on M5 (43% of its
-2,835 tracks along the edge, with M3 where needed). They are in the order in
-which the top's spine buses pass them. The top's floorplan writes this order
-as DEF and the slice reads it.
+All slice signal pins are on the north edge, 1,218 of them on M5, every
+second track within a group (44% of the 2,793 tracks between 1 um end
+margins). They run west to east in the order in which the top's spine buses
+pass them: lanes 0 to 3, the load broadcast, the clock, reset, slice number
+and scan pins, the issue and drain controls, the return word and lanes 4 to
+7. ``clk`` is then at the middle of the edge (x = 67.98 um). The top's slice
+pin step writes the pin places as DEF for the slice outline, and the slice
+floorplan reads that DEF and stops if it was written for another outline.
 
 The eight macros stand in one row along the south edge, in facing pairs
 whose pin edges (west in R0, east in MY) share an 8 um channel for pin escape
-and hold buffers. From west to east the pairs are gather bank 0, accumulator
-bank 0, accumulator bank 1 and gather bank 1, so the accumulators sit under
-the scatter pipeline and each gather bank is one pair. A gather pair puts
-about 267 nets into its channel, which has 389 vertical tracks on M3 and M5.
-The macro row is
+and the SRAM input buffers. A soft blockage keeps other cells out of each
+channel during global placement. From west to east the pairs are gather bank
+0, accumulator bank 0, accumulator bank 1 and gather bank 1, so the
+accumulators sit under the scatter pipeline and each gather bank is one pair.
+A gather pair puts about 267 nets into its channel, which has 389 vertical
+tracks on M3 and M5. The macro row is
 
   4 x 16.72 + 4 x 8.36 + 4 x 8 = 132.32 um
 
-wide, and 1.88 um at each end for boundary cells give an outline width of
-136.08 um. At the specification's starting utilization of 54%, the outline
-holds the macros (3,933 um\ :sup:`2`) and the cells. The planned 23,000 cells
-at about 0.117 um\ :sup:`2` each, scan flops included, are 2,680
-um\ :sup:`2`, so the outline is
+wide. With a 0.54 um core margin at each side for the end caps it sets the
+outline width of 136.08 um (2,520 placement sites), and the 2.68 um left in
+the core is shared between the pairs (0.864 um each, in whole sites).
 
-  (3,933 + 2,680) / (0.54 x 136.08) = 90 um, taken as 89.91 um (333 rows)
+At the specification's starting utilization of 54%, the core holds the
+macros (3,933 um\ :sup:`2`) and the cells with their scan flops. The
+synthesis of this revision has 13,438 cells, which take 2,449
+um\ :sup:`2` once its 4,001 flops are replaced by scan flops. With the
+135.00 um core width and a 1.08 um core margin at the south and north edges,
+the height is
 
-high. The macro row takes 42 um, and the northern band of about 48 um holds
-the logic next to the pins. The height is recomputed from the first
-synthesis so that utilization stays at 54%, while the width stays with the
-macro row.
+  (3,933 + 2,449) / (0.54 x 135.00) + 2 x 1.08 = 89.70 um.
+
+The flow does not compute the outline height. It is set to 90.18 um (334
+rows of 0.27 um) in the shared grid settings, because the slice pin DEF and
+the top floorplan are built on it. The slice floorplan reports the 54%
+height beside it, and the floorplan of this revision's synthesis has a
+starting utilization of 53.7% in a 135.00 x 88.02 um core. The floorplan
+check holds it within one point of 54%. A synthesis that moves it further
+needs a new height in the grid settings and a new top floorplan.
+
+The gather banks (42 um high) reach 43.10 um and the accumulators (33.6 um)
+34.70 um, so the logic holds the band of about 45 um above the macro row,
+next to the pins, and the space over the accumulators.
 
 Top floorplan
 -------------
 
-The die is about 565 x 280 um, long side north, with the slices in two rows
-of four and the top's logic in a central spine. From north to south:
+The die is 561.60 x 260.82 um (146,477 um\ :sup:`2`), a rectangle of 2.15:1
+with its long side north. The slices stand in two rows of four and the top's
+logic in a central spine. From north to south:
 
 .. list-table::
    :header-rows: 1
@@ -471,25 +489,46 @@ of four and the top's logic in a central spine. From north to south:
      - height (um)
      - contents
    * - north strip
-     - 10
-     - port buffers, no pipeline register
+     - 10.26
+     - one buffer for each north port in the four rows under the edge, no
+       other logic
    * - upper slice row
-     - 89.91
+     - 90.18
      - four slices mirrored (MX), pin edge facing south
    * - spine
-     - 80.18
+     - 70.20
      - all of the top's logic and the horizontal buses
    * - lower slice row
-     - 89.91
-     - four slices (R0), pin edge facing north
-   * - south margin
-     - 10
-     - boundary cells and the ends of the power straps
+     - 90.18
+     - four slices (R0) on the south edge, pin edge facing north
 
-The spine puts the scheduler and record window at its centre, the APB and
-reset logic at its west end and the drain serializer at its east end. Lane
-*p*'s crossbar, FIFO bits and scatter port register sit under lane *p*'s
-pins.
+Every slice stands on a multiple of the 10.8 um M7 strap pitch (see Power
+grid and IR drop) with at least 2 um to the next, so the slice pitch is
+
+  ceil((136.08 + 2) / 10.8) x 10.8 = 13 x 10.8 = 140.40 um
+
+and the die is four pitches, 561.60 um, wide. The plain channel between the
+slices of a row is 140.40 - 136.08 = 4.32 um, inside the specification's
+12 um limit, and the same 4.32 um is left at the east edge. The slices stand
+at x = 0, 140.40, 280.80 and 421.20 um in both rows, which are also whole
+numbers of placement sites (0.054 um) and M5 tracks (0.048 um). The
+floorplan rounds the lower edges of the spine and of the north strip up to
+whole rows of 0.27 um, which changes nothing at this outline, so the die is
+
+  90.18 + 70.20 + 90.18 + 10.26 = 260.82 um
+
+high, with the spine from 90.18 to 160.38 um and the upper slice row from
+160.38 to 250.56 um. The top's cells of this revision's synthesis, scan
+flops included, take 7,370 um\ :sup:`2`, about 19% of the spine.
+
+The north pins put the record stream and the shared handshakes at the
+centre, beside the scheduler and record window, and the load and drain
+streams at the east end, beside the drain serializer. Lane *p*'s crossbar,
+FIFO bits and scatter port registers belong under lane *p*'s pins, but the
+flow sets no region for them, and the second top placement drew them towards
+the spine centre (see the run record Top second placement). The core reset
+synchronizer is fixed at the middle of the spine, because its output gates
+the ready and valid ports along the whole north edge.
 
 The spine height follows from the buses that span the die horizontally.
 
@@ -520,22 +559,15 @@ The spine height follows from the buses that span the die horizontally.
      -
 
 The horizontal layers give 25.9 tracks per um on M2 (seven per 0.27 um
-row), 20.8 on M4 (0.048 um pitch) and 15.6 on M6 (0.064 um pitch). At 70%
-of all three the buses would need 43 um, but M2 is the pin-access layer of
-the spine's own cells, which are spread along the band, so the buses are planned on M4
-and M6. At 70% of those two layers they need
+row), 20.8 on M4 (0.048 um pitch) and 15.6 on M6 (0.064 um pitch). M2 is the
+pin-access layer of the spine's own cells, which are spread along the band,
+so the buses are planned on M4 and M6. At 70% of those two layers they need
 
   1,878 / (0.7 x (20.8 + 15.6)) = 73.6 um,
 
-and the 80.18 um that a 280 um die leaves for the spine puts them at 64%,
-with M2 left to the cells. Global route confirms or corrects this figure.
-
-Slices in a row stand 138.24 um apart, which leaves a 2.16 um gap, well
-inside the specification's 12 um limit on plain channels. Four slices span
-3 x 138.24 + 136.08 = 550.80 um. With 6.91 um to the west edge and 7.34 um
-to the east edge the die is 565.06 um wide. Slice origins lie on a 0.432 um
-grid, common to the placement site (0.054 um) and the M5 pitch, at x = 6.912,
-145.152, 283.392 and 421.632 um in both rows.
+and the 70.2 um spine puts them at 73%, inside the 75% of each layer that
+the top's global route uses (a layer adjustment of 0.25), with M2 left to the
+cells. Global route of the top confirms or corrects this figure.
 
 .. list-table::
    :header-rows: 1
@@ -546,41 +578,61 @@ grid, common to the placement site (0.054 um) and the M5 pitch, at x = 6.912,
      - contents
    * - north
      - 2,136
-     - records 130, gather 898, scatter 858, load 141, drain 109, on M7 (24%
-       of its 8,829 tracks, M5 where density needs it)
+     - records 130, gather 898, scatter 858, load 141, drain 109, on M7,
+       every third track within a group (28% of the 7,536 tracks clear of
+       the power straps)
    * - west
      - 164
      - clocks and resets 4, ``scan_en`` and ``test_mode`` 2, scan 76, APB 82,
-       on M4 and M6
+       on M6 along the spine, every fifth track
    * - south, east
      - 0
      -
 
-The north pins run west to east in lane order. Lane *p* has a column with its
-record index, ``gat_index`` and ``sca_index`` fields and its 96 bits of
-``gat_data`` and ``sca_data`` (225 pins). The load pins stand west of lane 0,
-the drain pins east of lane 7, and the record color, tag and handshake, the
-gather color, tag and handshake and the scatter handshake between lanes 3 and
-4. The pins run straight down on M7 over the upper slices into the spine. The
-top owns M7 over the partitions.
+The north pins run west to east in groups: lanes 0 to 3, the centre group,
+lanes 4 to 7, the load stream and the drain stream, with equal gaps between
+the groups and at both ends. Lane *p*'s group holds its 96 bits of
+``gat_data``, its ``gat_index`` and ``sca_index`` fields and its 96 bits of
+``sca_data`` (214 pins). The centre group holds the record stream, the
+gather color, tag and handshake, the scatter handshake and ``drn_ready``
+(175 pins). ``drn_ready`` sits beside ``gat_ready`` because both pop the
+shared output FIFO. The floorplan writes this order, with each pin's position, to
+``north_pins.csv`` for the kernel array owner. The pins run straight down on
+M7 over the upper slices into the spine. The top owns M7 over the
+partitions. The west pins run from south to north as scan and test, clocks
+and resets, and APB, with ``clk`` near the middle of the spine.
 
 Power grid and IR drop
 ======================
 
-The slice has M1 and M2 rails, M5 straps over the macros (whose power pins
-are M4 stripes) and M6 straps, which are its power pins. The top has the same
-rails in the spine and north strip, vertical M7 straps across the whole die
-and an M8 and M9 mesh. The IR sources of the top are a modelled bump array
-in which each rail's bumps are 50 um apart, staggered, each a 16 um pad on
-M9.
+The slice has M1 and M2 rails, M5 straps and M6 straps, which are its power
+pins. The M5 straps stand in VDD and VSS pairs every 2.7 um over the cells
+and every 1.08 um over the macros, whose power pins are M4 stripes, because
+a two-port macro draws its current from under 9 um of width. The M6 straps
+are 0.544 um wide and run across the whole slice. A single M6 strap can be
+no wider than 0.64 um, so each supply has a pair of straps 1.35 um apart.
+The pairs repeat every 5.4 um, centred at y = 1.35 + 5.4 *n* um for VDD and
+4.05 + 5.4 *n* um for VSS.
 
-The M7 straps have one pitch, 27.648 um, fixed in both floorplans. In die
-coordinates the VSS straps stand at x = 27.648 *n* um and the VDD straps at
-x = 13.824 + 27.648 *n* um. Slice origins in a row differ by 138.24 um,
-exactly five pitches, so every slice sees the straps at the same x in its own
-coordinates (VDD at 6.912 um plus whole pitches, VSS half a pitch later, and
-MX keeps x). No point of a slice's M6 strap is then more than about 21 um
-from a crossing of its rail.
+The top has M1 and M2 rails in the spine and the port buffer rows, vertical
+M7 straps across the whole die and an M8 and M9 mesh. The M7 straps are
+0.544 um wide with one pitch, 10.8 um, which the slice floorplan shares. In
+die coordinates the VDD straps stand at x = 2.7 + 10.8 *n* um and the VSS
+straps at x = 8.1 + 10.8 *n* um. Every slice origin is a multiple of the
+pitch, so every slice sees the straps at the same x in its own coordinates
+(MX keeps x). Each VDD strap of a slice's M6 is crossed by 13 VDD straps on
+M7 and each VSS strap by 12 VSS straps, and V6 vias join them at every
+crossing. No point of an M6 strap is more than 5.4 um from a crossing of its
+own rail, or 9.2 um at the slice's east end.
+
+The M8 and M9 straps are 1.6 um wide, VDD and VSS alternating, and each
+rail repeats every 5.556 um, a ninth of the bump pitch, so that a strap of
+the right rail lies under the centre of every bump. The IR sources of the
+top are a modelled bump array in which each rail's bumps are 50 um apart in
+both directions, VSS staggered by 25 um from VDD in both, each a 16 um pad on
+M9. The VDD bump rows stand at y = 10, 60, 110, 160 and 210 um and the VSS
+rows at 35, 85, 135, 185 and 235 um, so each slice row has two rows of each
+rail over it or on its edge, and the die holds 55 bumps of each rail.
 
 The static drop budget is 3% per rail, 18.9 mV at 0.63 V. It is shared as
 2.5% (15.75 mV) at the top and 0.5% (3.15 mV) inside the slice, because the
@@ -588,37 +640,61 @@ drops add. The IR power counts 3 mW per ``fakeram_256x64`` and 4 mW per
 ``fakeregfile_128x64``, so the macros alone put 28 mW on each slice, 2.3
 W/mm\ :sup:`2` over the slice and about 5 W/mm\ :sup:`2` over its macro row.
 The top's drop grows with that density across the bump mesh, so the top
-takes the larger share and its grid is sized for at least 3 W/mm\ :sup:`2`
-over the slice rows, with M7 straps crossing every macro row. Inside the
-slice the current flows only from the M6 pins to the cells and macros, a
-short path.
+takes the larger share and its mesh is sized for 3 W/mm\ :sup:`2` over the
+slice rows. Inside the slice the current flows only from the M6 pins to the
+cells and macros, a short path.
 
 The slice's IR run feeds its M6 power pins only at the points where the
-top's M7 straps cross them, so the drop along M6 between two straps is
-counted in the slice's 0.5%. Feeding the whole length of the pins would hide
-it.
+top's M7 straps cross them (429 for VDD and 384 for VSS, which the slice's
+power step writes), so the drop along M6 between two straps is counted in the
+slice's 0.5%. Feeding the whole length of the pins would hide it.
 
 Clocking
 ========
 
-``clk`` enters on the west edge at the spine. Its trunk runs along the spine
-and branches north and south to each slice's clock pin at the middle of the
-slice's pin edge. Each branch is balanced against the slice's own insertion
-delay, taken from its timing view, and flat timing across both levels
-decides the final balance. ``pclk`` has a small tree of its own in the APB
-block at the west end of the spine.
+``clk`` enters on the west edge at the middle of the spine. The top's clock
+step first splits every clock gate. Each gate becomes an ``ICGx3`` and is
+cloned once for every cluster of at most 16 of its registers, found by
+halving the registers along the longer side of their box, and each copy
+stands at its cluster and drives it alone. Without the split, a gate whose
+registers spread over up to 340 um of the spine gets a deep tree of its own
+(up to 300 ps) that is balanced only coarsely and clocks the gate far ahead
+of the launch of its enable. The register trees of ``clk`` and ``pclk`` are
+then built with the slice clock pins held off the net.
 
-SRAM clock pins are clocked about 60 ps ahead of the registers that launch
-into them. Without that offset their 50 ps input hold would need several
-delay buffers at each of the 872 macro input pins of a slice. The offset is
-set in the slice's clock step and checked by the slice's hold timing.
+The slices are clocked from a trunk of buffers about 70 um apart that runs
+east along the middle row of the spine from the ``clk`` pin, with one buffer
+under each column of slices at the x of their clock pins. Each slice's clock
+pin, at the middle of its pin edge, is driven from its column's trunk net by
+a chain of buffers on the spine row next to the pin. A slice's registers are
+clocked later than its pin by the slice's insertion delay, which is the
+latest clock tree path of its ``clk`` pin in its SS Liberty view. The
+earliest path is not used, because it belongs to the SRAM clocks, which lead
+the registers on purpose. The pin is therefore due at the mean register
+arrival of the top less the insertion delay. The trunk alone reaches the east
+slices later than that, so the top's register tree is first delayed by a
+chain of buffers at its root, enough for the latest slice on a chain of one
+buffer. Each slice's chain is then lengthened or shortened by the measured
+delay per buffer until the registers of every slice are within 15 ps of the
+top's mean register arrival. Flat timing across both levels checks the final
+balance.
+
+Inside the slice, the SRAM clock pins are clocked 100 ps ahead of the mean
+register arrival at SS, within 30 ps. Without that offset the 50 ps input
+hold of the macros would need several delay buffers at each of the 872 macro
+input pins of a slice. The slice's clock step holds the SRAM clock pins off
+the net while the register tree is built. It then gives each macro pair one
+buffer at the top of its channel, connects the buffer to the tree net whose
+SS arrival gives the offset, and measures and reconnects until the offset
+lands within 30 ps. The slice's hold timing checks the result.
 
 Clock gates are the ASAP7 ICG behind the ``clock_gate`` wrapper, with the
 test enable on ``scan_en``. They are used only where they save power (the
-lanes of the output FIFO entries, the crossbar input registers and the
-scatter skid and broadcast registers at the top, and the two beat registers
-in the slice), never on port registers, and their enables are forced on while
-their domain is in reset so that gated registers are reset too.
+label and lanes of the output FIFO entries, the crossbar input registers and
+the scatter skid and broadcast registers at the top, and the two beat
+registers in the slice), never on port registers, and their enables are
+forced on while their domain is in reset so that gated registers are reset
+too.
 
 The only crossings are between ``clk`` and ``pclk``: the START request and
 acknowledge, the status levels, the ``COUNT`` and ``CYCLES`` buses and the
@@ -711,9 +787,7 @@ together).
      -
    * - ``backpressure``
      - random valid and ready on every stream, ``gat_ready`` held low (the
-       16-record bound), ``drn_ready`` stalls, a sweep of ``COUNT`` 1, and a
-       last beat that is accepted as the skid register fills and then waits
-       in the port register behind it
+       16-record bound) and ``drn_ready`` stalls
      -
    * - ``load_swap``
      - loads in every phase, during the swap, while the START write is held
@@ -738,6 +812,20 @@ together).
    * - ``aging``
      - a record overtaken by a steady stream of younger records of another
        color, never by more than 8
+     -
+   * - ``sweep_edge``
+     - sweeps of 6 beats and of 1 beat whose beats all come before the
+       records, with one record offered at each edge from 5 before to 2
+       after the edge that ends the sweep: the record accepted or left for
+       the next START, ``CYCLES``, the drain held back until its gather, and
+       ``rec_ready`` low for at most one cycle after that edge
+     -
+   * - ``skid_last``
+     - sweeps of ``COUNT`` 1, one with a beat beyond the count that waits for
+       the next START, and sweeps that end one beat before, at and one beat
+       after the edge at which the skid register fills, the middle one with
+       its last beat waiting in the port register behind the full skid
+       register
      -
 
 The reference model in model/ holds the bit-exact FP32 adder, a sweep model
@@ -776,11 +864,18 @@ channels, pin sides, macro orientation, slice positions on the strap pitch,
 routing layers).
 
 The testbench has every run of the table, with ``backpressure`` at two
-seeds, and on the RTL of this revision all twelve runs pass, with
-``bench_elements_per_cycle`` 0.9764 and ``bench_gather_latency_cycles`` 7.
-The two scatter-port sweeps of ``backpressure`` and the sweep without records
-in ``apb`` are not in it yet. The rate model and both Murphi models pass, as
-their own notes record.
+seeds. On the RTL of this revision all fourteen runs pass, in about 4 s
+together, with ``bench_elements_per_cycle`` 0.9764 and
+``bench_gather_latency_cycles`` 7. The rate model and both Murphi models pass, as their own notes record.
+
+The four-state simulation (``make four-state``, Icarus) starts with every
+register unknown, holds both resets for 40 ns, releases them and runs a
+START with four records, their beats, 16 loads and the drain. From the
+release on, none of ``rec_ready``, ``sca_ready``, ``ld_ready``,
+``gat_valid``, ``drn_valid``, ``apb_pready``, ``apb_pslverr``, ``apb_irq``
+and ``scan_out`` is ever X or Z, and it passes on the RTL of this revision
+in under 2 s. The data buses, which a valid or ``apb_pready`` qualifies, are
+not checked.
 
 Planned and measured figures
 ============================
@@ -799,24 +894,27 @@ estimate.
      - measured
    * - slice cells
      - 23,000
-     - 13,314 at synthesis, depth 8 (11,272 at depth 4)
+     - 13,438 at this revision's synthesis, depth 8 (first synthesis
+       13,314, and 11,272 at depth 4)
    * - slice cell area
      - 2,680 um\ :sup:`2`
-     - to be measured
+     - 2,449 um\ :sup:`2` with scan flops, floorplan of this revision's
+       synthesis
    * - slice outline
-     - 136.08 x 89.91 um
-     - to be measured
+     - 136.08 x 90.18 um
+     - 136.08 x 90.18 um, floorplan of this revision's synthesis
    * - slice utilization
      - 54%
-     - to be measured
+     - 53.7%, floorplan of this revision's synthesis
    * - top cells, own logic with the output FIFO
      - 38,000 (first estimate 18,000)
-     - 37,153 to 38,032 at synthesis, placed count from each layout run
+     - 38,479 at this revision's synthesis (37,153 to 38,032 before),
+       placed count from each layout run
    * - die
-     - 565.06 x 280 um
-     - to be measured
+     - 561.60 x 260.82 um
+     - 561.60 x 260.82 um, floorplan of this revision's synthesis
    * - spine bus use of M4 and M6
-     - 64%
+     - 73%
      - to be measured
    * - scatter queue depth
      - 4
