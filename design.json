@@ -51,8 +51,7 @@
       "+test=reset_apb",
       "+test=reset_both",
       "+test=aging",
-      "+test=sweep_edge",
-      "+test=skid_last"
+      "+test=stream_end"
     ]
   },
   "spec": "doc/interface.rst",

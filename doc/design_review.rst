@@ -233,7 +233,7 @@ findings are P1 to P7.
        and cleared, and that the broadcast register takes the skid
        register's beat ahead of the port register's.
      - drained sums of every bench sweep (a repeated beat doubles a sum, a
-       stuck one hangs the sweep), ``skid_last`` with ``COUNT`` 1 and with a
+       stuck one hangs the sweep), ``stream_end`` with ``COUNT`` 1 and with a
        last beat waiting behind a full skid register
      - passed
    * - P4
@@ -265,7 +265,7 @@ findings are P1 to P7.
        stops in every case, and 0 for any sweep without a record.
      - ``CYCLES`` check after every bench sweep, count 0 included, ``apb``
        sweep of 5 beats without records, and the sweeps without records in
-       ``sweep_edge`` and ``skid_last``
+       ``stream_end``
      - passed
    * - P7
      - The idle rule names stages I to O, while the write that ends a sweep

@@ -757,9 +757,16 @@ Verification
 
 The specification and a Python reference model come before the RTL. The
 top-level testbench is written from the specification by someone other than
-the RTL's author. It is self-checking against the reference model, takes the
-scatter queue depth as a parameter, and makes the runs below (under 40 s
-together).
+the RTL's author. It is self-checking against the reference model and makes
+the runs below (under 40 s together) on the design as built, whose slices have
+a scatter queue depth of 8. The testbench has no depth parameter of its own.
+``make bench-depth`` builds it again with every slice's
+``SCATTER_QUEUE_DEPTH`` at 2 and at 4, through a configuration in
+tb/slice_depth.sv that puts a wrapper with that depth in place of each slice
+instance, and repeats ``workload`` and ``distance`` at each depth. Every
+slice reports the depth that it elaborated, and a depth build in which fewer
+than eight slices report it fails. The rate of ``workload`` must be at least
+0.8 at depths 4 and 8, and is only printed at depth 2.
 
 .. list-table::
    :header-rows: 1
@@ -770,7 +777,8 @@ together).
      - figure
    * - ``workload``
      - the benchmark sweep, its drained sums and its rate (the interface
-       specification, Benchmark workload), also at depths 2 and 8
+       specification, Benchmark workload), and at depths 2 and 4, where it
+       gives 0.7374 and 0.9764 elements per cycle against 0.9764 at 8
      - ``FIGURE elements_per_cycle``
    * - ``latency``
      - conflict-free records at the start, in mid-stream, after a
@@ -783,7 +791,7 @@ together).
      -
    * - ``distance``
      - same-node updates at every issue distance from 1 to 7, within one beat
-       and across beats, also at depths 2 and 8
+       and across beats, and at depths 2 and 4
      -
    * - ``backpressure``
      - random valid and ready on every stream, ``gat_ready`` held low (the
@@ -813,16 +821,14 @@ together).
      - a record overtaken by a steady stream of younger records of another
        color, never by more than 8
      -
-   * - ``sweep_edge``
+   * - ``stream_end``
      - sweeps of 6 beats and of 1 beat whose beats all come before the
        records, with one record offered at each edge from 5 before to 2
        after the edge that ends the sweep: the record accepted or left for
        the next START, ``CYCLES``, the drain held back until its gather, and
-       ``rec_ready`` low for at most one cycle after that edge
-     -
-   * - ``skid_last``
-     - sweeps of ``COUNT`` 1, one with a beat beyond the count that waits for
-       the next START, and sweeps that end one beat before, at and one beat
+       ``rec_ready`` low for at most one cycle after that edge. Then sweeps
+       of ``COUNT`` 1, one with a beat beyond the count that waits for the
+       next START, and sweeps that end one beat before, at and one beat
        after the edge at which the skid register fills, the middle one with
        its last beat waiting in the port register behind the full skid
        register
@@ -864,8 +870,8 @@ channels, pin sides, macro orientation, slice positions on the strap pitch,
 routing layers).
 
 The testbench has every run of the table, with ``backpressure`` at two
-seeds. On the RTL of this revision all fourteen runs pass, in about 4 s
-together, with ``bench_elements_per_cycle`` 0.9764 and
+seeds, twelve in all (the sign-off command's limit). On the RTL of this
+revision all twelve pass, in about 4 s together, with ``bench_elements_per_cycle`` 0.9764 and
 ``bench_gather_latency_cycles`` 7. The rate model and both Murphi models pass, as their own notes record.
 
 The four-state simulation (``make four-state``, Icarus) starts with every

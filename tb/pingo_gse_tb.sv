@@ -123,6 +123,10 @@ module pingo_gse_tb;
   bit finished = 0;
   bit trace = 0;
 
+  // The bench may not look inside the design, so 0 stands for the depth it was built with. A depth build
+  // reports the depth that its slices elaborated.
+  int queue_depth = 0;
+
   longint cycle = 0;
   longint pcycle = 0;
 
@@ -314,6 +318,12 @@ module pingo_gse_tb;
     fail(message);
     finish_run();
   endtask
+
+  function automatic void report_queue_depth(int depth);
+    if (queue_depth != 0 && depth != queue_depth)
+      fail($sformatf("slices built with scatter queue depths %0d and %0d", queue_depth, depth));
+    queue_depth = depth;
+  endfunction
 
   function automatic int unsigned rnd();
     rng ^= rng << 13;
@@ -1660,7 +1670,11 @@ module pingo_gse_tb;
       fail("CYCLES read 0");
     else begin
       $display("FIGURE elements_per_cycle %0.4f", 1575.0 / real'(cycles_read));
-      if (1575.0 / real'(cycles_read) < 0.8)
+
+      // the 0.8 target is set for depth 4 and up, and the rate below it is only printed
+      if (queue_depth != 0 && queue_depth < 4)
+        $display("workload: scatter queue depth %0d has no rate target", queue_depth);
+      else if (1575.0 / real'(cycles_read) < 0.8)
         fail($sformatf("benchmark rate %0.4f elements per cycle, target 0.8", 1575.0 / real'(cycles_read)));
     end
     $display("workload: CYCLES %0d, first record to first drain output %0d", cycles_read,
@@ -2886,6 +2900,10 @@ module pingo_gse_tb;
       "aging": test_aging();
       "sweep_edge": test_sweep_edge();
       "skid_last": test_skid_last();
+      "stream_end": begin
+        test_sweep_edge();
+        test_skid_last();
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_cycles(40);

@@ -59,6 +59,7 @@ Debian's `rumur`.
 | `make slice-final slice-abstract` | the slice to GDS and its abstract |
 | `make top-place` | the top through placement |
 | `make bench` | every testbench run on the RTL |
+| `make bench-depth` | the `workload` and `distance` runs with every slice's scatter queue depth at 2 and 4 as well as the built 8, and the rate at each |
 | `make model` | the Murphi models (outside CI) |
 
 `.ci/run` installs any missing Debian package, runs with an empty HOME and calls `make ci`. `build/` holds every
