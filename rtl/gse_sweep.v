@@ -83,8 +83,9 @@ always @(posedge clk) begin
             clear_started <= 1'b1;
         if (state == SWAP && swap_step == 3'd3)
             bank_sel <= ~bank_sel;
-        core_ready <= state == IDLE && state_next == IDLE;
-        core_running <= state_next == SWAP || state_next == SWEEP || state_next == DRAIN;
+        // decoded from state rather than state_next, which holds rec_fire
+        core_ready <= state == IDLE && !start_take;
+        core_running <= start_take || state == SWAP || state == SWEEP || (state == DRAIN && !drain_end);
         if (start_take)
             core_done <= 1'b0;
         else if (state == DRAIN && drain_end)

@@ -70,11 +70,18 @@ reset_sync u_reset_apb_in_core (
 );
 
 // one distribution flop per slice, placed at its pins
+// The keep attribute stops synthesis from merging the eight into one flop that drives every slice across the die.
 reg [7:0] slice_rst_n;
 
-always @(posedge clk) begin
-    slice_rst_n <= {8{core_rst_n}};
-end
+genvar reset_index;
+generate
+    for (reset_index = 0; reset_index < 8; reset_index = reset_index + 1) begin : g_slice_reset
+        (* keep *)
+        always @(posedge clk) begin
+            slice_rst_n[reset_index] <= core_rst_n;
+        end
+    end
+endgenerate
 
 // scan chains of the top are stitched after synthesis
 assign scan_out[37:32] = 6'd0;
