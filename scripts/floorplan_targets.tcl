@@ -32,8 +32,8 @@ set targets(pingo_slice,chains) 4
 set targets(pingo_slice,chain_clocks) {}
 set targets(pingo_gse,chains) 6
 set targets(pingo_gse,slice_chains) 4
-# one retiming scan flop on clk ahead of each west scan output, so the port is driven from beside it
-set targets(pingo_gse,retiming_flops) 1
+# one retiming scan flop on clk beside each west scan port of a slice chain, input and output
+set targets(pingo_gse,retiming_flops) 2
 set targets(pingo_gse,retiming_clock) clk
 set targets(pingo_gse,chain_clocks) {scan_out[37] pclk}
 set targets(scan_enable) scan_en

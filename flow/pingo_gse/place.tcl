@@ -80,9 +80,10 @@ lappend chains [list "scan_in\[37\]" "scan_out\[37\]" pclk]
 scan_stitch $chains
 
 # scan retiming flops
-# Each slice chain ends in one more scan flop on clk beside its west scan_out pin, because the slice's own last flop
-# is up to 500 um away and its clock-to-output alone takes half the port budget. The flop takes the slice's scan
-# output on both D and SI, so it shifts in either mode, and the chain is one bit longer and inverted once more.
+# Each slice chain starts and ends in one more scan flop on clk beside its west scan pins, because the slice's own
+# first and last flops are up to 500 um away, and the wire alone takes more than the port budget leaves. Each flop
+# takes its chain on both D and SI, so it shifts in either mode, and the chain is two bits longer and inverted twice
+# more.
 foreach inst [$block getInsts] {
     if {[string match SDFHx1_* [[$inst getMaster] getName]]} {
         set retime_master [$inst getMaster]
@@ -91,6 +92,35 @@ foreach inst [$block getInsts] {
     }
 }
 set retime_x [expr {[$die xMin] + round(2.0 * $dbu) / $site_width * $site_width}]
+
+proc port_buffer_on {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "BUFx4_ASAP7_75t_L"} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc retime_flop {name source clock_net port} {
+    set block [ord::get_db_block]
+    set flop [odb::dbInst_create $block $::retime_master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    [$flop findITerm D] connect $source
+    [$flop findITerm SI] connect $source
+    [$flop findITerm SE] connect $::enable_net
+    [$flop findITerm CLK] connect $clock_net
+    [$flop findITerm QN] connect $net
+    set pin [$port getBBox]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set y [lindex [lsort -command [list apply {{target a b} {
+        expr {abs($a - $target) - abs($b - $target)}}} $y] $::spine_rows] 0]
+    $flop setLocation $::retime_x $y
+    $flop setPlacementStatus FIRM
+    lappend ::held $flop
+    return $net
+}
+
 set retimed 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "pingo_slice"} {
@@ -98,44 +128,48 @@ foreach inst [$block getInsts] {
     }
     set clock_net [[$inst findITerm clk] getNet]
     foreach iterm [$inst getITerms] {
-        if {![string match {scan_out\[*\]} [[$iterm getMTerm] getName]]} {
+        set pin_name [[$iterm getMTerm] getName]
+        if {![regexp {^scan_(in|out)\[\d+\]$} $pin_name -> direction]} {
             continue
         }
         set chain_net [$iterm getNet]
-        set port_buffer ""
-        foreach load [$chain_net getITerms] {
-            if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] eq "BUFx4_ASAP7_75t_L"} {
-                set port_buffer [$load getInst]
+        if {$direction eq "out"} {
+            # slice, flop, port buffer, port
+            set buffer ""
+            foreach load [$chain_net getITerms] {
+                if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] eq "BUFx4_ASAP7_75t_L"} {
+                    set buffer [$load getInst]
+                }
+            }
+            set port ""
+            if {$buffer ne ""} {
+                set port [lindex [[[$buffer findITerm Y] getNet] getBTerms] 0]
+            }
+        } else {
+            # port, port buffer, flop, slice
+            set buffer [port_buffer_on $chain_net]
+            set port ""
+            if {$buffer ne ""} {
+                set port [lindex [[[$buffer findITerm A] getNet] getBTerms] 0]
             }
         }
-        if {$port_buffer eq ""} {
-            error "place: [$inst getName]/[[$iterm getMTerm] getName] drives no port buffer"
+        if {$port eq "" || ![regexp "^scan_$direction\\\[(\\d+)\\\]\$" [$port getName] -> chain]} {
+            error "place: [$inst getName]/$pin_name reaches no scan_$direction port through a port buffer"
         }
-        set port [lindex [[[$port_buffer findITerm Y] getNet] getBTerms] 0]
-        if {$port eq "" || ![regexp {^scan_out\[(\d+)\]$} [$port getName] -> chain]} {
-            error "place: [$inst getName]/[[$iterm getMTerm] getName] reaches no scan_out port"
+        if {$direction eq "out"} {
+            set net [retime_flop "scan_retime_$chain" $chain_net $clock_net $port]
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $net
+        } else {
+            $iterm disconnect
+            set net [retime_flop "scan_retime_in_$chain" $chain_net $clock_net $port]
+            $iterm connect $net
         }
-        set flop [odb::dbInst_create $block $retime_master "scan_retime_$chain"]
-        set net [odb::dbNet_create $block "scan_retime_net_$chain"]
-        [$flop findITerm D] connect $chain_net
-        [$flop findITerm SI] connect $chain_net
-        [$flop findITerm SE] connect $enable_net
-        [$flop findITerm CLK] connect $clock_net
-        [$flop findITerm QN] connect $net
-        [$port_buffer findITerm A] disconnect
-        [$port_buffer findITerm A] connect $net
-        set pin [$port getBBox]
-        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        set y [lindex [lsort -command [list apply {{target a b} {
-            expr {abs($a - $target) - abs($b - $target)}}} $y] $spine_rows] 0]
-        $flop setLocation $retime_x $y
-        $flop setPlacementStatus FIRM
-        lappend held $flop
         incr retimed
     }
 }
-if {$retimed != 32} {
-    error "place: $retimed slice chains retimed, 32 expected"
+if {$retimed != 64} {
+    error "place: $retimed slice scan pins retimed, 64 expected"
 }
 puts "place: $retimed scan retiming flops at the west pins"
 

@@ -28,6 +28,9 @@ proc top_read_sdc {{mode func}} {
     }
     read_sdc constraints/pingo_gse.$mode.sdc
     set ::top_sdc_mode $mode
+    # The slice's timing view puts no slew limit on its pins, and a broadcast net that spans four slices reached
+    # them at 550 ps, so repair works to a limit of its own.
+    set_max_transition 250 [current_design]
 }
 
 proc top_scan_enable_pins {} {
