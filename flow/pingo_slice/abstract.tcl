@@ -1,6 +1,9 @@
 source flow/lib/flow.tcl
 set corner $::env(CORNER)
-flow_load pingo_slice final $corner
+# Early views for the top can be written from the placed or clock-tree database (ABSTRACT_STAGE), on estimated
+# wires. Their clock latency is some tens of ps off the routed block's.
+set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "final"}]
+flow_load pingo_slice $stage $corner
 set ::clock_tree_built 1
 
 # The views take the SDC without its driving cells, because write_timing_model would count the clock port's driver
@@ -14,7 +17,11 @@ puts $channel [regsub -all -line {^set_driving_cell.*$} $text {}]
 close $channel
 read_sdc build/pingo_slice/abstract/abstract.sdc
 set_propagated_clock [all_clocks]
-read_spef build/pingo_slice/final.spef
+if {$stage eq "final"} {
+    read_spef build/pingo_slice/final.spef
+} else {
+    estimate_parasitics -placement
+}
 
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers build/pingo_slice/abstract/pingo_slice.lef

@@ -54,8 +54,6 @@ set placed {}
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-global_route -start_incremental
-
 # A long net of the placement can pass the slew limit at SS by a few ps once extracted.
 repair_design -slew_margin 10 -cap_margin 10
 
@@ -104,14 +102,15 @@ set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
 # reroute
-# Detailed routing takes the guides of every net from the incremental global route, and left old wires in place it
-# reported 360,000 markers. So every signal wire is removed and the block routed again from the guides.
+# The incremental global route of a database read from disk reported the congestion too high (GRT-0232) once every
+# wire was gone, so the block is routed again as a whole: every signal wire is removed and a full global route
+# gives the guides.
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental -congestion_report_file build/pingo_slice/reports/congestion_eco.rpt
+global_route -congestion_iterations 30 -congestion_report_file build/pingo_slice/reports/congestion_eco.rpt
 set_thread_count [flow_threads]
 detailed_route -output_drc build/pingo_slice/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
