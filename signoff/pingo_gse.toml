@@ -1,4 +1,4 @@
-include = "signoff/pingo_gse.limits.toml"
+include = ["signoff/pingo_gse.limits.toml", "signoff/pingo_gse.power.toml"]
 design = "design.json"
 patience = 4
 
