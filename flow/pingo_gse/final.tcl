@@ -8,6 +8,18 @@ set out build/pingo_gse
 global_connect
 check_placement
 
+# A SPEF reader takes the nodes of a net that is named like an instance (clock_trunk_3:2) for that instance's pins,
+# so such nets are renamed. The clock stage names its nets apart since the first full pass.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "final: $renamed nets named like an instance renamed"
+
 # views
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 flow_save pingo_gse final

@@ -60,11 +60,18 @@ if {$overflow > 0} {
 }
 
 # Setup usually gains a few tens of ps from global to detailed routing, not more, so a run that is further off than
-# this stops here instead of spending the detailed route on it.
+# the floor stops here instead of spending the detailed route on it. The first full pass routes down to -300 ps, so
+# that sign-off reports exist to close from.
+set route_setup_floor_ps -300
 set setup_ps [expr {[sta::worst_slack_scene ss max] * 1e12}]
-if {$setup_ps < -60} {
-    error [format "route: setup slack %.1f ps at SS after global route, so detailed routing is not started" $setup_ps]
+puts [format "route: setup slack %.1f ps at SS after global route" $setup_ps]
+if {$setup_ps < $route_setup_floor_ps} {
+    error [format "route: setup slack %.1f ps at SS after global route, under the floor of %.0f ps, so detailed\
+        routing is not started" $setup_ps $route_setup_floor_ps]
 }
+
+# ASAP7's LEF has no antenna rules, so this finds nothing today. It stays so that a kit with rules is repaired.
+repair_antennas
 
 # fill ahead of detailed routing
 # Decap cells placed into a routed layout can break spacing to its wires, so the rows are filled first.

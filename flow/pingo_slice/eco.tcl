@@ -57,9 +57,9 @@ foreach inst [$block getInsts] {
 # A long net of the placement can pass the slew limit at SS by a few ps once extracted.
 repair_design -slew_margin 10 -cap_margin 10
 
-# Setup repair only sizes and swaps here. Its buffer moves fail on the guides of the routed database (RSZ-0074,
-# or a crash in rebuffering). The second routing took about 9 ps of its margin.
-repair_timing -setup -setup_margin 20 -max_utilization 70 -skip_buffering -skip_buffer_removal
+# The whole block is routed again below, which took 32 ps from the slack that repair reached here, so the margin is
+# wide.
+repair_timing -setup -setup_margin 50 -max_utilization 70 -skip_buffer_removal
 repair_timing -hold -hold_margin 8 -max_utilization 70 -max_buffer_percent 40
 
 # endpoints that repair left

@@ -1,0 +1,10 @@
+// good: the slice of flat_timing_top.v, one flop and a buffer
+module pingo_slice (clk, d, q);
+  input clk;
+  input d;
+  output q;
+  wire stage_q;
+
+  DFFHQNx1_ASAP7_75t_R stage (.CLK(clk), .D(d), .QN(stage_q));
+  BUFx2_ASAP7_75t_R drive (.A(stage_q), .Y(q));
+endmodule
