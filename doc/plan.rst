@@ -740,7 +740,10 @@ Scan is inserted by the team's own script, which swaps flops to SDFH cells
 and stitches chains by location. Each slice has 4 chains and the top 6, and
 the top brings out all 38 as ``scan_in[37:0]`` and ``scan_out[37:0]``.
 Slice *s* chain *c* is bit 4\ *s* + *c*, and the top's chains are bits 32
-to 37.
+to 37. Each slice chain passes one scan flop of the top beside its west
+``scan_in`` pin and one beside its ``scan_out`` pin, because the slice's own
+first and last flops are up to 500 um from those pins. Such a chain is
+therefore two bits longer than the slice's own and inverted twice more.
 
 The ``pclk`` flops form chain 37 on their own. The APB block sits among the
 spine's ``clk`` flops, whose clock arrives several hundred ps after ``pclk``,

@@ -69,6 +69,20 @@ check-cases:
 		CHECK_PLACED=tests/cases/floorplan_top_bad.def $(CHECKS_OPENROAD) scripts/check_floorplan.tcl; \
 	expect "pingo_slice FAIL, 5 problems" env CHECK_DESIGN=pingo_slice CHECK_PLACED=tests/cases/placed_slice_bad.def \
 		CHECK_SDC=tests/cases/placed_slice_bad.sdc $(CHECKS_OPENROAD) scripts/check_placed.tcl; \
+	expect "X or Z after reset on ld_ready" $(MAKE) --no-print-directory four-state FOUR_STATE_DIR=$(CI_OUT)/four_state_bad \
+		FOUR_STATE_FILES="$(filter-out rtl/gse_load.v,$(FOUR_STATE_FILES)) tests/cases/four_state_load_bad.v"; \
+	expect pass python3 scripts/scan_shift.py tests/cases/scan_shift_good.v $(SCAN_MODELS) --out $(CI_OUT)/scan_good; \
+	expect "scan_out[1] shows no activity" \
+		python3 scripts/scan_shift.py tests/cases/scan_shift_bad.v $(SCAN_MODELS) --out $(CI_OUT)/scan_bad; \
+	expect pass env $(FLAT_CASE_ENV) $(FLAT_STA); \
+	expect "flat_timing_prefix_bad.spef on u_slice_0: 12 warnings" env $(FLAT_CASE_ENV) \
+		FLAT_SLICE_SPEF=tests/cases/flat_timing_prefix_bad.spef $(FLAT_STA); \
+	expect "BUFx2_ASAP7_75t_Q is unresolved" env $(FLAT_CASE_ENV) \
+		FLAT_SLICE_NETLIST=tests/cases/flat_timing_cell_bad.v $(FLAT_STA); \
+	expect "tests/cases/flat_timing_missing.spef does not exist" env $(FLAT_CASE_ENV) \
+		FLAT_TOP_SPEF=tests/cases/flat_timing_missing.spef $(FLAT_STA); \
+	expect "setup misses by 116.1 ps at 5 endpoints" env $(FLAT_CASE_ENV) \
+		FLAT_SDC=tests/cases/flat_timing_period_bad.sdc $(FLAT_STA); \
 	exit $$failed
 
 # sign-off steps of CI
@@ -88,7 +102,7 @@ ci-early-top:
 # older run. Every other step runs whatever failed before it.
 CI_STEPS := ci-signoff-slice ci-signoff-top slice-place check-placed:slice-place ci-early-slice:slice-place \
 	check-floorplan-slice:slice-place top-place ci-early-top:top-place check-floorplan-top:top-place \
-	check-withdrawn check-vt test-fp32 model-rate model-test check-cases
+	check-withdrawn check-vt four-state test-fp32 model-rate model-test check-cases
 
 ci:
 	@mkdir -p $(CI_OUT); \

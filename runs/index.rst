@@ -16,3 +16,4 @@ Records
 - `Top first placement <top_first_placement.rst>`_
 - `Slice sign-off, first run <slice_signoff_1.rst>`_
 - `Top second placement <top_second_placement.rst>`_
+- `Slice second pass: route, ECO and sign-off <slice_second_pass.rst>`_

@@ -10,3 +10,12 @@ synth-top-1,9cf9c92,pingo_gse,synthesis,-,-,-,-,-,37153 cells,top_first_placemen
 pd-top-standin,9cf9c92,pingo_gse,placement (slice stand-in),-229.7,-184367,+23.5,-,-,107066,top_first_placement
 pd-top-1,d3ab862,pingo_gse,placement (slice abstract),-225,-56000,-1.9,-,-,106857,top_first_placement
 pd-top-2,9b08d81,pingo_gse,placement (slice abstract),-18.5,-186,-0.3,-,-,50179 cells,top_second_placement
+pd-slice-2,35c05bf,pingo_slice,placement,+12.0,0,+9.4,-,-,6690,slice_second_pass
+pd-slice-2,35c05bf,pingo_slice,clock tree,+11.8,0,+4.0,-,-,-,slice_second_pass
+pd-slice-2,35c05bf,pingo_slice,global route,+5.4,0,+5.1,-,-,-,slice_second_pass
+pd-slice-2,35c05bf,pingo_slice,detailed route and extraction,-24.2,-832,-0.2,-,0,7073,slice_second_pass
+pd-slice-2,35c05bf,pingo_slice,"ECO, sizing only",-12.4,-138,+0.9,-,0,-,slice_second_pass
+pd-slice-2,35c05bf,pingo_slice,"ECO, buffering, 50 ps margin",+12.3,0,+2.4,-,0,7102,slice_second_pass
+signoff-slice-2,35c05bf,pingo_slice,whole sign-off run (first ECO),-12.4,-137.7,+0.9,-,0 (drc pass),cell area 3110,slice_second_pass
+signoff-slice-3,35c05bf,pingo_slice,whole sign-off run (second ECO),+12.3,0,+2.4,-,0 (drc pass),cell area 3111,slice_second_pass
+signoff-slice-4,35c05bf,pingo_slice,whole sign-off run: SIGNOFF PASS,+12.3,0,+2.4,-,0 (drc pass),cell area 3111,slice_second_pass

@@ -1,0 +1,15 @@
+name,figure,value
+pingo_slice,bench_elements_per_cycle,0.9764
+pingo_slice,bench_gather_latency_cycles,7
+pingo_slice,cell_area_um2,3110.99
+pingo_slice,core_area_um2,11882.7
+pingo_slice,die_area_um2,12271.7
+pingo_slice,excepted_endpoints,0
+pingo_slice,exceptions,2
+pingo_slice,hold_slack_ns,0.002423
+pingo_slice,period_ns,1
+pingo_slice,power_mw,70.1157
+pingo_slice,setup_slack_ns,0.012279
+pingo_slice,synth_cells,13430
+pingo_slice,timed_endpoints,17318
+pingo_slice,wire_length_um,208213
