@@ -943,3 +943,13 @@ estimate.
    * - scan chain length, slice and top
      - about 750 and 2,600
      - to be measured
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``adfa272``. The slice outline that the
+specification's 54% starting utilization gives is 136.08 x 90.18 um (53.7%
+at this revision's synthesis), and the die that follows for the top is
+561.60 x 260.82 um, 146,477 um\ :sup:`2` (see Floorplan). From the freeze on,
+a change to rtl/ needs a reason from a layout or sign-off report, a review
+finding or a failing test, named in its commit message.

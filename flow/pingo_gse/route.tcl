@@ -7,12 +7,27 @@ set_dont_use $kit_dont_use
 top_routing_layers
 file mkdir build/pingo_gse/reports
 
+# The clock tree's nets carry a double-spacing rule. With them the global router kept finding overflow in the spine
+# and took the rule off one clock net at a time (GRT-0273), each time routing again, for over 30 minutes. The rule is
+# taken off every net here, and the adjustment lowered from 0.25 so that the spine keeps more of its tracks.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "route: non-default rule taken off $ndr_nets nets"
+set_global_routing_layer_adjustment M2-M7 0.15
+
 # global route and its overflow
+# Timing-driven global routing asked the timer for the slack of each net in maze routing, with clock reconvergence
+# over the whole tree, and had not finished after 45 minutes, so it is off. Timing is repaired after it instead.
 # The router is allowed to finish with congestion so that the overflow can be reported; the run stops below
 # before any detailed routing if some is left.
 proc top_global_route {args} {
     utl::teeStringBegin
-    global_route -congestion_iterations 30 -allow_congestion {*}$args
+    global_route -congestion_iterations 10 -allow_congestion -critical_nets_percentage 0 -verbose {*}$args
     set log [utl::teeStringEnd]
     set overflow ""
     foreach line [split $log "\n"] {
