@@ -17,3 +17,4 @@ Records
 - `Slice sign-off, first run <slice_signoff_1.rst>`_
 - `Top second placement <top_second_placement.rst>`_
 - `Slice second pass: route, ECO and sign-off <slice_second_pass.rst>`_
+- `Top first route attempt <top_first_route.rst>`_

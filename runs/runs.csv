@@ -19,3 +19,6 @@ pd-slice-2,35c05bf,pingo_slice,"ECO, buffering, 50 ps margin",+12.3,0,+2.4,-,0,7
 signoff-slice-2,35c05bf,pingo_slice,whole sign-off run (first ECO),-12.4,-137.7,+0.9,-,0 (drc pass),cell area 3110,slice_second_pass
 signoff-slice-3,35c05bf,pingo_slice,whole sign-off run (second ECO),+12.3,0,+2.4,-,0 (drc pass),cell area 3111,slice_second_pass
 signoff-slice-4,35c05bf,pingo_slice,whole sign-off run: SIGNOFF PASS,+12.3,0,+2.4,-,0 (drc pass),cell area 3111,slice_second_pass
+pd-top-3,146da49,pingo_gse,placement,-24.6,-1118,0,-,-,54803 cells,top_first_route
+pd-top-3,146da49,pingo_gse,clock tree,-145.0,-48902,0,-,-,69064 cells,top_first_route
+pd-top-3,f5984c2,pingo_gse,global route (stopped),-373.6,-307209,-271.5,211015,-,69064 cells,top_first_route

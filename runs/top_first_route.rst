@@ -1,0 +1,94 @@
+Top first route attempt
+=======================
+
+Run ``pd-top-3``: the top of the frozen RTL (commit ``adfa272``, 38,411 cells at synthesis) through floorplan,
+placement and clock tree with ``make top-cts`` at 6 threads (flow of commit ``146da49``), then the route stage at 8
+(flow of commit ``f5984c2``). The slice views of the
+placement and the clock tree were written from the slice's global-route database (``ABSTRACT_STAGE=global_route``,
+233.6 ps of insertion in the final view against 229.6 ps there). The route stage read the views of the slice's
+first ECO. Slack is at SS with 5% OCV and 30 ps setup uncertainty.
+
+.. image:: pictures/pingo_gse_place_3.png
+   :width: 80%
+
+=======================  ========  ==========  ===========  ========  ===========================
+stage                    cells     WNS (ps)    TNS (ps)     hold (ps) remark
+=======================  ========  ==========  ===========  ========  ===========================
+placement                54,803    -24.6       -1,118       0         ideal clocks
+clock tree               69,064    -145.0      -48,902      0         10,247 hold buffers
+global route             69,064    -373.6      -307,209     -271.5    overflow 211,015, stopped
+=======================  ========  ==========  ===========  ========  ===========================
+
+Detailed routing was not started, so the top has no routed database, GDS or whole sign-off run.
+
+Clock tree
+----------
+
+The clock stage splits the 87 clock gates into 696 copies of at most 16 registers, builds the register trees,
+then runs the trunk along the spine and sizes each slice's chain. The slices came within 15 ps of the register
+mean (the last round: -14.8 to +11.1 ps). Because the trunk reaches the east slices late, the register tree was
+first delayed by 11 buffers at its root, and the registers' mean clock arrival is 691.9 ps after the pin at SS.
+The tree
+builder put the clock gates on a macro tree (``Clock net "clk" for macros has 696 sinks``) and the ungated
+registers on a second tree that it balanced with delay buffers, so the two trees part at the root.
+
+Two consequences were read off the reports. A port budget counts from the mean register arrival at the late
+derate while the capturing register is timed at the early one, so 5% OCV on about 700 ps of insertion takes about
+70 ps of every port path. And a hop between a gated and an ungated register carries the OCV of the whole tree below
+the root. Hold repair found 7,347 endpoints, the worst on scan inputs (``scan_retime_in_0/SI`` at -133.9 ps), and
+added 10,247 buffers.
+
+Paths of an earlier clock-tree run of this session (stage report -76.7 ps, TNS -40,723 ps), read in a separate
+timing session on its database, and their fixes, all in this run:
+
+=============================================  =========  ===================================================
+path                                           slack      fix
+=============================================  =========  ===================================================
+``rec_valid`` to ``u_sweep.core_ready``        -76.7 ps   RTL: the flags are decoded from the state
+``scan_in[15]`` to ``u_slice_3/scan_in[3]``    -76.3 ps   a retiming flop beside each slice chain's scan input
+``slice_rst_n[0]`` to ``u_slice_4/rst_n``      -111.2 ps  RTL: eight kept reset flops instead of one merged
+``u_load.bc_data`` to a slice's ``ld_data``    -83.0 ps   a 250 ps slew limit for repair (555 ps at the pin)
+=============================================  =========  ===================================================
+
+A region that held the output head and the drain registers at the centre of the spine was tried for
+``gat_ready`` (-113 ps). It excluded every other cell from the centre, and placement fell to -173 ps on the record
+window, so it was taken out again.
+
+On this run the worst paths are the load broadcast, one register of 140 bits that drives all eight slices from the
+east end of the spine (-135.6 ps at ``u_slice_4/ld_data[124]`` through six buffers of 80 to 140 ps each), the
+gather issue to the east slices (-100.6 ps), and the record window's select tree into ``gi_index`` (-68.6 ps).
+
+Global route
+------------
+
+With timing-driven global routing the router asked the timer for each net's slack inside maze routing, with clock
+reconvergence over the whole tree, and had not finished after 45 minutes (a stack taken with gdb ended in
+``grt::FastRouteCore::CalculatePartialSlack`` and ``sta::CheckCrpr::findCrpr``). With the clock nets' double
+spacing rule, the router took the rule off one net at a time (``GRT-0273``) and routed again. Both are off now,
+and the adjustment is 0.15. The route then ended in 12 minutes 54 seconds::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M3             1765684        889416           50.37%             0 /  3 / 159360
+    M5             1365482        741384           54.29%             0 /  4 / 39615
+    M7              911004        118773           13.04%             0 /  3 / 11962
+    Total          8036208       3534835           43.99%             5 / 10 / 211015
+
+.. image:: pictures/pingo_gse_congestion_1.png
+   :width: 80%
+
+The map (``flow/lib/congestion_map.py`` on the congestion report) puts all of it on vertical edges over the upper
+slice row and the north strip, spread evenly along x. The nets from the north pins cross the upper slices there,
+and their guides lie on the layers that the slices obstruct: of the guide boxes wholly inside that row, 1,221 are on
+M2, 876 on M3, 688 on M4, 359 on M5, 263 on M6 and 71 on M7. The router's resource table gives M7 about 29% of what
+its track pitch gives over the whole die, about the share of the die outside the slices, so it sees almost no M7
+capacity over a slice, where 2,136 nets need about a third of the free tracks. A second global route with every north
+port buffer moved into the top rows of the spine gave the same picture. Why the router sees no M7 over the slices
+was not settled in this pass.
+
+What failed or was not checked
+------------------------------
+
+The top has no detailed route, no GDS and no whole sign-off run in either mode. ``signoff run --early`` on the
+clock-tree database passed its five checks (lock, placement taps, exceptions, constrained, sdc, 74,930 timed
+endpoints). Flat timing and the scan shift simulation ran only on the clock-tree netlist of the top with the routed
+slice (see the README). The 10,247 hold buffers, the 700 ps insertion and the load broadcast are left for closure.
