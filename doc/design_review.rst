@@ -98,9 +98,11 @@ is still to run.
      - Ready and valid outputs, ``apb_pready`` and ``apb_irq`` are gated by
        the synchronized reset. Clock gate enables are forced on in reset.
        Minimum reset lengths are specified.
-     - reset runs in mid-traffic and at the minimum length, four-state
-       Icarus check, testbench on netlists from random starts
-     - open, four-state check and netlist runs
+     - reset runs in mid-traffic and at the minimum length, the four-state
+       Icarus check (``make four-state``), testbench on netlists from random
+       starts (sign-off ``gatesim``)
+     - four-state check passed; ``gatesim`` passed on the routed slice; the
+       top has no routed netlist yet
    * - R9
      - The APB flops sit among the spine's ``clk`` flops, which are clocked
        several hundred ps later, so a chain stitched by location loses a bit
@@ -108,8 +110,10 @@ is still to run.
      - medium
      - The ``pclk`` flops form chain 37 alone, any other change of clock has
        a lockup latch, and the shift constraints keep hold on every hop.
-     - scan shift simulation on the routed netlists, CI chain check
-     - open, needs the routed netlists
+     - scan shift simulation on the routed netlists (``make scan-shift``),
+       CI chain check
+     - passed on the routed slice and on the top's placed netlist with the
+       routed slice; the top has no routed netlist yet
    * - R10
      - Each slice carries 28 mW of macros, 2.3 W/mm\ :sup:`2`. Scaled from
        the kit's 1.3% at 1.6 W/mm\ :sup:`2` with 50 um bumps this gives about 2.3% at
@@ -118,7 +122,8 @@ is still to run.
      - The 3% is shared as 2.5% at the top and 0.5% in the slice. The top
        grid is sized for at least 3 W/mm\ :sup:`2` over the slice rows.
      - signoff ir at both levels
-     - open, needs the layout
+     - slice passed (0.341% VDD, 0.432% VSS against 0.5%); the top could
+       not be routed in this pass, so its run is open
    * - R11
      - Four pin channels of 10 um make the macro row 140.3 um, and four
        slices overflow a 560 um die. With 6 um channels a gather pair's 267
@@ -126,8 +131,10 @@ is still to run.
      - medium
      - 8 um macro channels (389 tracks, a 132.32 um row), slices 2.16 um
        apart, a die of about 565 x 280 um.
-     - CI floorplan check
-     - open, needs the layout
+     - CI floorplan check, slice routing and sign-off
+     - passed for the slice (routed with no violation, sign-off drc and
+       routing passed); slices stand 4.32 um apart on a 561.60 x 260.82 um
+       die
    * - S1
      - A START write that completes before the core has swapped lets a load
        sent right after it be written into the buffer that the swap then
@@ -173,7 +180,8 @@ is still to run.
      - One M7 strap pitch and offset in both floorplans, slices at multiples
        of the pitch, and the slice's IR run fed only at the M7 crossings.
      - signoff ir at both levels, CI floorplan check
-     - open, needs the layout
+     - slice passed with the M7 crossing points as sources (0.432%); the
+       top's run is open
    * - S6
      - A record whose color is never current waits without bound while
        younger records of other colors keep arriving, so no latency bound
@@ -212,7 +220,8 @@ findings are P1 to P7.
        loop, which needs 7 credits for one record per cycle and has 8. The
        planned size is corrected to the synthesis count.
      - synthesis size check, the placed count of each top layout run
-     - open, 37,153 to 38,032 cells at synthesis, placed count to come
+     - open: 38,411 cells at synthesis, 54,803 placed and 69,064 after the
+       clock tree (10,247 hold buffers) in run pd-top-3
    * - P2
      - Queue depth 8 gives no rate over depth 4 on the benchmark (0.976 at
        both with two beat registers) and adds about 2,000 cells per slice.
