@@ -41,7 +41,6 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=conflict",
       "+test=distance",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",

@@ -59,7 +59,7 @@ is still to run.
        ascending order gives 0 and descending 1.0.
      - medium
      - Lanes of one beat are taken and added in ascending lane order.
-     - ``conflict``
+     - ``distance``
      - passed
    * - R5
      - The drain of 2,048 nodes is longer than the benchmark sweep, so sweeps

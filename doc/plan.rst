@@ -788,13 +788,11 @@ than eight slices report it fails. The rate of ``workload`` must be at least
        ``gat_ready`` stall and after a multi-round record once the window
        and FIFO have emptied, and the rule for older records
      - ``FIGURE gather_latency_cycles``
-   * - ``conflict``
-     - records with two to eight nodes in one slice, a node named twice, and
-       repeated nodes in one scatter beat
-     -
    * - ``distance``
-     - same-node updates at every issue distance from 1 to 7, within one beat
-       and across beats, and at depths 2 and 4
+     - records with two to eight nodes in one slice, a node named twice, and
+       repeated nodes in one scatter beat, then same-node updates at every
+       issue distance from 1 to 7, within one beat and across beats, and at
+       depths 2 and 4
      -
    * - ``backpressure``
      - random valid and ready on every stream, ``gat_ready`` held low (the

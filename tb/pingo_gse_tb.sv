@@ -2890,7 +2890,10 @@ module pingo_gse_tb;
       "workload": test_workload();
       "latency": test_latency();
       "conflict": test_conflict();
-      "distance": test_distance();
+      "distance": begin
+        test_conflict();
+        test_distance();
+      end
       "backpressure": test_backpressure();
       "load_swap": test_load_swap();
       "apb": test_apb();
