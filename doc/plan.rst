@@ -922,7 +922,8 @@ estimate.
      - 561.60 x 260.82 um, floorplan of this revision's synthesis
    * - spine bus use of M4 and M6
      - 73%
-     - to be measured
+     - not measured: the top's global route of run pd-top-3 overflowed over
+       the upper slice row, so no route fixed the buses
    * - scatter queue depth
      - 4
      - 8
@@ -934,13 +935,17 @@ estimate.
      - 7 cycles (testbench ``latency``)
    * - static IR drop, top and slice
      - 2.5% and 0.5%
-     - to be measured
+     - slice 0.341% on VDD and 0.432% on VSS, an estimate on the macros'
+       typical views (sign-off run signoff-slice-4); top not run
    * - SLVT share
      - at most 28%
-     - to be measured
+     - slice 2.9% routed (run pd-slice-2); top with its slices 2.2% at the
+       clock tree (run pd-top-3)
    * - scan chain length, slice and top
      - about 750 and 2,600
-     - to be measured
+     - slice 1,000 and 1,001 (routed), slice chains at the top 1,002 and
+       1,003 with the retiming flops, top chains 2,612 on ``clk`` and 104 on
+       ``pclk`` (scan shift simulation on the placed top)
 
 RTL freeze
 ==========

@@ -9,7 +9,7 @@ controller and an APB register file. Eight hardened `pingo_slice` partitions eac
 banks (two `fakeram_256x64` each) and two accumulator banks (two `fakeregfile_128x64` each), 64 SRAMs in all. The
 target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) under the memory release that withdraws `fakeram_256x128`.
 
-![Top level after placement: upper slice row mirrored, spine, lower row](runs/pictures/pingo_gse_place_2.png)
+![Top level after placement (run pd-top-3): upper slice row mirrored, spine, lower row](runs/pictures/pingo_gse_place_3.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst); review findings
 and the runs that cover them are in [doc/design_review.rst](doc/design_review.rst), integration notes in
@@ -17,33 +17,45 @@ and the runs that cover them are in [doc/design_review.rst](doc/design_review.rs
 
 ## Status
 
-**Not signed off.** Both levels are synthesized at full size and placed at 1.0 GHz within the placed target
-(-50 ps at SS): the slice at +11.8 ps and the top at -18.5 ps. The slice is routed with a GDS and an abstract, and
-its first whole sign-off run passes 21 checks. The top's clock tree, routing and sign-off have not run yet. Figures
-below are from the commits named in each row.
+**`pingo_slice` is signed off; `pingo_gse` is not.** The slice's whole sign-off run, both modes at every corner,
+ends in `SIGNOFF PASS pingo_slice: 28 passed` (run signoff-slice-4 on the layout of commit 35c05bf's flow,
+recorded in commit 774161a). The top is placed and has its clock tree, but its global route ended with an
+overflow of 211,015 over the upper slice row (run pd-top-3, commit f5984c2), so it has no detailed route, GDS or
+whole sign-off run yet. The RTL is frozen at commit adfa272 (see the plan, RTL freeze). Figures below name their
+run and commit.
 
 | target | value | measured | run, commit |
 |---|---|---|---|
-| clock | 1.0 GHz at SS | slice: setup WNS +65.3 ps extracted, hold -22.5 ps (open) | pd-slice-1, 9d0f7ed |
-| | | top: placed WNS -18.5 ps, TNS -186 ps, hold -0.3 ps (not yet routed) | pd-top-2, 9b08d81 |
-| setup and hold with 5% OCV, 30/8 ps uncertainty | no negative slack | slice sign-off: setup -25.7 ps (slice_id path, fixed in adcd1d9), hold +0.4 ps | signoff-slice-1, 9d0f7ed |
-| sustained rate, benchmark mesh | at least 0.8 elements/cycle | 0.9764 | signoff bench, 3ac7025 |
-| gather latency | at most 8 cycles | 7 | signoff bench, 3ac7025 |
-| slice size | about 23,000 cells, queue depth 2 to 8 | 13,314 cells at depth 8 (synthesis) | synth-slice-d8, 9d0f7ed |
-| top size | about 18,000 cells (36,000 in the limits) | 38,381 at synthesis, 50,179 placed (open, review P1) | pd-top-2, 9b08d81 |
-| SLVT share | at most 28% of cells | slice 0.8%, top with slices 1.2% | check-vt on pd-slice-1 and pd-top-1 |
-| slice starting utilization | 54% | 53.6% | check-floorplan-slice, pd-slice-1 |
-| plain channels | at most 12 um | 8 um (slice macro channels), 4.32 um (between slices) | floorplans of pd-slice-1 and pd-top-1 |
-| static IR drop | 3% per rail (2.5% top, 0.5% slice) | top estimate 0.99% VDD, 1.89% VSS; slice not yet measured | pd-top-1 (estimate) |
-| withdrawn macro | 0 instances | 0 in both synthesized netlists | check-withdrawn |
-| DRC, LVS | no error beyond a stock block's | slice: pass; top: not routed | signoff-slice-1 |
+| clock, slice | 1.0 GHz at SS | setup +12.3 ps (func SS), hold +2.4 ps (func and shift FF), both modes and all corners met | signoff-slice-4, 35c05bf |
+| clock, top | 1.0 GHz at SS | clock tree: WNS -145.0 ps, TNS -48.9 ns at SS; global route: -373.6 ps setup, -271.5 ps hold (FF) (open) | pd-top-3, f5984c2 |
+| sustained rate, benchmark mesh | at least 0.8 elements/cycle | 0.9764 at depth 8 (0.9764 at 4, 0.7374 at 2 with `make bench-depth`) | signoff bench, 774161a |
+| gather latency | at most 8 cycles | 7 | signoff bench, 774161a |
+| slice size | about 23,000 cells | 13,430 at synthesis, 20,997 routed | signoff-slice-4, 35c05bf |
+| top size | about 18,000 cells (36,000 in the limits) | 38,411 at synthesis, 54,803 placed, 69,064 after the clock tree (open, review P1) | pd-top-3, 146da49 |
+| SLVT share | at most 28% of cells | slice 2.9% routed; top with its eight slices 2.2% of 237,040 cells at the clock tree (`check_vt`) | pd-slice-2 and pd-top-3 |
+| slice starting utilization | 54% | 53.7% | floorplan of pd-slice-2 |
+| plain channels | at most 12 um | 8 um (slice macro channels), 4.32 um (between slices) | floorplans of pd-slice-2 and pd-top-3 |
+| die | | slice 136.08 x 90.18 um, top 561.60 x 260.82 um (146,477 um2) | floorplans of pd-slice-2 and pd-top-3 |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.341% VDD, 0.432% VSS (estimate: typical-only macro views); top not run (open) | signoff-slice-4, 35c05bf |
+| withdrawn macro | 0 instances | 0 in the four netlists under build/ (both synthesized netlists and the routed slice's two) | `check-withdrawn`, 774161a |
+| DRC, LVS | no error beyond a stock block's | slice: pass; top: no GDS (open) | signoff-slice-4 |
+| coverage | 90% of lines and branches | slice 100% and 100%; top 100% lines, one exclusion | signoff-slice-4; CI |
 
 Figures that rest on the SRAMs' typical-only views (SRAM timing, macro power, IR) are estimates.
 
-Open items: the slice's extracted hold miss (the ECO stage is written, its run is not recorded yet) and its IR,
-power and parasitics checks, which need the corrected SPEF port naming; the top's clock tree, routing, GDS and
-sign-off; flat timing across both levels, the scan shift simulation and the four-state check on the routed
-netlists; and the top's size against the specification's figure.
+Open items:
+
+- The top's global route: the nets from the 2,136 north pins cross the upper slice row, and the router put them on
+  the layers that the slices obstruct, with almost no capacity on M7 there (runs, Top first route attempt). Until
+  that is solved the top has no route, GDS, whole sign-off run or `runs/signoff.csv` row.
+- The top's timing at the clock tree: the load broadcast to all eight slices from one register (-135.6 ps), the
+  gather issue to the east slices, the record window's select tree, about 700 ps of insertion with 11 root buffers,
+  and 10,247 hold buffers from the gated and ungated trees that part at the root.
+- Flat timing (`make flat-timing`) and the scan shift simulation (`make scan-shift`) ran only with the top's
+  clock-tree or placed netlist and the routed slice; neither has run on a routed top.
+- `make signoff` is written and its steps ran one by one in this revision; it has not run in one piece from a
+  clean checkout, and its top steps stop at the global route today.
+- The sign-off command's own pending list is `signoff/pending`; nothing in it starts with `tool:`.
 
 ## Building and testing
 
@@ -54,10 +66,15 @@ Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks at both levels, the slice flow through placement with its own checks, `signoff --early` on both levels, the floorplan, Vt and withdrawn-macro checks, the FP32 unit test and the rate model |
+| `make ci` | the test command: sign-off's lock, design, bench, mutation and coverage checks at both levels, the slice flow through placement with its own checks, `signoff --early` on both levels, the floorplan, Vt, withdrawn-macro and four-state checks, the FP32 unit test, the rate model and every own check on its cases |
+| `make signoff` | outside CI: both levels to GDS from a clean checkout (`signoff-build`), `signoff run --record` on the slice and the top, then the own scripts (`signoff-own`) |
 | `make kit` | the run-time copy of the ASAP7 platform under `build/kit`, without `fakeram_256x128` |
-| `make slice-final slice-abstract` | the slice to GDS and its abstract |
-| `make top-place` | the top through placement |
+| `make slice-final slice-abstract` | the slice to GDS and its abstract, one Liberty file a corner, each in a session of its own |
+| `make top-cts`, `make top-route`, `make top-final` | the top through its clock tree, routing and GDS with the slices merged |
+| `make power-sources` | the IR source points of both levels, from their floorplans, into `signoff/*.power.toml` |
+| `make flat-timing` | flat timing of both routed netlists in OpenSTA, each slice copy's SPEF by `read_spef -path`, SS and FF in both modes |
+| `make scan-shift` | a shift through every scan chain of the routed netlists in Icarus |
+| `make four-state` | the RTL from an all-X start in Icarus: no control output unknown after both resets |
 | `make bench` | every testbench run on the RTL |
 | `make bench-depth` | the `workload` and `distance` runs with every slice's scatter queue depth at 2 and 4 as well as the built 8, and the rate at each |
 | `make model` | the Murphi models (outside CI) |
