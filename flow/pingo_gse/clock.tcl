@@ -292,6 +292,17 @@ set ::clock_tree_built 1
 top_read_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The balanced tree is held while repair runs. Repair had buffered the long net from the root chain to the register
+# tree (three wire buffers, about 200 ps) after the slices were balanced against it, and flat timing of that netlist
+# on estimated wires put the slices' registers about 200 ps ahead of the top's.
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" || [$net getName] in {clk pclk}} {
+        $net setDoNotTouch 1
+        lappend clock_nets $net
+    }
+}
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 # A hold repair that runs out of buffers stops with an error; the stage still reports and saves what it reached.
@@ -308,6 +319,9 @@ if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 20} message]}
 top_read_sdc
 set_propagated_clock [all_clocks]
 
+foreach net $clock_nets {
+    $net setDoNotTouch 0
+}
 detailed_placement
 global_connect
 check_placement
