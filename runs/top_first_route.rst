@@ -11,13 +11,13 @@ first ECO. Slack is at SS with 5% OCV and 30 ps setup uncertainty.
 .. image:: pictures/pingo_gse_place_3.png
    :width: 80%
 
-=======================  ========  ==========  ===========  ========  ===========================
-stage                    cells     WNS (ps)    TNS (ps)     hold (ps) remark
-=======================  ========  ==========  ===========  ========  ===========================
-placement                54,803    -24.6       -1,118       0         ideal clocks
-clock tree               69,064    -145.0      -48,902      0         10,247 hold buffers
-global route             69,064    -373.6      -307,209     -271.5    overflow 211,015, stopped
-=======================  ========  ==========  ===========  ========  ===========================
+=======================  ========  ==========  ===========  ==========  ===========================
+stage                    cells     WNS (ps)    TNS (ps)     hold (ps)   remark
+=======================  ========  ==========  ===========  ==========  ===========================
+placement                54,803    -24.6       -1,118       0           ideal clocks
+clock tree               69,064    -145.0      -48,902      0           10,247 hold buffers
+global route             69,064    -373.6      -307,209     -271.5      overflow 211,015, stopped
+=======================  ========  ==========  ===========  ==========  ===========================
 
 Detailed routing was not started, so the top has no routed database, GDS or whole sign-off run.
 
@@ -85,10 +85,64 @@ capacity over a slice, where 2,136 nets need about a third of the free tracks. A
 port buffer moved into the top rows of the spine gave the same picture. Why the router sees no M7 over the slices
 was not settled in this pass.
 
+Flat timing and scan shift on the clock-tree netlist
+----------------------------------------------------
+
+With no routed top, ``make flat-timing`` ran on the top's clock-tree netlist, with parasitics estimated from the
+placement (``estimate_parasitics -placement -spef_file``) and the routed slice's netlist and SPEF for each of the
+eight copies. Before both files were written, 83 clock nets that the clock stage had named like their buffers were
+renamed. Every net with a load was annotated::
+
+    flat_timing: func ss: setup -174.4 ps, tns -27101.7 ps, 730 failing; hold -92.4 ps, tns -62804.7 ps, 1550 failing
+    flat_timing: func ff: setup 38.4 ps, tns 0.0 ps, 0 failing; hold -151.6 ps, tns -218229.2 ps, 5065 failing
+    flat_timing: shift ss: setup 514.3 ps, tns 0.0 ps, 0 failing; hold -92.4 ps, tns -62804.7 ps, 1550 failing
+    flat_timing: shift ff: setup 700.9 ps, tns 0.0 ps, 0 failing; hold -151.6 ps, tns -218224.8 ps, 5065 failing
+
+Of the 730 setup misses, 374 run from the top into a slice (worst ``u_load.bc_data[124]`` to
+``u_slice_4/u_gather.load_data[124]``), 194 are the top's own, 85 run from a slice to the top and 77 touch a port.
+No miss lies inside a slice. The hold misses are input ports and the top's own scan hops, and 88 (SS) and 698 (FF)
+run from a slice to the top. The paths show the cause of the boundary misses: the top's registers are clocked at
+about 866 ps and the slices' at 633 to 674 ps at SS, because repair had added three wire buffers (about 200 ps)
+between the root chain and the register tree after the slices were balanced. The clock stage now holds the tree
+while repair runs (commit ``4ade9a6``); the route of this pass ran on the database from before that fix.
+
+``make scan-shift-top`` on the same netlist with the routed slice passed every chain::
+
+    chains 0 to 31: 1,002 flops, or 1,003 and inverted for each slice's chain 3, on clk
+    chains 32 to 36: 2,612 flops on clk; chain 37: 104 flops on pclk; no lockup latch
+    45,236 of 45,244 flops on chains; the other 8 are the reset synchronizers' flops
+    scan_shift: pingo_gse PASS
+
+It took 1,447 s in Icarus with zero-delay cell models, so it checks order, length and polarity, and the shift hold
+is the flat-timing result above.
+
+Sign-off run of the top
+-----------------------
+
+``signoff run signoff/pingo_gse.toml -j 4`` with no final database::
+
+    SIGNOFF FAIL pingo_gse (not signed off): 7 passed; failed: antenna, sdc, constrained, exceptions; open: gatesim,
+    equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics,
+    slack, clocks, electrical, levels, record
+
+Passed: lock, size, design, bench, coverage, mutants, goals (``bench_elements_per_cycle`` 0.9764,
+``bench_gather_latency_cycles`` 7, 38,403 cells at synthesis). The four failures are checks that need the final
+database and had no pending row; they have one now. The mutation run left two survivors, both shown equivalent at
+the ports:
+
+- ``u_scheduler.oldest[1]`` inverted in the term of slot 3 of ``same_as_oldest``. It changes whether slot 3 counts
+  among the records of the oldest record's color, but the oldest record stays eligible through its own term and the
+  age matrix orders every pair of valid slots, so the pick is unchanged. A SymbiYosys k-induction proof (depth 2,
+  scratch copy of the scheduler, with invariants on ``free_slot`` and ``older``) showed ``pick`` and ``|eligible``
+  equal in every reachable state.
+- ``read_high`` of ``u_slice_4.u_accumulate`` stuck at 1. It only adds reads of the high accumulator bank, whose
+  output is used only one cycle after a read that the RTL makes as well, so no port shows it. A four-state random
+  comparison of 600,600 cycles found no output difference; there is no proof.
+
 What failed or was not checked
 ------------------------------
 
-The top has no detailed route, no GDS and no whole sign-off run in either mode. ``signoff run --early`` on the
-clock-tree database passed its five checks (lock, placement taps, exceptions, constrained, sdc, 74,930 timed
-endpoints). Flat timing and the scan shift simulation ran only on the clock-tree netlist of the top with the routed
-slice (see the README). The 10,247 hold buffers, the 700 ps insertion and the load broadcast are left for closure.
+At the time of this record the top has no detailed route and no GDS, and its whole sign-off run judged only the
+checks above. ``signoff run --early`` on the clock-tree database passed its five checks (lock, placement taps,
+exceptions, constrained, sdc, 74,930 timed endpoints). Flat timing and the scan shift simulation ran only on the
+clock-tree netlist of the top with the routed slice. The 10,247 hold buffers, the 700 ps insertion and the load broadcast are left for closure.
