@@ -1,5 +1,13 @@
 source flow/pingo_gse/top.tcl
 top_load route {ss ff}
+
+# A pass that takes the routed layout as it stands (ECO_SKIP=1) saves it unchanged.
+if {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP)} {
+    puts "eco: skipped, the routed layout is saved as it is"
+    flow_save pingo_gse eco
+    return
+}
+
 set ::clock_tree_built 1
 top_read_sdc
 set_propagated_clock [all_clocks]
@@ -7,6 +15,7 @@ set_dont_use $kit_dont_use
 top_routing_layers
 set block [ord::get_db_block]
 set out build/pingo_gse
+
 
 # parasitics of the routed layout, extracted at the end of routing
 # Extraction in this session would drop the router's patches from the database that is saved below.
