@@ -85,6 +85,23 @@ capacity over a slice, where 2,136 nets need about a third of the free tracks. A
 port buffer moved into the top rows of the spine gave the same picture. Why the router sees no M7 over the slices
 was not settled in this pass.
 
+Clock tree with the tree held, and the second route
+---------------------------------------------------
+
+The clock stage of commit ``4ade9a6`` holds every clock net while repair runs, so that no wire buffer lands between
+the balanced trunk and the register tree. On the same placement, with the slice's final views, it gave
+``cts: ss setup wns -110.5 tns -33283.5 ps`` (run ``pd-top-3b``) against -145.0 ps and -48,902 ps, with the slices
+within 15.1 ps of the register mean. Hold repair still added 10,670 buffers (7,364 endpoints), so the scan hops
+between the two trees are not settled by it.
+
+The global router blocks the top routing layer over a macro whose obstructions reach the layer below it. The slice
+obstructs M1 to M6, so with M7 as the top layer the router saw no M7 over the slices, and the nets from the north
+pins went over the obstructed layers. Small test designs with one real slice showed it: M7's resources fell from
+460,740 to 124,358 when the slice's M6 obstruction was present, and came back with M8 added to the range at no
+capacity. The route stage now routes globally on M2 to M8 with M8's adjustment at 1.0 and goes back to M2 to M7
+before detailed routing (commit ``b0b885a``). On the clock-tree database of ``pd-top-3`` that took the overflow
+from 211,015 to 73 (M2 12, M4 10, M6 51), with 1,514 guide boxes over the upper slice row on M7.
+
 Flat timing and scan shift on the clock-tree netlist
 ----------------------------------------------------
 

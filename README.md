@@ -45,12 +45,14 @@ Figures that rest on the SRAMs' typical-only views (SRAM timing, macro power, IR
 
 Open items:
 
-- The top's global route: the nets from the 2,136 north pins cross the upper slice row, and the router put them on
-  the layers that the slices obstruct, with almost no capacity on M7 there (runs, Top first route attempt). Until
-  that is solved the top has no route, GDS, whole sign-off run or `runs/signoff.csv` row.
-- The top's timing at the clock tree: the load broadcast to all eight slices from one register (-135.6 ps), the
-  gather issue to the east slices, the record window's select tree, about 700 ps of insertion with 11 root buffers,
-  and 10,247 hold buffers from the gated and ungated trees that part at the root.
+- The top's route: the global router blocks the top routing layer over a macro whose obstructions reach the layer
+  below it, so with M7 on top it saw no M7 over the slices and overflowed by 211,015 (run pd-top-3). Routing
+  globally on M2 to M8 with no capacity on M8 took the overflow to 73 (commit b0b885a); the detailed route, GDS and
+  whole sign-off run of the top follow from that run (runs, Top first route attempt).
+- The top's timing at the clock tree: -110.5 ps and -33.3 ns at SS once the tree is held during repair (run
+  pd-top-3b); the load broadcast to all eight slices from one register, the gather issue to the east slices, the
+  record window's select tree, about 700 ps of insertion with 11 root buffers, and over 10,000 hold buffers from the
+  gated and ungated trees that part at the root.
 - Flat timing (`make flat-timing`) and the scan shift simulation (`make scan-shift`) ran only with the top's
   clock-tree or placed netlist and the routed slice; neither has run on a routed top.
 - `make signoff` is written and its steps ran one by one in this revision; it has not run in one piece from a
