@@ -59,30 +59,12 @@ if {$overflow > $route_overflow_limit} {
 }
 
 # repair on global route parasitics
-# Setup is left to the ECO stage on extracted wires. At global route, with -364 ps and 3,403 endpoints to repair, the
-# setup pass of the first full pass had not finished after 8 minutes.
-repair_design
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
-top_read_sdc shift
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
-top_read_sdc
-set_propagated_clock [all_clocks]
-detailed_placement
-global_connect
-check_placement
-
-global_route -start_incremental
-set overflow [top_global_route -end_incremental \
-    -congestion_report_file build/pingo_gse/reports/congestion_incremental.rpt]
-estimate_parasitics -global_routing
+# Repair here called the incremental global router once for every buffer it placed, on 70,000 nets, and had not
+# finished after 8 minutes. The first full pass routes the netlist as the clock stage repaired it, and leaves the
+# rest to the ECO stage on extracted wires.
 top_routing_layers
 top_report global_route
 flow_save pingo_gse global_route
-puts "route: global route overflow $overflow after repair"
-if {$overflow > $route_overflow_limit} {
-    error "route: $overflow overflow after repair, so detailed routing is not started"
-}
 
 # Setup usually gains a few tens of ps from global to detailed routing, not more, so a run that is further off than
 # the floor stops here instead of spending the detailed route on it. The first full pass routes whatever its slack, so
