@@ -15,7 +15,7 @@ else
 TOP_SLICE_VIEWS := $(wildcard build/pingo_slice/abstract/pingo_slice.lef build/pingo_slice/abstract/pingo_slice_*.lib)
 endif
 
-.PHONY: top-synth top-slice-pins top-floorplan top-place top-cts top-route top-eco top-final top-ir
+.PHONY: top-synth top-slice-pins top-floorplan top-place top-cts top-global_route top-route top-eco top-final top-ir
 
 # synthesis, with the slice as a black box
 top-synth: $(TOP)/synth.v
@@ -78,7 +78,8 @@ endef
 
 $(eval $(call top_stage,place,place,$(TOP)/floorplan.odb,))
 $(eval $(call top_stage,cts,clock,$(TOP)/place.odb,))
-$(eval $(call top_stage,route,route,$(TOP)/cts.odb,))
+$(eval $(call top_stage,global_route,route,$(TOP)/cts.odb,))
+$(eval $(call top_stage,route,detail,$(TOP)/global_route.odb,))
 $(eval $(call top_stage,eco,eco,$(TOP)/route.odb,$(TOP)/route.spef))
 $(eval $(call top_stage,final,final,$(TOP)/eco.odb,flow/pingo_gse/stream.py flow/pingo_gse/picture.py \
 	$(wildcard build/pingo_slice/final.gds)))

@@ -79,27 +79,3 @@ if {$setup_ps < $route_setup_floor_ps} {
 
 # ASAP7's LEF has no antenna rules, so this finds nothing today. It stays so that a kit with rules is repaired.
 repair_antennas
-
-# fill ahead of detailed routing
-# Decap cells placed into a routed layout can break spacing to its wires, so the rows are filled first.
-filler_placement $kit_fill_cells
-global_connect
-check_placement
-
-# detailed route
-detailed_route -output_drc build/pingo_gse/reports/route_drc.rpt -droute_end_iter 64 -verbose 1 \
-    -bottom_routing_layer M2 -top_routing_layer M7
-set violations [drt::detailed_route_num_drvs]
-puts "route: $violations violations after detailed routing"
-global_connect
-flow_save pingo_gse route
-
-# parasitics and timing of the routed layout
-# The database is saved first, because extraction drops the router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-write_spef build/pingo_gse/route.spef
-foreach corner {ss ff} {
-    read_spef -corner $corner build/pingo_gse/route.spef
-}
-top_report route
