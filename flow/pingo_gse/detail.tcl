@@ -4,6 +4,21 @@ set_dont_use $kit_dont_use
 # The global route's guides are in the database, and detailed routing keeps to M2 to M7.
 top_routing_layers
 
+# The north pins' access guides that the global router left on M8 are moved to M7, the pins' own layer, because
+# detailed routing stops on a guide outside its range (DRT-0155).
+set m7 [[ord::get_db_tech] findLayer M7]
+set moved 0
+foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getName] eq "M8"} {
+            odb::dbGuide_create $net $m7 $m7 [$guide getBox] [$guide isCongested]
+            odb::dbGuide_destroy $guide
+            incr moved
+        }
+    }
+}
+puts "route: $moved guides moved from M8 to M7"
+
 # fill ahead of detailed routing
 # Decap cells placed into a routed layout can break spacing to its wires, so the rows are filled first.
 filler_placement $kit_fill_cells
