@@ -23,3 +23,4 @@ pd-top-3,146da49,pingo_gse,placement,-24.6,-1118,0,-,-,54803 cells,top_first_rou
 pd-top-3,146da49,pingo_gse,clock tree,-145.0,-48902,0,-,-,69064 cells,top_first_route
 pd-top-3,f5984c2,pingo_gse,global route (stopped),-373.6,-307209,-271.5,211015,-,69064 cells,top_first_route
 pd-top-3b,4ade9a6,pingo_gse,clock tree (tree held during repair),-110.5,-33284,0,-,-,69610 cells,top_first_route
+pd-top-3b,b0b885a,pingo_gse,global route,-310.6,-,-,109,-,69610 cells,top_first_route

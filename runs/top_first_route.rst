@@ -102,6 +102,13 @@ capacity. The route stage now routes globally on M2 to M8 with M8's adjustment a
 before detailed routing (commit ``b0b885a``). On the clock-tree database of ``pd-top-3`` that took the overflow
 from 211,015 to 73 (M2 12, M4 10, M6 51), with 1,514 guide boxes over the upper slice row on M7.
 
+The second route ran on the clock tree of ``pd-top-3b``. Global routing took 14 minutes 37 seconds and left an
+overflow of 109, and setup at SS on its wires was -310.6 ps. Repair at global route was dropped from this pass,
+because it called the incremental router for every buffer it placed and had not finished after 8 minutes. Detailed
+routing stopped twice before it began: ``detailed_route -bottom_routing_layer`` is refused by this OpenROAD
+(``DRT-0509``), and the global router had left 464 pin-access guides on M8 at the north edge (``DRT-0155``). Global
+and detailed routing are now stages of their own, and the detailed stage moves those guides to M7, the pins' layer.
+
 Flat timing and scan shift on the clock-tree netlist
 ----------------------------------------------------
 
