@@ -108,6 +108,11 @@ because it called the incremental router for every buffer it placed and had not 
 routing stopped twice before it began: ``detailed_route -bottom_routing_layer`` is refused by this OpenROAD
 (``DRT-0509``), and the global router had left 464 pin-access guides on M8 at the north edge (``DRT-0155``). Global
 and detailed routing are now stages of their own, and the detailed stage moves those guides to M7, the pins' layer.
+The detailed route then started on 12 threads. After 20 minutes its first iteration stood at::
+
+    Completing 60% with 42318 violations.
+
+It could not finish within this pass and was stopped, so no routed database or GDS of the top exists yet.
 
 Flat timing and scan shift on the clock-tree netlist
 ----------------------------------------------------
@@ -166,7 +171,6 @@ the ports:
 What failed or was not checked
 ------------------------------
 
-At the time of this record the top has no detailed route and no GDS, and its whole sign-off run judged only the
-checks above. ``signoff run --early`` on the clock-tree database passed its five checks (lock, placement taps,
+The top has no detailed route and no GDS, and its whole sign-off run judged only the checks above. ``signoff run --early`` on the clock-tree database passed its five checks (lock, placement taps,
 exceptions, constrained, sdc, 74,930 timed endpoints). Flat timing and the scan shift simulation ran only on the
 clock-tree netlist of the top with the routed slice. The 10,247 hold buffers, the 700 ps insertion and the load broadcast are left for closure.

@@ -19,19 +19,19 @@ and the runs that cover them are in [doc/design_review.rst](doc/design_review.rs
 
 **`pingo_slice` is signed off; `pingo_gse` is not.** The slice's whole sign-off run, both modes at every corner,
 ends in `SIGNOFF PASS pingo_slice: 28 passed` (run signoff-slice-4 on the layout of commit 35c05bf's flow,
-recorded in commit 774161a). The top is placed and has its clock tree, but its global route ended with an
-overflow of 211,015 over the upper slice row (run pd-top-3, commit f5984c2), so it has no detailed route, GDS or
-whole sign-off run yet. The RTL is frozen at commit adfa272 (see the plan, RTL freeze). Figures below name their
-run and commit.
+recorded in commit 774161a). The top is placed and has its clock tree, and it routes globally with an overflow of
+109 (run pd-top-3b, commit b0b885a), but its detailed route had not finished when this pass ended, so it has no
+GDS and its whole sign-off run judged only the checks that need no layout (7 passed). The RTL is frozen at commit
+adfa272 (see the plan, RTL freeze). Figures below name their run and commit.
 
 | target | value | measured | run, commit |
 |---|---|---|---|
 | clock, slice | 1.0 GHz at SS | setup +12.3 ps (func SS), hold +2.4 ps (func and shift FF), both modes and all corners met | signoff-slice-4, 35c05bf |
-| clock, top | 1.0 GHz at SS | clock tree: WNS -145.0 ps, TNS -48.9 ns at SS; global route: -373.6 ps setup, -271.5 ps hold (FF) (open) | pd-top-3, f5984c2 |
+| clock, top | 1.0 GHz at SS | clock tree: WNS -110.5 ps, TNS -33.3 ns at SS; global route: -310.6 ps setup, no repair (open) | pd-top-3b, b0b885a |
 | sustained rate, benchmark mesh | at least 0.8 elements/cycle | 0.9764 at depth 8 (0.9764 at 4, 0.7374 at 2 with `make bench-depth`) | signoff bench, 774161a |
 | gather latency | at most 8 cycles | 7 | signoff bench, 774161a |
 | slice size | about 23,000 cells | 13,430 at synthesis, 20,997 routed | signoff-slice-4, 35c05bf |
-| top size | about 18,000 cells (36,000 in the limits) | 38,411 at synthesis, 54,803 placed, 69,064 after the clock tree (open, review P1) | pd-top-3, 146da49 |
+| top size | about 18,000 cells (36,000 in the limits) | 38,411 at synthesis, 54,803 placed, 69,610 after the clock tree (open, review P1) | pd-top-3b, 4ade9a6 |
 | SLVT share | at most 28% of cells | slice 2.9% routed; top with its eight slices 2.2% of 237,040 cells at the clock tree (`check_vt`) | pd-slice-2 and pd-top-3 |
 | slice starting utilization | 54% | 53.7% | floorplan of pd-slice-2 |
 | plain channels | at most 12 um | 8 um (slice macro channels), 4.32 um (between slices) | floorplans of pd-slice-2 and pd-top-3 |
@@ -47,8 +47,9 @@ Open items:
 
 - The top's route: the global router blocks the top routing layer over a macro whose obstructions reach the layer
   below it, so with M7 on top it saw no M7 over the slices and overflowed by 211,015 (run pd-top-3). Routing
-  globally on M2 to M8 with no capacity on M8 took the overflow to 73 (commit b0b885a); the detailed route, GDS and
-  whole sign-off run of the top follow from that run (runs, Top first route attempt).
+  globally on M2 to M8 with no capacity on M8 took the overflow to 109 (commit b0b885a, run pd-top-3b). Detailed
+  routing then had about 42,000 violations at 60% of its first iteration after 20 minutes, and was stopped at the end
+  of the pass; repair at global route was left out of this pass (runs, Top first route attempt).
 - The top's timing at the clock tree: -110.5 ps and -33.3 ns at SS once the tree is held during repair (run
   pd-top-3b); the load broadcast to all eight slices from one register, the gather issue to the east slices, the
   record window's select tree, about 700 ps of insertion with 11 root buffers, and over 10,000 hold buffers from the
