@@ -922,8 +922,8 @@ estimate.
      - 561.60 x 260.82 um, floorplan of this revision's synthesis
    * - spine bus use of M4 and M6
      - 73%
-     - not measured: the top's global route of run pd-top-3 overflowed over
-       the upper slice row, so no route fixed the buses
+     - not measured: the top has no detailed route yet (run pd-top-3b
+       routed globally with an overflow of 109)
    * - scatter queue depth
      - 4
      - 8
