@@ -39,7 +39,7 @@ adfa272 (see the plan, RTL freeze). Figures below name their run and commit.
 | static IR drop | 0.5% slice, 2.5% top | slice 0.341% VDD, 0.432% VSS (estimate: typical-only macro views); top not run (open) | signoff-slice-4, 35c05bf |
 | withdrawn macro | 0 instances | 0 in the four netlists under build/ (both synthesized netlists and the routed slice's two) | `check-withdrawn`, 774161a |
 | DRC, LVS | no error beyond a stock block's | slice: pass; top: no GDS (open) | signoff-slice-4 |
-| coverage | 90% of lines and branches | slice 100% and 100%; top 100% lines, one exclusion | signoff-slice-4; CI |
+| coverage | 90% of lines and branches | slice 100% and 100%; top 100% (565 lines) and 100% (263 branches), one exclusion | signoff-slice-4; CI in a clean clone |
 
 Figures that rest on the SRAMs' typical-only views (SRAM timing, macro power, IR) are estimates.
 
