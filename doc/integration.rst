@@ -13,9 +13,11 @@ plan.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout and the installed tools
-(``make handoff``). The generated views are not kept in the repository, and
-the kit setup script is.
+``make signoff-build`` builds both levels from a clean checkout and the
+installed tools, and writes the views under ``build/``. The generated views
+are not kept in the repository, and the kit setup script is. The top's own
+LEF abstract and Liberty views are not built by the flow yet, and the top's
+GDS, netlists and SPEF wait for its first detailed route.
 
 .. list-table::
    :header-rows: 1
