@@ -108,11 +108,13 @@ because it called the incremental router for every buffer it placed and had not 
 routing stopped twice before it began: ``detailed_route -bottom_routing_layer`` is refused by this OpenROAD
 (``DRT-0509``), and the global router had left 464 pin-access guides on M8 at the north edge (``DRT-0155``). Global
 and detailed routing are now stages of their own, and the detailed stage moves those guides to M7, the pins' layer.
-The detailed route then started on 12 threads. After 20 minutes its first iteration stood at::
+The detailed route then started on 12 threads. Its first iteration took about 38 minutes and ended with::
 
-    Completing 60% with 42318 violations.
+    [INFO DRT-0199]   Number of violations = 81611.
 
-It could not finish within this pass and was stopped, so no routed database or GDS of the top exists yet.
+With routing iterations of that length it could not finish within this pass and was stopped in its second
+iteration, so no routed database or GDS of the top exists yet. The violation count calls for a look at where they
+lie before the next detailed route.
 
 Flat timing and scan shift on the clock-tree netlist
 ----------------------------------------------------

@@ -48,8 +48,8 @@ Open items:
 - The top's route: the global router blocks the top routing layer over a macro whose obstructions reach the layer
   below it, so with M7 on top it saw no M7 over the slices and overflowed by 211,015 (run pd-top-3). Routing
   globally on M2 to M8 with no capacity on M8 took the overflow to 109 (commit b0b885a, run pd-top-3b). Detailed
-  routing then had about 42,000 violations at 60% of its first iteration after 20 minutes, and was stopped at the end
-  of the pass; repair at global route was left out of this pass (runs, Top first route attempt).
+  routing ended its first iteration with 81,611 violations after about 38 minutes and was stopped in its second at
+  the end of the pass; repair at global route was left out of this pass (runs, Top first route attempt).
 - The top's timing at the clock tree: -110.5 ps and -33.3 ns at SS once the tree is held during repair (run
   pd-top-3b); the load broadcast to all eight slices from one register, the gather issue to the east slices, the
   record window's select tree, about 700 ps of insertion with 11 root buffers, and over 10,000 hold buffers from the
