@@ -74,6 +74,9 @@ check-cases:
 	expect pass python3 scripts/scan_shift.py tests/cases/scan_shift_good.v $(SCAN_MODELS) --out $(CI_OUT)/scan_good; \
 	expect "scan_out[1] shows no activity" \
 		python3 scripts/scan_shift.py tests/cases/scan_shift_bad.v $(SCAN_MODELS) --out $(CI_OUT)/scan_bad; \
+	expect pass python3 flow/lib/drc_map.py tests/cases/drc_map_good.rpt $(CI_OUT)/drc_good.png --die 561.6 260.82; \
+	expect "2 entries in the report, 1 read" \
+		python3 flow/lib/drc_map.py tests/cases/drc_map_bad.rpt $(CI_OUT)/drc_bad.png --die 561.6 260.82; \
 	expect pass env $(FLAT_CASE_ENV) $(FLAT_STA); \
 	expect "flat_timing_prefix_bad.spef on u_slice_0: 12 warnings" env $(FLAT_CASE_ENV) \
 		FLAT_SLICE_SPEF=tests/cases/flat_timing_prefix_bad.spef $(FLAT_STA); \

@@ -104,19 +104,13 @@ detailed_placement
 global_connect
 puts "clock: [llength $gates] clock gates split into [expr {[llength $gates] + $copies}]"
 
-# register trees of clk and pclk
-set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 80 -distance_between_buffers 150 \
-    -repair_clock_nets
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# slice trunk
-# Buffers about 70 um apart run east along the middle of the spine from the clk pin, one of them under each column of
-# slices at the x of their clock pins. Each slice's clock pin, at the middle of its pin edge, is driven from its
-# column's trunk net by a short chain of buffers on the spine row next to the pin, whose length sets the slice's
-# arrival.
+# H-tree along the spine
+# The clock runs from the pin to the middle of the spine and then splits four times into 16 taps, each in the middle
+# of a column 35 um wide, with a buffer at most 70 um from the one before it. Every tap has the same buffers and wire
+# lengths behind it, so the taps agree at every corner. The tree builder then makes a tree of its own from each tap
+# for the registers and clock gates of its column. The stock tree of run pd-top-3b was wire-dominated (stages of 60
+# to 130 ps), so that against the slices' cell-dominated chains it was balanced at SS only: flat timing and global
+# route put the top's registers 300 ps after a slice's at FF.
 set die [$block getDieArea]
 set spine_bottom [$die yMin]
 set spine_top [$die yMax]
@@ -156,31 +150,98 @@ proc clock_buffer {name master input x y} {
     return $net
 }
 
-set columns {}
-foreach iterm $slice_clocks {
-    set box [$iterm getBBox]
-    dict lappend columns [expr {([$box xMin] + [$box xMax]) / 2}] $iterm
-}
-set trunk_points {}
-set previous_x 0
-foreach x [lsort -integer [dict keys $columns]] {
-    set steps [expr {max(1, round(($x - $previous_x) / (70.0 * $dbu)))}]
+
+proc clock_line {prefix source x0 x1} {
+    set steps [expr {max(1, int(ceil(abs($x1 - $x0) / (70.0 * $::dbu))))}]
     for {set step 1} {$step <= $steps} {incr step} {
-        lappend trunk_points [expr {$previous_x + ($x - $previous_x) * $step / $steps}]
+        set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
+        set source [clock_buffer "${prefix}_$step" BUFx12_ASAP7_75t_L $source $x $::spine_middle]
     }
-    set previous_x $x
+    return $source
 }
-set source $clock_net
-set taps {}
-set index 0
-foreach x $trunk_points {
-    set source [clock_buffer "clock_trunk_$index" BUFx12_ASAP7_75t_L $source $x $spine_middle]
-    if {[dict exists $columns $x]} {
-        foreach iterm [dict get $columns $x] {
-            dict set taps $iterm [list $source "clock_trunk_$index" $x]
+
+# Returns the taps below a node as {net x} pairs, and notes each node of a level in ::tree_nodes.
+proc clock_split {prefix source x half depth} {
+    lappend ::tree_nodes($depth) [list $source $x]
+    if {$depth == 0} {
+        return [list [list $source $x]]
+    }
+    set taps {}
+    foreach side {w e} sign {-1 1} {
+        set child_x [expr {$x + $sign * $half}]
+        set child [clock_line "${prefix}$side" $source $x $child_x]
+        lappend taps {*}[clock_split "${prefix}$side" $child $child_x [expr {$half / 2}] [expr {$depth - 1}]]
+    }
+    return $taps
+}
+
+set die_width [expr {[$die xMax] - [$die xMin]}]
+set middle_x [expr {[$die xMin] + $die_width / 2}]
+set pin_box [[$block findBTerm clk] getBBox]
+set root_net [clock_line clock_h $clock_net [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $middle_x]
+set tree_taps [clock_split clock_h_ $root_net $middle_x [expr {$die_width / 4}] 4]
+puts "clock: [llength $tree_taps] taps of the H-tree"
+
+# each register and clock gate on clk to the tap of its column
+set tap_nets {}
+foreach tap $tree_taps {
+    lappend tap_nets [lindex $tap 0]
+}
+set moved 0
+foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal] || [string match clock_h_* [[$iterm getInst] getName]]} {
+        continue
+    }
+    set x [lindex [[$iterm getInst] getLocation] 0]
+    set best [lindex $tree_taps 0]
+    foreach tap $tree_taps {
+        if {abs([lindex $tap 1] - $x) < abs([lindex $best 1] - $x)} {
+            set best $tap
         }
     }
-    incr index
+    $iterm disconnect
+    $iterm connect [lindex $best 0]
+    incr moved
+}
+puts "clock: $moved clock pins moved to the taps"
+detailed_placement
+
+# column trees, the gated nets' trees and the pclk tree
+set cts_nets {}
+foreach net $tap_nets {
+    lappend cts_nets [$net getName]
+}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend cts_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+lappend cts_nets [[[$block findBTerm pclk] getNet] getName]
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 -distance_between_buffers 70 \
+    -clk_nets [join $cts_nets " "]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# slices from the nodes of the second level
+# The nodes of depth 2 stand about 70, 210, 351 and 491 um from the west edge, within a few microns of each column's
+# slice clock pins.
+set taps {}
+foreach iterm $slice_clocks {
+    set x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+    set best [lindex $::tree_nodes(2) 0]
+    foreach node $::tree_nodes(2) {
+        if {abs([lindex $node 1] - $x) < abs([lindex $best 1] - $x)} {
+            set best $node
+        }
+    }
+    set net [lindex $best 0]
+    foreach driver_iterm [$net getITerms] {
+        if {[$driver_iterm isOutputSignal]} {
+            dict set taps $iterm [list $net [[$driver_iterm getInst] getName] $x]
+        }
+    }
 }
 
 # a slice's chain of count buffers from its trunk net, the last one at the pin
@@ -217,9 +278,9 @@ puts [format "clock: slice insertion delay %.1f ps at SS" $slice_insertion]
 
 # balance
 # A slice's registers lag its pin by the insertion delay, so its pin is due at the mean arrival of the top's
-# registers less that delay. The trunk alone reaches the east slices later than that, so the registers' own tree is
-# first moved later by a chain of buffers at its root, enough for the latest slice on a chain of one buffer. Each
-# chain's length is then set from the measured delay a buffer until every slice is within 15 ps.
+# registers less that delay. If a slice is late on a chain of one buffer, every tap gets the same number of buffers
+# ahead of its column tree. Each chain's length is then set from the measured delay a buffer until every slice is
+# within 15 ps.
 set counts {}
 foreach iterm $slice_clocks {
     slice_chain $iterm [dict get $taps $iterm] 1
@@ -233,23 +294,26 @@ foreach iterm $slice_clocks {
     set early [expr {min($early, [mean_clock_arrival clk ss] - $slice_insertion - $pin_arrival)}]
 }
 set root_stages [expr {$early >= 15 ? 0 : int(ceil((15 - $early) / 22.0))}]
-puts [format "clock: the latest slice is %.1f ps early on one buffer, %d buffers at the register tree's root" \
-    $early $root_stages]
+puts [format "clock: the latest slice is %.1f ps early on one buffer, %d buffers at each tap" $early $root_stages]
 if {$root_stages} {
-    set root_loads {}
-    foreach iterm [$clock_net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clock_trunk_0"} {
-            lappend root_loads $iterm
+    set index 0
+    foreach tap $tree_taps {
+        lassign $tap net x
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
         }
-    }
-    lassign [[[lindex $root_loads 0] getInst] getLocation] root_x root_y
-    set source $clock_net
-    for {set stage 0} {$stage < $root_stages} {incr stage} {
-        set source [clock_buffer "clock_root_$stage" BUFx12_ASAP7_75t_L $source $root_x $root_y]
-    }
-    foreach iterm $root_loads {
-        $iterm disconnect
-        $iterm connect $source
+        set source $net
+        for {set stage 0} {$stage < $root_stages} {incr stage} {
+            set source [clock_buffer "clock_tap_${index}_$stage" BUFx12_ASAP7_75t_L $source $x $spine_middle]
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $source
+        }
+        incr index
     }
     detailed_placement
     estimate_parasitics -placement
@@ -305,6 +369,31 @@ foreach net [$block getNets] {
 }
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+# hold misses before repair, counted by the module or port of their start and end, with the worst of each pair
+proc hold_group {pin} {
+    set name [get_full_name $pin]
+    if {[regexp {^u_slice_\d} $name]} {
+        return slice
+    }
+    regexp {^([A-Za-z_]+)} $name -> name
+    return $name
+}
+set hold_pairs {}
+foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set key "[hold_group [get_property $end startpoint]] -> [hold_group [get_property $end endpoint]]"
+    set slack [get_property $end slack]
+    if {[dict exists $hold_pairs $key]} {
+        lassign [dict get $hold_pairs $key] count worst
+        dict set hold_pairs $key [list [incr count] [expr {min($worst, $slack)}]]
+    } else {
+        dict set hold_pairs $key [list 1 $slack]
+    }
+}
+foreach {key value} $hold_pairs {
+    lassign $value count worst
+    puts [format "clock: hold before repair: %-40s %6d endpoints, worst %.1f ps" $key $count $worst]
+}
+
 # A hold repair that runs out of buffers stops with an error; the stage still reports and saves what it reached.
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 20} message]} {
     puts "clock: functional hold repair stopped: $message"

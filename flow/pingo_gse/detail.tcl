@@ -26,7 +26,15 @@ global_connect
 check_placement
 
 # detailed route
-detailed_route -output_drc build/pingo_gse/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+# ROUTE_END_ITER bounds the router's iterations for a first dirty layout; the full count is the default. A
+# violation report is written after every iteration, so that where the violations lie can be read during the run.
+set end_iter 64
+if {[info exists ::env(ROUTE_END_ITER)]} {
+    set end_iter $::env(ROUTE_END_ITER)
+}
+puts "route: detailed routing up to iteration $end_iter"
+detailed_route -output_drc build/pingo_gse/reports/route_drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter $end_iter -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
 global_connect

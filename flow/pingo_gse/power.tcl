@@ -21,7 +21,11 @@ foreach layer {M8 M9} origin [lreverse $power_bump_origin] {
         -offset $offset -starts_with POWER
 }
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# Each rail meets an M7 strap every 0.54 um along it. A full-width stack there put a 0.5 um pad on M3 to M6 at
+# every crossing, which closes the strap's column to M3 and M5 and breaks the M4 and M6 tracks at the rails
+# (run pd-top-3b: 81,611 violations after the first detailed routing iteration, most on M2 to M4). Two cuts a
+# level carry the few microamperes of the rail's cells between two straps.
+add_pdn_connect -grid top -layers {M2 M7} -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 
 # The default V8 array breaks the stream's wire check, so its cuts are set further apart.

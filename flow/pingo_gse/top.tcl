@@ -37,8 +37,12 @@ proc top_scan_enable_pins {} {
     return [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "direction == input && name == SE"]
 }
 
+# Clock nets keep to M4 and above, whose resistance (12 to 20 ohm/um) is close to the M5 wire that the clock stage
+# builds the tree against. On M2 and M3 (36 to 46 ohm/um) the global route of run pd-top-3b put the gated and the
+# ungated trees 260 ps apart at SS; with M4 to M7 the same clock tree gave -221 ns of setup TNS against -375 ns, and
+# hold of -130 ps against -224 ps at SS.
 proc top_routing_layers {} {
-    set_routing_layers -signal M2-M7 -clock M2-M7
+    set_routing_layers -signal M2-M7 -clock M4-M7
     set_global_routing_layer_adjustment M2-M7 0.25
 }
 
