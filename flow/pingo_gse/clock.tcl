@@ -52,7 +52,8 @@ proc gate_clusters {sinks} {
     return [concat [gate_clusters [lrange $sorted 0 [expr {$half - 1}]]] [gate_clusters [lrange $sorted $half end]]]
 }
 
-set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+# Each copy drives its registers itself, without a tree of its own below it, so it is a size up from ICGx3.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -211,17 +212,96 @@ set cts_nets {}
 foreach net $tap_nets {
     lappend cts_nets [$net getName]
 }
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend cts_nets [[[$inst findITerm GCLK] getNet] getName]
-    }
-}
 lappend cts_nets [[[$block findBTerm pclk] getNet] getName]
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 -distance_between_buffers 70 \
     -clk_nets [join $cts_nets " "]
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# gated and ungated registers of a column
+# The tree builder puts a column's clock gates on one tree and its other registers on another, both from the tap,
+# and balances them only coarsely: on run pd-top-4's clock tree the gated registers came about 70 ps after the others
+# at SS (857 against 786 ps on average), the cause of most of the hold misses between neighbouring registers. The
+# earlier tree of each tap is moved later by buffers ahead of its root until the two agree within a buffer's delay.
+proc clock_sinks_below {inst} {
+    set pins {}
+    set stack [list $inst]
+    while {[llength $stack]} {
+        set inst [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set output [$inst findITerm GCLK]
+        } elseif {[$inst findITerm CLK] ne "NULL"} {
+            lappend pins "[$inst getName]/CLK"
+            continue
+        } else {
+            set output [$inst findITerm Y]
+        }
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend stack [$iterm getInst]
+            }
+        }
+    }
+    return $pins
+}
+
+proc clock_mean {pins corner} {
+    set total 0.0
+    set count 0
+    foreach pin [lrange $pins 0 39] {
+        set arrival [flow_arrival $pin $corner]
+        if {$arrival ne ""} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$count ? $total / $count : ""}]
+}
+
+set tap_index 0
+set column_buffers 0
+foreach tap $tree_taps {
+    set net [lindex $tap 0]
+    set roots {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set mean [clock_mean [clock_sinks_below [$iterm getInst]] ss]
+            if {$mean ne ""} {
+                lappend roots [list $iterm $mean]
+            }
+        }
+    }
+    set latest 0.0
+    foreach root $roots {
+        set latest [expr {max($latest, [lindex $root 1])}]
+    }
+    foreach root $roots {
+        lassign $root iterm mean
+        set stages [expr {int(round(($latest - $mean) / 22.0))}]
+        if {$stages < 1} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        $iterm disconnect
+        set source $net
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set source [clock_buffer "clock_column_${tap_index}_[incr column_buffers]" BUFx12_ASAP7_75t_L $source \
+                $x $y]
+        }
+        $iterm connect $source
+        puts [format "clock: tap %d: a tree %.1f ps ahead of the latest gets %d buffers" $tap_index \
+            [expr {$latest - $mean}] $stages]
+    }
+    incr tap_index
+}
+detailed_placement
 estimate_parasitics -placement
 
 # slices from the nodes of the second level
