@@ -1,0 +1,104 @@
+Top second route: clock H-tree, narrow spine stacks, first routed top
+=====================================================================
+
+Runs ``pd-top-4`` (the routed layout of this pass) and the clock-tree and global-route trials that led to it, all on
+the frozen RTL (commit ``adfa272``, the top's netlist of 38,411 cells at synthesis) and the slice views of run
+``signoff-slice-4``. Slack is in ps at SS with 5% OCV and 30 ps setup uncertainty unless a corner is named.
+
+Where the old clock tree lost its time
+--------------------------------------
+
+The global route of run ``pd-top-3b`` ended at -310.6 ps. Its worst paths, read in the stage report, showed two
+things. The capture clock of a port path reached the gated registers 260 ps after the ungated ones, though the clock
+stage had balanced them on estimated wires: the clock nets had been routed on M2 and M3 (36 to 46 ohm/um in the
+kit's layer table) while the tree was built against M5 (19 ohm/um). And on slice-to-top hold paths at FF, the top's
+register tree was wire-dominated (single stages of 60 to 225 ps) while a slice's clock is cell-dominated (its
+chain and its own tree), so the two, balanced at SS, were 300 ps apart at FF::
+
+      0.7  244.5 ^ u_slice_4/clk (pingo_slice)
+    192.0  436.5 v u_slice_4/ret_data[27] (pingo_slice)
+    ...
+    132.9  495.6 ^ clkbuf_3_1_0_clk/Y (BUFx12_ASAP7_75t_L)
+    ...
+          -174.3   slack (VIOLATED)
+
+Trials, each from one change, at global route (GR) with the same scripts otherwise:
+
+==========  ====================================================  =========  ============  ==============  ==============
+trial       change                                                overflow   setup WNS /   hold SS WNS /   hold FF WNS /
+                                                                             TNS (ns)      TNS (ns)        TNS (ns)
+==========  ====================================================  =========  ============  ==============  ==============
+pd-top-3b   as recorded in the first route attempt                109        -310.6 / -375  -224.1 / -263   -261.9 / -459
+b1          clock nets routed on M4 to M7 (same clock tree)       66         -351.4 / -221  -129.6 / -159   -174.3 / -303
+b2          b1, and the register trees hung from the trunk at     107        -328.6 / -342  -214.8 / -195   -223.6 / -377
+            the spine's middle (clock tree: -94.4 ps, 10,105
+            hold buffers)
+B           b1, narrow spine power stacks (new floorplan and      291        -333.7 / -395  -249.2 / -501   -272.9 / -721
+            placement), the stock clock stage (10,676 hold
+            buffers)
+C           B's placement, the H-tree clock stage                 258        -324.5 / -200  -104.3 / -32    -95.2 / -57
+            (7,252 hold buffers)
+==========  ====================================================  =========  ============  ==============  ==============
+
+b2 was dropped. Trial C is the clock tree of run ``pd-top-4``; the other changes of B and b1 are kept.
+
+Hold misses before repair, by module
+------------------------------------
+
+The clock stage now prints, before hold repair, the hold misses grouped by the module or port at each end. On
+trial B's stock tree (5,420 endpoints) the largest groups were inside the output FIFO (1,820, worst -66.8 ps),
+inside the scatter path (1,807, -69.5 ps), from the return path to the output FIFO (425) and from the slices to the
+return path (426, -58.8 ps). On trial C's H-tree the slice-to-return group fell to 95 (-17.1 ps) and the scan
+inputs' from -112.2 to -25.5 ps, but the scatter group stayed (1,781) and the total was 4,070.
+
+The clock arrivals of every register of trial C, read in a separate OpenROAD session, showed why: in every 35 um
+column the gated registers came about 70 ps after the ungated ones at SS (857.5 against 786.0 ps on average; 546.7
+against 506.2 at FF), because the tree builder puts a column's clock gates on one tree and its other registers on
+another and balances the two coarsely.
+
+The H-tree
+----------
+
+``flow/pingo_gse/clock.tcl`` (commit ``d531f03``) builds a balanced binary tree along the middle row of the spine:
+from the clk pin to the middle of the die, then four splits to 16 taps, each in the middle of a column 35 um wide,
+with BUFx12 buffers at most 70 um apart. Every tap has the same buffers and wire lengths behind it. Each register and
+clock gate on clk moves to its column's tap, and the tree builder builds only the column trees, the gated nets' trees
+and the pclk tree (``-clk_nets``). The slices hang from the four nodes of depth 2, which stand within 2 um of each
+column's slice clock pins, through chains of BUFx4 whose length is set as before. Every tap got five buffers ahead
+of its column tree to bring the registers to the slices' arrival; the registers' mean arrival is 740.5 ps at SS, and
+all eight slices came within 9.5 ps of it on chains of two buffers.
+
+The spine's power stacks
+------------------------
+
+Each M2 rail meets an M7 strap every 0.54 um along a strap, and pdngen had put a full-width stack there: a 0.5 um
+pad on M3, M4 and M5 at every crossing (13,004 stacks), which closes each strap's column to M3 and M5 and breaks the
+M4 and M6 tracks at the rails. ``add_pdn_connect -max_columns 2`` leaves two cuts a level (pads of 0.05 to 0.1 um).
+Two cuts carry the current of the rail's cells between two straps, a few microamperes. The first detailed routing
+iteration then ended with fewer violations (see below), but the count stayed high, so the stacks were not the main
+cause.
+
+Balancing each column's two trees (trial C3, after the routed run)
+------------------------------------------------------------------
+
+Commit ``0bbe330`` changes the clock stage again, after the clock tree of ``pd-top-4`` had been routed: the clock
+gate copies (now ICGx5) drive their registers without a tree of their own, and the earlier of each tap's two trees
+(gates and ungated registers) gets buffers ahead of its root until the two agree within a buffer (22 ps); the taps
+took one or two each. On trial C's placement:
+
+==========  ===========  =============  ==============  =========  ============  ==============  ==============
+trial       hold misses  hold buffers   clock tree      GR         GR setup      GR hold SS      GR hold FF
+            before                      setup WNS /     overflow   WNS / TNS     WNS / TNS       WNS / TNS
+            repair                      TNS                        (ns)          (ns)            (ns)
+==========  ===========  =============  ==============  =========  ============  ==============  ==============
+C           4,070        7,252          -98.1 / -53.5   258        -324.5 / -200  -104.3 / -32   -95.2 / -57
+C3          1,957        4,480          -62.7 / -27.7   9          -439.4 / -225  -131.3 / -57   -111.4 / -77
+==========  ===========  =============  ==============  =========  ============  ==============  ==============
+
+The cell count after the clock tree fell from 66,322 to 60,865. At global route the worst path of C3 is a drain path
+from ``u_drain.lane[0]`` to ``u_drain.drn_data[37]`` through two wires of 214 and 269 ps that no repair has buffered
+(repair is not run at global route, see below), launched from column 9 and captured in column 14 about 200 ps
+earlier: the H-tree's branches were routed with different detours in the crowded middle of the spine, so the taps
+that agree on estimated wires differ by about 110 ps on global-route wires (``clock_h_eww_1`` 72.4 ps against
+``clock_h_eee_1`` 39.9 ps at SS). Holding the H-tree's few nets to straight wires on M6 and M7 is the next step
+for the tree; C3 was not routed in detail in this pass.
