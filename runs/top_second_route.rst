@@ -102,3 +102,39 @@ earlier: the H-tree's branches were routed with different detours in the crowded
 that agree on estimated wires differ by about 110 ps on global-route wires (``clock_h_eww_1`` 72.4 ps against
 ``clock_h_eee_1`` 39.9 ps at SS). Holding the H-tree's few nets to straight wires on M6 and M7 is the next step
 for the tree; C3 was not routed in detail in this pass.
+
+Detailed route of pd-top-4
+--------------------------
+
+The detailed route ran on the global route of trial C (overflow 258) at 8 threads with ``ROUTE_END_ITER=3``, that is
+the first three iterations, so that a routed database, a GDS and a whole sign-off run exist in this pass, however
+dirty. The earlier detailed route on the global route of ``pd-top-3b`` was stopped in its second iteration to make
+room for it. The first iterations, against that earlier run on the old power stacks::
+
+    pd-top-3b  [INFO DRT-0199]   Number of violations = 81611.    (iteration 0, 40 min at 8 threads)
+    pd-top-4   [INFO DRT-0199]   Number of violations = 70900.    (iteration 0, 33 min)
+    pd-top-4   [INFO DRT-0199]   Number of violations = 25261.    (iteration 1)
+
+``flow/lib/drc_map.py`` on the router's report after the second iteration (24,860 entries; the router's count
+differs by a few hundred):
+
+.. image:: pictures/pingo_gse_drc_4_iter1.png
+   :width: 80%
+
+::
+
+    drc_map:    4818 Lef58EolKeepOut on M2
+    drc_map:    2660 Lef58EolKeepOut on M4
+    drc_map:    2491 Short on M3
+    drc_map:    2096 Lef58EolKeepOut on M3
+    drc_map:    1917 Short on M2
+    drc_map:     577 in the bin at x 260 um, y 130 um
+    drc_map:     546 in the bin at x 270 um, y 130 um
+    drc_map:     502 in the bin at x 300 um, y 130 um
+
+Two causes are read off it. The densest bins are the middle of the spine (x 260 to 330 um), where the placement
+is densest (40 to 59% in 10 um bins after the clock tree of ``pd-top-3b``, against a global 21%) and where every
+bus and the H-tree's trunk cross. And 41% of the violations lie within 0.54 um of an M7 strap's centre line, a
+fifth of the spine's width, so the strap columns with a stack at every rail crossing still crowd M2 to M4 after the
+stacks were narrowed. The next floorplan takes the rails up through narrow M5 straps and M6 straps, as the kit's
+own grid does, and the next placement spreads the middle of the spine.
