@@ -5,7 +5,7 @@ top_load route {ss ff}
 if {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP)} {
     puts "eco: skipped, the routed layout is saved as it is"
     flow_save pingo_gse eco
-    return
+    exit
 }
 
 set ::clock_tree_built 1
@@ -33,7 +33,7 @@ foreach {corner min_max} {ss max ss min ff min} {
 if {$clean} {
     puts "eco: no setup or hold miss on the routed layout, nothing to repair"
     flow_save pingo_gse eco
-    return
+    exit
 }
 
 # each net as its pins and their places, to find the wires that repair changes

@@ -21,11 +21,15 @@ foreach layer {M8 M9} origin [lreverse $power_bump_origin] {
         -offset $offset -starts_with POWER
 }
 add_pdn_connect -grid top -layers {M1 M2}
-# Each rail meets an M7 strap every 0.54 um along it. A full-width stack there put a 0.5 um pad on M3 to M6 at
-# every crossing, which closes the strap's column to M3 and M5 and breaks the M4 and M6 tracks at the rails
-# (run pd-top-3b: 81,611 violations after the first detailed routing iteration, most on M2 to M4). Two cuts a
-# level carry the few microamperes of the rail's cells between two straps.
-add_pdn_connect -grid top -layers {M2 M7} -max_columns 2
+# The rails reach the M7 straps through narrow M5 straps and M6 straps in the spine and the north strip, as the kit's
+# own grid does, rather than by a stack at every crossing of a rail and an M7 strap. Those stacks, even at two cuts
+# a level, held 41% of the violations after the second detailed-routing iteration of run pd-top-4 within 0.54 um of
+# a strap's centre line. The M5 and M6 straps stop at the slices, which are macros.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 11.88 -offset 0.300
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 12.0 -offset 0.513
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 
 # The default V8 array breaks the stream's wire check, so its cuts are set further apart.

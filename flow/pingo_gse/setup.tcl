@@ -50,6 +50,7 @@ set power_supply_volts 0.63
 set power_drop_limit_pct 2.5
 
 # placement
-# The spine's cells fill about a quarter of it. A target a little above that spreads the lanes' logic towards their
-# pins without pulling the scheduler apart.
-set place_density 0.35
+# The spine's cells fill about a fifth of it. At a target of 0.35 they reached 40 to 59% in 10 um bins at the middle
+# of the spine after the clock tree, where the detailed route's violations were densest (run pd-top-4); 0.30 spreads
+# them further along the spine.
+set place_density 0.30
