@@ -18,3 +18,4 @@ Records
 - `Top second placement <top_second_placement.rst>`_
 - `Slice second pass: route, ECO and sign-off <slice_second_pass.rst>`_
 - `Top first route attempt <top_first_route.rst>`_
+- `Top second route: clock H-tree, first routed top and its sign-off <top_second_route.rst>`_

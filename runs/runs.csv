@@ -24,3 +24,13 @@ pd-top-3,146da49,pingo_gse,clock tree,-145.0,-48902,0,-,-,69064 cells,top_first_
 pd-top-3,f5984c2,pingo_gse,global route (stopped),-373.6,-307209,-271.5,211015,-,69064 cells,top_first_route
 pd-top-3b,4ade9a6,pingo_gse,clock tree (tree held during repair),-110.5,-33284,0,-,-,69610 cells,top_first_route
 pd-top-3b,b0b885a,pingo_gse,global route,-310.6,-,-,109,-,69610 cells,top_first_route
+pd-top-b1,4ade9a6+route,pingo_gse,global route (clock nets on M4 to M7),-351.4,-221397,-174.3,66,-,69610 cells,top_second_route
+pd-top-b2,4ade9a6+clock,pingo_gse,global route (register trees from the trunk's middle),-328.6,-342443,-223.6,107,-,69042 cells,top_second_route
+pd-top-B,d531f03 (stock clock stage),pingo_gse,global route (narrow spine stacks),-333.7,-394802,-272.9,291,-,69618 cells,top_second_route
+pd-top-4,d531f03,pingo_gse,clock tree (H-tree),-98.1,-53508,0,-,-,66322 cells,top_second_route
+pd-top-4,d531f03,pingo_gse,global route,-324.5,-200065,-104.3,258,-,66322 cells,top_second_route
+pd-top-4,d531f03,pingo_gse,detailed route (iterations 0 to 3) and sign-off,-531.5,-438649,-131.1,-,2832,66322 cells,top_second_route
+pd-top-C3,0bbe330,pingo_gse,clock tree (columns balanced),-62.7,-27719,0,-,-,60865 cells,top_second_route
+pd-top-C3,0bbe330,pingo_gse,global route,-439.4,-225183,-131.3,9,-,60865 cells,top_second_route
+pd-top-D,cb0c370,pingo_gse,clock tree,-56.0,-15273,0,-,-,61893 cells,top_second_route
+pd-top-D,cb0c370,pingo_gse,global route,-350.5,-219544,-88.9,65,-,61893 cells,top_second_route

@@ -107,7 +107,7 @@ Detailed route of pd-top-4
 --------------------------
 
 The detailed route ran on the global route of trial C (overflow 258) at 8 threads with ``ROUTE_END_ITER=3``, that is
-the first three iterations, so that a routed database, a GDS and a whole sign-off run exist in this pass, however
+iterations 0 to 3, so that a routed database, a GDS and a whole sign-off run exist in this pass, however
 dirty. The earlier detailed route on the global route of ``pd-top-3b`` was stopped in its second iteration to make
 room for it. The first iterations, against that earlier run on the old power stacks::
 
@@ -138,3 +138,79 @@ bus and the H-tree's trunk cross. And 41% of the violations lie within 0.54 um o
 fifth of the spine's width, so the strap columns with a stack at every rail crossing still crowd M2 to M4 after the
 stacks were narrowed. The next floorplan takes the rails up through narrow M5 straps and M6 straps, as the kit's
 own grid does, and the next placement spreads the middle of the spine.
+
+The fourth iteration (iteration 3) took about ten minutes and left 2,832 violations, 2,740 in the sign-off run's
+count. The whole detailed route took 1 h 53 min at 8 threads, and the stage's timing on extracted wires was::
+
+    route: 2832 violations after detailed routing
+    route: 66322 cells
+    route: ss setup wns -531.5 tns -438648.7 ps
+    route: ss hold wns -131.1 tns -47711.9 ps
+    route: ff setup wns -149.5 tns -11131.2 ps
+    route: ff hold wns -110.8 tns -67638.7 ps
+
+.. image:: pictures/pingo_gse_drc_4_final.png
+   :width: 80%
+
+The ECO stage passed the routed database through unchanged (``ECO_SKIP=1``), since with setup 531 ps short no
+metal-only repair could close it; its early end stopped with an error on a top-level ``return`` and now exits
+(commit ``cb0c370``). The final stage wrote the GDS with the eight slices merged, the netlists and the SPEF. The layout, upper slices with the top's M7 wires over them, the spine
+filled:
+
+.. image:: pictures/pingo_gse_final_4.png
+   :width: 80%
+
+Whole sign-off run of the routed top
+------------------------------------
+
+``signoff run signoff/pingo_gse.toml -j 8 --record`` on this layout, both modes at every corner, took 42 minutes
+(drc 2,502 s). Its verdict was ``SIGNOFF FAIL`` with 7 checks passed: most failures were pending rows from the
+pass before, written when the top had no layout, under which nothing failed any more (gatesim, crossings,
+placement, macros, grid, antenna, power, ir, corners, parasitics, sdc, constrained, exceptions, levels, record).
+Those checks pass on this layout. What failed on the layout itself:
+
+=============  ======================================================================================================
+check          first run on the routed top
+=============  ======================================================================================================
+structure      8 unread inputs, ``apb_pwdata[31:24]``: COUNT holds bits 23:0 (interface specification, register
+               map), so they are listed under ``[[allow]]`` with that reason
+equiv, rtl     32 slice ``scan_in`` pins come from the flow's scan retiming flops, not from the ports
+routing        2,740 router violations
+drc            13,329 hits: 7,638 V6.S.1-2-3 on the spine's M6-to-M7 power vias (34 nm cut pitch; the floorplan of
+               ``cb0c370`` sets 78 nm), 5,344 M4.W.3 around y 220 um over the upper slice row (not traced in this
+               pass), the rest around the router's leftovers
+lvs            185 shorts, from the router's leftovers
+slack          setup -531.5 ps (func SS, ``u_drain.lane[0]`` to ``u_drain.drn_data[14]``), 3,140 endpoints; hold
+               -99.2 ps (SS, ``rec_data[37]`` to ``u_scheduler.slot_record[933]``), 943 endpoints; output setup
+               -169.2 ps (``u_reset_core.second`` to ``ld_ready``)
+clocks         port skew 142.6 ps at SS (at most 50); clock slew 150.2 ps at TT on 141 pins (at most 60)
+electrical     1,371 pins over the slew limit at SS, worst the clock gates' SE pins at 1.711 ns: the clock stage
+               splits the gates after the scan_en tree was built, and its repair runs with scan_en held at 0, so
+               the net is left unrepaired
+=============  ======================================================================================================
+
+Figures of the run: power 593.9 mW (the slices at 70.12 mW each from their own run), static IR drop 1.175% VDD
+(8.23 mV) and 1.347% VSS (9.43 mV) against 2.5%, with the slices' currents but estimated on the macros'
+typical-only views, cell area 10,538 um2, wire 1.99 m, die 146,480 um2.
+
+The pending list was rewritten from this run and the run repeated (see the README for its verdict).
+
+Own scripts on the routed top
+-----------------------------
+
+``make flat-timing`` (top and slice netlists, each slice copy's SPEF by ``read_spef -path``, one mode and corner a
+session, about 4 minutes each)::
+
+    flat_timing: func ss: setup -531.5 ps, tns -505135.6 ps, 4236 failing; hold -153.9 ps, tns -68060.9 ps, 1526 failing; 0 nets unannotated
+    flat_timing: func ff: setup -153.5 ps, tns -8413.9 ps, 245 failing; hold -122.8 ps, tns -82905.0 ps, 2484 failing; 0 nets unannotated
+    flat_timing: shift ss: setup 506.2 ps, tns 0.0 ps, 0 failing; hold -153.9 ps, tns -68060.9 ps, 1526 failing; 0 nets unannotated
+    flat_timing: shift ff: setup 705.0 ps, tns 0.0 ps, 0 failing; hold -122.8 ps, tns -82904.5 ps, 2484 failing; 0 nets unannotated
+
+``make scan-shift-top`` on the routed netlists (Icarus, zero-delay cells, 1,303 s)::
+
+    pingo_gse: 38 chains, 2740 shift cycles of 10 ns, seed 1
+    45244 flops: 45236 on chains, 0 scan flops and 8 plain flops on none
+    scan_shift: pingo_gse PASS
+
+Not run on this layout: an ECO, the full detailed-routing iteration count, and ``make signoff`` in one piece from a
+clean checkout.

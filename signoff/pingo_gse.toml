@@ -49,6 +49,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the widest register, COUNT, holds bits 23:0 of the APB write data (interface specification, register map); bits 31:24 are ignored on every write"
 [[coverage.exclude]]
 module = "gse_sweep"
 text = ["default: state_next = CLEAR"]
