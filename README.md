@@ -19,45 +19,46 @@ and the runs that cover them are in [doc/design_review.rst](doc/design_review.rs
 
 **`pingo_slice` is signed off; `pingo_gse` is not.** The slice's whole sign-off run, both modes at every corner,
 ends in `SIGNOFF PASS pingo_slice: 28 passed` (run signoff-slice-4 on the layout of commit 35c05bf's flow,
-recorded in commit 774161a). The top is placed and has its clock tree, and it routes globally with an overflow of
-109 (run pd-top-3b, commit b0b885a), but its detailed route had not finished when this pass ended, so it has no
-GDS and its whole sign-off run judged only the checks that need no layout (7 passed). The RTL is frozen at commit
-adfa272 (see the plan, RTL freeze). Figures below name their run and commit.
+recorded in commit 774161a). The top is routed and has a GDS with the slices merged (run pd-top-4, layout from the
+flow of commit d531f03, four detailed-routing iterations, 2,832 router violations left); its whole sign-off run, both
+modes at every corner, ended in SIGNOFF FAIL with 7 checks passed, 15 failing only on pending rows from before the
+layout existed (since removed) and equiv, rtl, routing, drc, lvs, slack, clocks and electrical open (commit
+ed3de56, runs/Top second route). The RTL is frozen at commit adfa272 (see the plan, RTL freeze). Figures below
+name their run and commit.
 
 | target | value | measured | run, commit |
 |---|---|---|---|
 | clock, slice | 1.0 GHz at SS | setup +12.3 ps (func SS), hold +2.4 ps (func and shift FF), both modes and all corners met | signoff-slice-4, 35c05bf |
-| clock, top | 1.0 GHz at SS | clock tree: WNS -110.5 ps, TNS -33.3 ns at SS; global route: -310.6 ps setup, no repair (open) | pd-top-3b, b0b885a |
+| clock, top | 1.0 GHz at SS | routed, no ECO: setup -531.5 ps (3,140 endpoints), hold -99.2 ps at SS in sign-off; flat timing hold -153.9 ps SS, -122.8 ps FF (open) | pd-top-4, d531f03 |
 | sustained rate, benchmark mesh | at least 0.8 elements/cycle | 0.9764 at depth 8 (0.9764 at 4, 0.7374 at 2 with `make bench-depth`) | signoff bench, 774161a |
 | gather latency | at most 8 cycles | 7 | signoff bench, 774161a |
 | slice size | about 23,000 cells | 13,430 at synthesis, 20,997 routed | signoff-slice-4, 35c05bf |
-| top size | about 18,000 cells (36,000 in the limits) | 38,411 at synthesis, 54,803 placed, 69,610 after the clock tree (open, review P1) | pd-top-3b, 4ade9a6 |
+| top size | about 18,000 cells (36,000 in the limits) | 38,403 at synthesis (sign-off count), 66,322 routed; 60,865 and 61,893 after the clock tree of the later trials C3 and D (open, review P1) | pd-top-4, d531f03 |
 | SLVT share | at most 28% of cells | slice 2.9% routed; top with its eight slices 2.2% of 237,040 cells at the clock tree (`check_vt`) | pd-slice-2 and pd-top-3 |
 | slice starting utilization | 54% | 53.7% | floorplan of pd-slice-2 |
 | plain channels | at most 12 um | 8 um (slice macro channels), 4.32 um (between slices) | floorplans of pd-slice-2 and pd-top-3 |
 | die | | slice 136.08 x 90.18 um, top 561.60 x 260.82 um (146,477 um2) | floorplans of pd-slice-2 and pd-top-3 |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.341% VDD, 0.432% VSS (estimate: typical-only macro views); top not run (open) | signoff-slice-4, 35c05bf |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.341% VDD, 0.432% VSS; top 1.175% VDD, 1.347% VSS (both estimates: typical-only macro views) | signoff-slice-4, 35c05bf; pd-top-4, d531f03 |
 | withdrawn macro | 0 instances | 0 in the four netlists under build/ (both synthesized netlists and the routed slice's two) | `check-withdrawn`, 774161a |
-| DRC, LVS | no error beyond a stock block's | slice: pass; top: no GDS (open) | signoff-slice-4 |
+| DRC, LVS | no error beyond a stock block's | slice: pass; top: 13,329 DRC hits and 185 shorts (open) | signoff-slice-4; pd-top-4 |
 | coverage | 90% of lines and branches | slice 100% and 100%; top 100% (565 lines) and 100% (263 branches), one exclusion | signoff-slice-4; CI in a clean clone |
 
 Figures that rest on the SRAMs' typical-only views (SRAM timing, macro power, IR) are estimates.
 
 Open items:
 
-- The top's route: the global router blocks the top routing layer over a macro whose obstructions reach the layer
-  below it, so with M7 on top it saw no M7 over the slices and overflowed by 211,015 (run pd-top-3). Routing
-  globally on M2 to M8 with no capacity on M8 took the overflow to 109 (commit b0b885a, run pd-top-3b). Detailed
-  routing ended its first iteration with 81,611 violations after about 38 minutes and was stopped in its second at
-  the end of the pass; repair at global route was left out of this pass (runs, Top first route attempt).
-- The top's timing at the clock tree: -110.5 ps and -33.3 ns at SS once the tree is held during repair (run
-  pd-top-3b); the load broadcast to all eight slices from one register, the gather issue to the east slices, the
-  record window's select tree, about 700 ps of insertion with 11 root buffers, and over 10,000 hold buffers from the
-  gated and ungated trees that part at the root.
-- Flat timing (`make flat-timing`) and the scan shift simulation (`make scan-shift`) ran only with the top's
-  clock-tree or placed netlist and the routed slice; neither has run on a routed top.
-- `make signoff` is written and its steps ran one by one in this revision; it has not run in one piece from a
-  clean checkout, and its top steps stop at the global route today.
+- The top's timing: setup -531.5 ps at SS on the routed layout, with no ECO and no repair after global route
+  (drain paths on unbuffered long wires; `u_slice_*/sc_ready` into the scatter path's clock gate enables across the
+  die), hold -99.2 ps at SS, port skew 142.6 ps, clock slew 150 ps at TT, and the clock gates' SE pins at 1.71 ns
+  (the scan_en net is not repaired after the clock stage splits the gates).
+- The top's route and drawing: 2,740 router violations after four iterations, 13,329 DRC hits (7,638 on the spine's
+  M6-to-M7 power vias, 5,344 M4.W.3 around y 220 um not yet traced), 185 LVS shorts. The flow of commit cb0c370
+  (M5 and M6 straps in the spine, placement target 0.30, clock columns balanced) halved the router's violations on
+  trial D (49,051 and 12,629 after the first two iterations, against 70,900 and 25,261); it has not been taken to
+  a GDS.
+- equiv and rtl: the slices' 32 scan_in pins come from the flow's scan retiming flops; those flops belong in the RTL.
+- `make signoff` is written and its steps ran one by one; it has not run in one piece from a clean checkout (the
+  top's detailed route alone takes about two hours).
 - The sign-off command's own pending list is `signoff/pending`; nothing in it starts with `tool:`.
 
 ## Building and testing
