@@ -214,3 +214,19 @@ session, about 4 minutes each)::
 
 Not run on this layout: an ECO, the full detailed-routing iteration count, and ``make signoff`` in one piece from a
 clean checkout.
+
+Trial D: detailed-routing probe
+-------------------------------
+
+Trial D (floorplan and placement of commit ``cb0c370``: M5 and M6 straps carry the spine's rails to M7, placement
+target 0.30, clock stage of ``0bbe330``) was routed in detail for two iterations at 4 threads (``ROUTE_END_ITER=1``)
+as a probe, in a build folder of its own::
+
+    [INFO DRT-0199]   Number of violations = 49051.     (pd-top-4: 70900)
+    [INFO DRT-0199]   Number of violations = 12629.     (pd-top-4: 25261)
+    route: ss setup wns -510.3 tns -374001.6 ps
+    route: ss hold wns -106.8 tns -16569.0 ps
+    route: ff setup wns -133.7 tns -5672.1 ps
+    route: ff hold wns -107.3 tns -31196.6 ps
+
+It was not taken to a GDS or a sign-off run in this pass.
