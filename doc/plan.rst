@@ -625,6 +625,14 @@ M7 and each VSS strap by 12 VSS straps, and V6 vias join them at every
 crossing. No point of an M6 strap is more than 5.4 um from a crossing of its
 own rail, or 9.2 um at the slice's east end.
 
+In the spine and the north strip the rails reach the M7 straps as in the
+kit's own grid: through M5 straps 0.12 um wide every 11.88 um and M6 straps
+0.288 um wide every 12.0 um, with V2 to V4 stacks only where a rail meets an
+M5 strap. A stack from M2 to M7 at every crossing of a rail and an M7 strap
+held 41% of the detailed router's violations (run pd-top-4). The V6 arrays
+between M6 and M7 have their cuts 78 nm apart, because the default array
+leaves 34 nm between cuts against the rule's 45 nm.
+
 The M8 and M9 straps are 1.6 um wide, VDD and VSS alternating, and each
 rail repeats every 5.556 um, a ninth of the bump pitch, so that a strap of
 the right rail lies under the centre of every bump. The IR sources of the
@@ -653,7 +661,7 @@ Clocking
 ========
 
 ``clk`` enters on the west edge at the middle of the spine. The top's clock
-step first splits every clock gate. Each gate becomes an ``ICGx3`` and is
+step first splits every clock gate. Each gate becomes an ``ICGx5`` and is
 cloned once for every cluster of at most 16 of its registers, found by
 halving the registers along the longer side of their box, and each copy
 stands at its cluster and drives it alone. Without the split, a gate whose
@@ -662,22 +670,33 @@ registers spread over up to 340 um of the spine gets a deep tree of its own
 of the launch of its enable. The register trees of ``clk`` and ``pclk`` are
 then built with the slice clock pins held off the net.
 
-The slices are clocked from a trunk of buffers about 70 um apart that runs
-east along the middle row of the spine from the ``clk`` pin, with one buffer
-under each column of slices at the x of their clock pins. Each slice's clock
-pin, at the middle of its pin edge, is driven from its column's trunk net by
-a chain of buffers on the spine row next to the pin. A slice's registers are
-clocked later than its pin by the slice's insertion delay, which is the
-latest clock tree path of its ``clk`` pin in its SS Liberty view. The
-earliest path is not used, because it belongs to the SRAM clocks, which lead
-the registers on purpose. The pin is therefore due at the mean register
-arrival of the top less the insertion delay. The trunk alone reaches the east
-slices later than that, so the top's register tree is first delayed by a
-chain of buffers at its root, enough for the latest slice on a chain of one
-buffer. Each slice's chain is then lengthened or shortened by the measured
-delay per buffer until the registers of every slice are within 15 ps of the
-top's mean register arrival. Flat timing across both levels checks the final
-balance.
+The top's registers and the slices are clocked from an H-tree along the
+middle row of the spine. From the ``clk`` pin a line of buffers reaches the
+middle of the die, and the tree then splits four times into 16 taps, each at
+the middle of a column 35 um wide, with a buffer at most 70 um from the one
+before it. Every tap has the same buffers and wire lengths behind it. Each
+register and clock gate on ``clk`` hangs from the tap of its column, and the
+tree builder makes a tree of its own from each tap. A column's gated and
+ungated trees are then brought within a buffer's delay of each other by
+buffers ahead of the earlier one.
+
+Each slice's clock pin, at the middle of its pin edge, is driven from the
+node of the second level nearest to it by a chain of buffers on the spine row
+next to the pin. A slice's registers are clocked later than its pin by the
+slice's insertion delay, which is the latest clock tree path of its ``clk``
+pin in its SS Liberty view. The earliest path is not used, because it
+belongs to the SRAM clocks, which lead the registers on purpose. The pin is
+therefore due at the mean register arrival of the top less the insertion
+delay. The top's taps are first delayed by a chain of buffers, enough for
+the latest slice on a chain of one buffer, and each slice's chain is then
+lengthened or shortened by the measured delay per buffer until every slice
+is within 15 ps of the top's mean register arrival.
+
+The tree is balanced on estimated wires, and the global route lengthens
+those in the crowded middle of the spine most. After the global route the
+taps' chains are therefore set again to their mean arrival on the routed
+wires, and the slices' chains to the new mean register arrival, by whole
+buffers. Flat timing across both levels checks the final balance.
 
 Inside the slice, the SRAM clock pins are clocked 100 ps ahead of the mean
 register arrival at SS, within 30 ps. Without that offset the 50 ps input
@@ -956,3 +975,22 @@ at this revision's synthesis), and the die that follows for the top is
 561.60 x 260.82 um, 146,477 um\ :sup:`2` (see Floorplan). From the freeze on,
 a change to rtl/ needs a reason from a layout or sign-off report, a review
 finding or a failing test, named in its commit message.
+
+Changes after the freeze, each with the report that asked for it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - change
+     - report
+     - module
+   * - the flops that retime each slice chain at the west scan pins move from
+       the layout flow into the RTL
+     - equiv and rtl of the top's sign-off run on run pd-top-4: the 32 slice
+       ``scan_in`` pins are driven by flops that the RTL does not have
+     - ``pingo_gse``
+   * - the drain's node select is one-hot, one AND-OR level over the head
+     - worst setup path of run pd-top-4 at func SS, -531.5 ps from
+       ``u_drain.lane[0]`` to ``u_drain.drn_data[14]``
+     - ``gse_drain``

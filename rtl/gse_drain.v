@@ -47,25 +47,35 @@ end
 // index. Nodes leave the head on registered state alone: a node taken while the output waits goes to the spare
 // register, and the head is not read again until the spare is empty. The head pops at the edge that takes its
 // eighth node.
-reg [2:0] lane;
+// The node select is one-hot, so that each of its bits gates 96 head bits in a single AND-OR level. As a binary
+// count its low bit reached 384 mux inputs through three mux levels, the worst setup path of run pd-top-4 (-531.5 ps
+// at SS, u_drain.lane[0] to u_drain.drn_data[14]).
+reg [7:0] lane;
 reg spare_valid;
 reg [95:0] spare_data;
-wire [95:0] lane_value = head_data[96*lane +: 96];
+reg [95:0] lane_value;
+
+integer node;
+always @(*) begin
+    lane_value = 96'd0;
+    for (node = 0; node < 8; node = node + 1)
+        lane_value = lane_value | ({96{lane[node]}} & head_data[96*node +: 96]);
+end
 
 wire take = head_valid & ~spare_valid;
 wire output_free = ~drn_valid_q | drn_ready;
 
-assign drain_pop = take & (lane == 3'd7);
+assign drain_pop = take & lane[7];
 assign drain_busy = drn_valid_q | spare_valid;
 
 always @(posedge clk) begin
     if (!rst_n) begin
-        lane <= 3'd0;
+        lane <= 8'd1;
         spare_valid <= 1'b0;
         drn_valid_q <= 1'b0;
     end else begin
         if (take)
-            lane <= lane + 3'd1;
+            lane <= {lane[6:0], lane[7]};
         spare_valid <= ~output_free & (spare_valid | take);
         if (output_free)
             drn_valid_q <= spare_valid | take;

@@ -86,6 +86,20 @@ endgenerate
 // scan chains of the top are stitched after synthesis
 assign scan_out[37:32] = 6'd0;
 
+// slice chain retiming
+// Each slice chain starts and ends in a flop on clk beside the west scan pins, because the slice's own first and last
+// scan flops stand up to 500 um from them, further than the scan port budget reaches. The layout places them there.
+reg [31:0] scan_in_retimed;
+reg [31:0] scan_out_retimed;
+wire [31:0] slice_scan_out;
+
+always @(posedge clk) begin
+    scan_in_retimed <= scan_in[31:0];
+    scan_out_retimed <= slice_scan_out;
+end
+
+assign scan_out[31:0] = scan_out_retimed;
+
 wire unused_scan_in = &{1'b0, scan_in[37:32]};
 
 // slice connections
@@ -354,8 +368,8 @@ pingo_slice u_slice_0 (
     .slice_id(3'd0),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[3:0]),
-    .scan_out(scan_out[3:0]),
+    .scan_in(scan_in_retimed[3:0]),
+    .scan_out(slice_scan_out[3:0]),
     .bank_sel(bank_sel),
     .gi_valid(gi_valid),
     .gi_lanes(gi_lanes),
@@ -380,8 +394,8 @@ pingo_slice u_slice_1 (
     .slice_id(3'd1),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[7:4]),
-    .scan_out(scan_out[7:4]),
+    .scan_in(scan_in_retimed[7:4]),
+    .scan_out(slice_scan_out[7:4]),
     .bank_sel(bank_sel),
     .gi_valid(gi_valid),
     .gi_lanes(gi_lanes),
@@ -406,8 +420,8 @@ pingo_slice u_slice_2 (
     .slice_id(3'd2),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[11:8]),
-    .scan_out(scan_out[11:8]),
+    .scan_in(scan_in_retimed[11:8]),
+    .scan_out(slice_scan_out[11:8]),
     .bank_sel(bank_sel),
     .gi_valid(gi_valid),
     .gi_lanes(gi_lanes),
@@ -432,8 +446,8 @@ pingo_slice u_slice_3 (
     .slice_id(3'd3),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[15:12]),
-    .scan_out(scan_out[15:12]),
+    .scan_in(scan_in_retimed[15:12]),
+    .scan_out(slice_scan_out[15:12]),
     .bank_sel(bank_sel),
     .gi_valid(gi_valid),
     .gi_lanes(gi_lanes),
@@ -458,8 +472,8 @@ pingo_slice u_slice_4 (
     .slice_id(3'd4),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[19:16]),
-    .scan_out(scan_out[19:16]),
+    .scan_in(scan_in_retimed[19:16]),
+    .scan_out(slice_scan_out[19:16]),
     .bank_sel(bank_sel),
     .gi_valid(gi_valid),
     .gi_lanes(gi_lanes),
@@ -484,8 +498,8 @@ pingo_slice u_slice_5 (
     .slice_id(3'd5),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[23:20]),
-    .scan_out(scan_out[23:20]),
+    .scan_in(scan_in_retimed[23:20]),
+    .scan_out(slice_scan_out[23:20]),
     .bank_sel(bank_sel),
     .gi_valid(gi_valid),
     .gi_lanes(gi_lanes),
@@ -510,8 +524,8 @@ pingo_slice u_slice_6 (
     .slice_id(3'd6),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[27:24]),
-    .scan_out(scan_out[27:24]),
+    .scan_in(scan_in_retimed[27:24]),
+    .scan_out(slice_scan_out[27:24]),
     .bank_sel(bank_sel),
     .gi_valid(gi_valid),
     .gi_lanes(gi_lanes),
@@ -536,8 +550,8 @@ pingo_slice u_slice_7 (
     .slice_id(3'd7),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[31:28]),
-    .scan_out(scan_out[31:28]),
+    .scan_in(scan_in_retimed[31:28]),
+    .scan_out(slice_scan_out[31:28]),
     .bank_sel(bank_sel),
     .gi_valid(gi_valid),
     .gi_lanes(gi_lanes),

@@ -69,6 +69,26 @@ foreach name {u_reset_core.first u_reset_core.second} {
     set x [expr {$x + [[$inst getMaster] getWidth]}]
 }
 
+# slice chain retiming flops
+# The RTL puts one flop on clk at each end of every slice chain. Each is taken out before the top's chains are
+# stitched, so that no top chain runs through it, and put back beside its west scan pin with its chain on both D and
+# SI, so that it shifts in either mode.
+set retime_flops {}
+foreach inst [$block getInsts] {
+    if {![regexp {^scan_(in|out)_retimed\\\[(\d+)\\\]$} [$inst getName] -> direction chain]} {
+        continue
+    }
+    set nets {}
+    foreach pin {CLK D SE QN} {
+        lappend nets [[$inst findITerm $pin] getNet]
+    }
+    lappend retime_flops [list [$inst getName] [$inst getMaster] "scan_$direction\[$chain\]" {*}$nets]
+    odb::dbInst_destroy $inst
+}
+if {[llength $retime_flops] != 64} {
+    error "place: [llength $retime_flops] slice chain retiming flops, 64 expected"
+}
+
 # first placement and scan chains
 # Chains 32 to 36 take the clk flops by location and chain 37 takes every pclk flop.
 global_placement -skip_io -density $place_density
@@ -79,99 +99,24 @@ for {set chain 32} {$chain < 37} {incr chain} {
 lappend chains [list "scan_in\[37\]" "scan_out\[37\]" pclk]
 scan_stitch $chains
 
-# scan retiming flops
-# Each slice chain starts and ends in one more scan flop on clk beside its west scan pins, because the slice's own
-# first and last flops are up to 500 um away, and the wire alone takes more than the port budget leaves. Each flop
-# takes its chain on both D and SI, so it shifts in either mode, and the chain is two bits longer and inverted twice
-# more.
-foreach inst [$block getInsts] {
-    if {[string match SDFHx1_* [[$inst getMaster] getName]]} {
-        set retime_master [$inst getMaster]
-        set enable_net [[$inst findITerm SE] getNet]
-        break
-    }
-}
 set retime_x [expr {[$die xMin] + round(2.0 * $dbu) / $site_width * $site_width}]
-
-proc port_buffer_on {net} {
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] eq "BUFx4_ASAP7_75t_L"} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
-proc retime_flop {name source clock_net port} {
-    set block [ord::get_db_block]
-    set flop [odb::dbInst_create $block $::retime_master $name]
-    set net [odb::dbNet_create $block "${name}_net"]
-    [$flop findITerm D] connect $source
-    [$flop findITerm SI] connect $source
-    [$flop findITerm SE] connect $::enable_net
-    [$flop findITerm CLK] connect $clock_net
-    [$flop findITerm QN] connect $net
-    set pin [$port getBBox]
+foreach flop $retime_flops {
+    lassign $flop name master port_name clock_net data_net enable_net output_net
+    set inst [odb::dbInst_create $block $master $name]
+    [$inst findITerm CLK] connect $clock_net
+    [$inst findITerm D] connect $data_net
+    [$inst findITerm SI] connect $data_net
+    [$inst findITerm SE] connect $enable_net
+    [$inst findITerm QN] connect $output_net
+    set pin [[$block findBTerm $port_name] getBBox]
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set y [lindex [lsort -command [list apply {{target a b} {
-        expr {abs($a - $target) - abs($b - $target)}}} $y] $::spine_rows] 0]
-    $flop setLocation $::retime_x $y
-    $flop setPlacementStatus FIRM
-    lappend ::held $flop
-    return $net
+        expr {abs($a - $target) - abs($b - $target)}}} $y] $spine_rows] 0]
+    $inst setLocation $retime_x $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
 }
-
-set retimed 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "pingo_slice"} {
-        continue
-    }
-    set clock_net [[$inst findITerm clk] getNet]
-    foreach iterm [$inst getITerms] {
-        set pin_name [[$iterm getMTerm] getName]
-        if {![regexp {^scan_(in|out)\[\d+\]$} $pin_name -> direction]} {
-            continue
-        }
-        set chain_net [$iterm getNet]
-        if {$direction eq "out"} {
-            # slice, flop, port buffer, port
-            set buffer ""
-            foreach load [$chain_net getITerms] {
-                if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] eq "BUFx4_ASAP7_75t_L"} {
-                    set buffer [$load getInst]
-                }
-            }
-            set port ""
-            if {$buffer ne ""} {
-                set port [lindex [[[$buffer findITerm Y] getNet] getBTerms] 0]
-            }
-        } else {
-            # port, port buffer, flop, slice
-            set buffer [port_buffer_on $chain_net]
-            set port ""
-            if {$buffer ne ""} {
-                set port [lindex [[[$buffer findITerm A] getNet] getBTerms] 0]
-            }
-        }
-        if {$port eq "" || ![regexp "^scan_$direction\\\[(\\d+)\\\]\$" [$port getName] -> chain]} {
-            error "place: [$inst getName]/$pin_name reaches no scan_$direction port through a port buffer"
-        }
-        if {$direction eq "out"} {
-            set net [retime_flop "scan_retime_$chain" $chain_net $clock_net $port]
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect $net
-        } else {
-            $iterm disconnect
-            set net [retime_flop "scan_retime_in_$chain" $chain_net $clock_net $port]
-            $iterm connect $net
-        }
-        incr retimed
-    }
-}
-if {$retimed != 64} {
-    error "place: $retimed slice scan pins retimed, 64 expected"
-}
-puts "place: $retimed scan retiming flops at the west pins"
+puts "place: [llength $retime_flops] slice chain retiming flops at the west pins"
 
 # placement and repair
 global_placement -timing_driven -density $place_density
