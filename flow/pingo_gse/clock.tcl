@@ -345,15 +345,7 @@ proc slice_chain {iterm tap count} {
 }
 
 # slice insertion delay
-# A slice's registers are clocked this long after its clock pin: the latest clock tree path of the pin in its SS
-# view. The earliest path is the SRAM clocks, which lead the registers on purpose, so it is not used.
-set channel [open $slice_libs(ss)]
-set text [read $channel]
-close $channel
-if {![regexp {pin\("clk"\).*?timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} \
-        $text -> slice_insertion]} {
-    error "clock: no clock tree path on the clk pin of $slice_libs(ss)"
-}
+set slice_insertion [top_slice_insertion]
 puts [format "clock: slice insertion delay %.1f ps at SS" $slice_insertion]
 
 # balance
@@ -482,6 +474,9 @@ if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 20} message]}
 # The chains' hops are timed only in shift, where the scan enable selects SI, so hold is repaired there as well.
 top_read_sdc shift
 set_propagated_clock [all_clocks]
+# The gate copies put their SE pins on the scan_en tree, which the functional mode holds constant, so its slew is
+# repaired here, where only the scan flops' own SE pins are held. Run pd-top-4 had the gates' SE pins at 1.71 ns.
+repair_design
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 20} message]} {
     puts "clock: shift hold repair stopped: $message"
 }

@@ -33,6 +33,19 @@ proc top_read_sdc {{mode func}} {
     set_max_transition 250 [current_design]
 }
 
+# A slice's registers are clocked this long after its clock pin: the latest clock tree path of the pin in its SS
+# view. The earliest path is the SRAM clocks, which lead the registers on purpose, so it is not used.
+proc top_slice_insertion {} {
+    set channel [open $::slice_libs(ss)]
+    set text [read $channel]
+    close $channel
+    if {![regexp {pin\("clk"\).*?timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} \
+            $text -> insertion]} {
+        error "no clock tree path on the clk pin of $::slice_libs(ss)"
+    }
+    return $insertion
+}
+
 proc top_scan_enable_pins {} {
     return [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "direction == input && name == SE"]
 }
