@@ -63,6 +63,13 @@ check-cases:
 	expect pass python3 scripts/check_vt.py tests/cases/vt_good.v; \
 	expect "SLVT 30.0% is over 28%" python3 scripts/check_vt.py tests/cases/vt_slvt_bad.v; \
 	expect "unparsed text" python3 scripts/check_vt.py tests/cases/netlist_unparsed_bad.v; \
+	expect pass python3 scripts/check_nested_macros.py tests/cases/nested_macros_good.txt \
+		tests/cases/nested_macros_top.def tests/cases/nested_macros_slice.def tests/cases/nested_macros.lef; \
+	expect "1 markers of M4.W.3 outside the slices' macros" python3 scripts/check_nested_macros.py \
+		tests/cases/nested_macros_outside_bad.txt tests/cases/nested_macros_top.def tests/cases/nested_macros_slice.def \
+		tests/cases/nested_macros.lef; \
+	expect "unparsed text" python3 scripts/check_nested_macros.py tests/cases/nested_macros_unparsed_bad.txt \
+		tests/cases/nested_macros_top.def tests/cases/nested_macros_slice.def tests/cases/nested_macros.lef; \
 	expect "pingo_slice FAIL, 15 problems" env CHECK_DESIGN=pingo_slice \
 		CHECK_PLACED=tests/cases/floorplan_slice_bad.def $(CHECKS_OPENROAD) scripts/check_floorplan.tcl; \
 	expect "pingo_gse FAIL, 16 problems" env CHECK_DESIGN=pingo_gse \
