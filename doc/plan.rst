@@ -903,6 +903,26 @@ and ``scan_out`` is ever X or Z, and it passes on the RTL of this revision
 in under 2 s. The data buses, which a valid or ``apb_pready`` qualifies, are
 not checked.
 
+The sign-off mutation check of the top passes with two surviving mutants,
+and both are equivalent, so no test can kill them:
+
+* Survivor 29 inverts ``oldest[1]`` in the term of ``same_as_oldest[3]`` in
+  the scheduler. Slots are filled one at a time, so exactly one ``oldest``
+  bit is set, and the oldest slot's own term is not mutated, so it stays
+  eligible. ``pick`` takes the oldest eligible slot, and adding or dropping
+  slot 3 changes neither ``pick`` nor ``|eligible``. A k-induction proof of
+  that on a copy of the scheduler with both versions side by side passed,
+  and the same proof with the oldest slot's own term inverted failed at step
+  5. The proof was run outside the repository.
+* Survivor 102 holds ``read_high`` of one slice's accumulator at 1, so the
+  high macros are read every cycle at the same address. ``word_high`` is
+  used only by the scatter path under ``m_addr[7]`` and by the drain under
+  ``drain_high``, and at each of those edges the unmutated design reads the
+  high macros too, so only power changes.
+
+All twelve runs were also made on both mutants with a hash of every output
+port at each clock edge, and the hashes equal those of the unmutated RTL.
+
 Planned and measured figures
 ============================
 
