@@ -78,7 +78,7 @@ endef
 
 $(eval $(call top_stage,place,place,$(TOP)/floorplan.odb,))
 $(eval $(call top_stage,cts,clock,$(TOP)/place.odb,))
-$(eval $(call top_stage,global_route,route,$(TOP)/cts.odb,))
+$(eval $(call top_stage,global_route,route,$(TOP)/cts.odb,flow/pingo_gse/clock_balance.tcl))
 $(eval $(call top_stage,route,detail,$(TOP)/global_route.odb,))
 $(eval $(call top_stage,eco,eco,$(TOP)/route.odb,$(TOP)/route.spef))
 $(eval $(call top_stage,final,final,$(TOP)/eco.odb,flow/pingo_gse/stream.py flow/pingo_gse/picture.py \

@@ -81,7 +81,7 @@ dict for {name items} $after {
     }
 }
 puts "eco: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/congestion_eco.rpt
 detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 puts "eco: [drt::detailed_route_num_drvs] violations after detailed routing"
 filler_placement $kit_fill_cells

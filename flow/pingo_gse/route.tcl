@@ -59,10 +59,59 @@ if {$overflow > $route_overflow_limit} {
     error "route: $overflow overflow after global route, so detailed routing is not started"
 }
 
-# repair on global route parasitics
-# Repair here called the incremental global router once for every buffer it placed, on 70,000 nets, and had not
-# finished after 8 minutes. The first full pass routes the netlist as the clock stage repaired it, and leaves the
-# rest to the ECO stage on extracted wires.
+# clock balance and repair on global route parasitics
+# Run pd-top-4 was routed as the clock stage left it, and lost 300 ps of setup from the clock stage to the global
+# route (trial D: -56 to -350 ps at SS). On trial D's global route the taps of the H-tree had spread from 18 to 78 ps,
+# latest in the middle of the spine, and the registers had moved 150 ps later against the slices. The clock nets are
+# held while repair runs, as in the clock stage.
+top_report global_route_unrepaired
+source flow/pingo_gse/clock_balance.tcl
+balance_clock [top_slice_insertion]
+set clock_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" || [$net getName] in {clk pclk}} {
+        $net setDoNotTouch 1
+        lappend clock_nets $net
+    }
+}
+# Edits made outside the resizer leave their nets on the estimator's list of stale nets, which an estimate from the
+# global route does not clear, and repair then refuses to start (EST-0104). An estimate from placement clears it.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+
+# Repair reroutes the nets that it changes by itself; the placement that follows each step goes between the
+# router's incremental calls.
+proc route_legalize {args} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion {*}$args
+    estimate_parasitics -global_routing
+}
+# A repair that stops is reported and the stage goes on, so that the layout is routed as it stands.
+if {[catch {repair_design} message]} {
+    puts "route: design repair stopped: $message"
+}
+route_legalize
+if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal} message]} {
+    puts "route: setup repair stopped: $message"
+}
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
+    puts "route: functional hold repair stopped: $message"
+}
+top_read_sdc shift
+set_propagated_clock [all_clocks]
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
+    puts "route: shift hold repair stopped: $message"
+}
+top_read_sdc
+set_propagated_clock [all_clocks]
+foreach net $clock_nets {
+    $net setDoNotTouch 0
+}
+route_legalize -congestion_report_file build/pingo_gse/reports/congestion_repair.rpt
+global_connect
+check_placement
+
 top_routing_layers
 top_report global_route
 flow_save pingo_gse global_route
