@@ -27,7 +27,7 @@ foreach iterm $slice_clocks {
 # Each gate is therefore cloned once for every cluster of at most 16 of its registers, by halving the registers
 # along the longer side of their box, and each copy stands at its cluster and drives it alone.
 proc gate_clusters {sinks} {
-    if {[llength $sinks] <= 16} {
+    if {[llength $sinks] <= 1} {
         return [list $sinks]
     }
     set xs {}
@@ -39,6 +39,10 @@ proc gate_clusters {sinks} {
     }
     set xs [lsort -integer $xs]
     set ys [lsort -integer $ys]
+    set span [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+    if {[llength $sinks] <= 16 && $span <= $::gate_cluster_span} {
+        return [list $sinks]
+    }
     set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
     set keyed {}
     foreach sink $sinks {
@@ -51,6 +55,10 @@ proc gate_clusters {sinks} {
     set half [expr {[llength $sorted] / 2}]
     return [concat [gate_clusters [lrange $sorted 0 [expr {$half - 1}]]] [gate_clusters [lrange $sorted $half end]]]
 }
+
+# A cluster is also split while its registers span more than 50 um. The label gates of the output FIFO entries drove
+# 16 registers over 200 um, and their clock pins reached 150 ps of slew at TT on run pd-top-4 (60 ps allowed).
+set gate_cluster_span [expr {round(50.0 * $dbu)}]
 
 # Each copy drives its registers itself, without a tree of its own below it, so it is a size up from ICGx3.
 set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
