@@ -122,8 +122,9 @@ is still to run.
      - The 3% is shared as 2.5% at the top and 0.5% in the slice. The top
        grid is sized for at least 3 W/mm\ :sup:`2` over the slice rows.
      - signoff ir at both levels
-     - slice passed (0.341% VDD, 0.432% VSS against 0.5%); the top could
-       not be routed in this pass, so its run is open
+     - passed: slice 0.341% VDD, 0.432% VSS against 0.5%; top 1.175% VDD,
+       1.347% VSS against 2.5% (sign-off ir on run pd-top-4; both estimates
+       on the macros' typical-only views)
    * - R11
      - Four pin channels of 10 um make the macro row 140.3 um, and four
        slices overflow a 560 um die. With 6 um channels a gather pair's 267
@@ -180,8 +181,9 @@ is still to run.
      - One M7 strap pitch and offset in both floorplans, slices at multiples
        of the pitch, and the slice's IR run fed only at the M7 crossings.
      - signoff ir at both levels, CI floorplan check
-     - slice passed with the M7 crossing points as sources (0.432%); the
-       top's run is open
+     - passed: slice with the M7 crossing points as sources (0.432%), top
+       with the bump sources (1.347%, run pd-top-4); CI floorplan check
+       passed
    * - S6
      - A record whose color is never current waits without bound while
        younger records of other colors keep arriving, so no latency bound

@@ -19,3 +19,4 @@ Records
 - `Slice second pass: route, ECO and sign-off <slice_second_pass.rst>`_
 - `Top first route attempt <top_first_route.rst>`_
 - `Top second route: clock H-tree, first routed top and its sign-off <top_second_route.rst>`_
+- `Top third route: RTL retiming flops, one-hot drain select, clock balance on routed wires <top_third_route.rst>`_

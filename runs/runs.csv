@@ -34,3 +34,9 @@ pd-top-C3,0bbe330,pingo_gse,clock tree (columns balanced),-62.7,-27719,0,-,-,608
 pd-top-C3,0bbe330,pingo_gse,global route,-439.4,-225183,-131.3,9,-,60865 cells,top_second_route
 pd-top-D,cb0c370,pingo_gse,clock tree,-56.0,-15273,0,-,-,61893 cells,top_second_route
 pd-top-D,cb0c370,pingo_gse,global route,-350.5,-219544,-88.9,65,-,61893 cells,top_second_route
+synth-top-5,3524725,pingo_gse,synthesis,-,-,-,-,-,37755 cells,top_third_route
+pd-top-5,3524725,pingo_gse,placement,-37.1,-5198,0,-,-,55063 cells,top_third_route
+pd-top-5,6922166,pingo_gse,clock tree,-122.0,-67525,0,-,-,62617 cells,top_third_route
+pd-top-5,01280fd,pingo_gse,global route (taps balanced; the stage before its last two fixes; no repair),-309.8,-231655,-90.4,49,-,62690 cells,top_third_route
+pd-top-E,01280fd,pingo_gse,global route of pd-top-5's clock tree with setup repair (hold repair stopped),-304.6,-231919,-86.2,49,-,-,top_third_route
+pd-top-F,4b6f063,pingo_gse,clock tree on pd-top-5's placement (gate clusters within 50 um),-118.8,-68293,0,-,-,61277 cells,top_third_route
