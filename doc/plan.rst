@@ -694,9 +694,9 @@ is within 15 ps of the top's mean register arrival.
 
 The tree is balanced on estimated wires, and the global route lengthens
 those in the crowded middle of the spine most. After the global route the
-taps' chains are therefore set again to their mean arrival on the routed
-wires, and the slices' chains to the new mean register arrival, by whole
-buffers. Flat timing across both levels checks the final balance.
+taps' chains are therefore lengthened to the latest tap's arrival on the
+routed wires, and the slices' chains to the new mean register arrival, by
+whole buffers. Flat timing across both levels checks the final balance.
 
 Inside the slice, the SRAM clock pins are clocked 100 ps ahead of the mean
 register arrival at SS, within 30 ps. Without that offset the 50 ps input
@@ -759,10 +759,12 @@ Scan is inserted by the team's own script, which swaps flops to SDFH cells
 and stitches chains by location. Each slice has 4 chains and the top 6, and
 the top brings out all 38 as ``scan_in[37:0]`` and ``scan_out[37:0]``.
 Slice *s* chain *c* is bit 4\ *s* + *c*, and the top's chains are bits 32
-to 37. Each slice chain passes one scan flop of the top beside its west
+to 37. Each slice chain passes one flop of the top's RTL beside its west
 ``scan_in`` pin and one beside its ``scan_out`` pin, because the slice's own
-first and last flops are up to 500 um from those pins. Such a chain is
-therefore two bits longer than the slice's own and inverted twice more.
+first and last flops are up to 500 um from those pins. Both take the chain
+on their data and scan inputs, so they shift in either mode and belong to no
+chain of the top. Such a chain is therefore two bits longer than the slice's
+own.
 
 The ``pclk`` flops form chain 37 on their own. The APB block sits among the
 spine's ``clk`` flops, whose clock arrives several hundred ps after ``pclk``,
