@@ -40,3 +40,4 @@ pd-top-5,6922166,pingo_gse,clock tree,-122.0,-67525,0,-,-,62617 cells,top_third_
 pd-top-5,01280fd,pingo_gse,global route (taps balanced; the stage before its last two fixes; no repair),-309.8,-231655,-90.4,49,-,62690 cells,top_third_route
 pd-top-E,01280fd,pingo_gse,global route of pd-top-5's clock tree with setup repair (hold repair stopped),-304.6,-231919,-86.2,49,-,-,top_third_route
 pd-top-F,4b6f063,pingo_gse,clock tree on pd-top-5's placement (gate clusters within 50 um),-118.8,-68293,0,-,-,61277 cells,top_third_route
+pd-top-5,01280fd,pingo_gse,detailed route (nine iterations) and sign-off,-387.8,-409480,-122.4,-,2,62690 cells,top_third_route

@@ -107,3 +107,75 @@ The clock pins over the 60 ps slew limit at TT in pd-top-4's sign-off run were t
 against -122.0 ps, and on placement estimates with M5 clock wires at TT the worst label-gate clock pin fell from 316
 to 72 ps and the pins over 60 ps from 737 to 450. The worst left is a tree leaf on the drain's output registers
 (140 ps). pd-top-5 does not have this change.
+
+Detailed route
+--------------
+
+pd-top-5's detailed route ran nine iterations (0 to 8) at 8 threads in 1 h 46 min and left 2 violations, against 2,832
+after four iterations on pd-top-4::
+
+    [INFO DRT-0199]   Number of violations = 54366.     iteration 0, 33.6 min
+    [INFO DRT-0199]   Number of violations = 14670.     iteration 1, 38.4 min
+    [INFO DRT-0199]   Number of violations = 12189.     iteration 2, 21.2 min
+    [INFO DRT-0199]   Number of violations = 333.       iteration 3, 10.2 min
+    [INFO DRT-0199]   Number of violations = 20.        iteration 4
+    [INFO DRT-0199]   Number of violations = 2.         iterations 7 and 8
+
+The two left are one short on M6 of ``net37542`` to VDD and to ``u_slice_3``'s obstruction at (556.6, 243.3) um,
+at the die's east edge. The ECO stage was skipped (``ECO_SKIP=1``). A trial of it on pd-top-5's routed database
+(trial G) stopped in setup repair::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_37130_/Y' and net '_23251_' ...
+
+.. image:: pictures/pingo_gse_final_5.png
+
+The layout of pd-top-5, with the slices' M7 straps and the top's M7 wires over them.
+
+Sign-off
+--------
+
+The whole sign-off run on pd-top-5 (both modes at SS, TT and FF) ended::
+
+    SIGNOFF FAIL pingo_gse (not signed off): 20 passed; failed: equiv, rtl, levels; open: routing, drc, lvs,
+    slack, clocks, electrical
+
+equiv and rtl passed every item and failed only on pending rows written for pd-top-4. levels failed because the
+slice's sign-off report is older than the RTL change of this run, though that change is in top-level files only.
+
+============  ====================================================  ======================================
+check         pd-top-4                                               pd-top-5
+============  ====================================================  ======================================
+equiv, rtl    32 slice ``scan_in`` pins differ                       pass
+routing       2,740 router violations                                2 (one short)
+drc           13,329 (7,638 V6.S.1-2-3, 5,344 M4.W.3, the rest       4,647 M4.W.3, all on the slices'
+              router leftovers)                                      SRAMs; nothing else
+lvs           185 shorts                                             1 short
+setup, SS     -531.5 ps, 3,140 endpoints                             -387.8 ps, 3,433 endpoints
+hold          -99.2 ps at SS                                         -119.6 ps at SS, -122.4 ps at FF
+port skew     142.6 ps at SS                                         116.8 ps at SS
+clock slew    150 ps at TT on 141 pins                               353 ps at TT on 2,061 pins
+electrical    1,371 slew pins, SE pins at 1.71 ns                    899 slew pins, the reset tie net at
+                                                                     2.37 ns
+IR drop       1.175% VDD, 1.347% VSS                                  1.538% VDD, 1.347% VSS
+power         593.9 mW                                               593.3 mW
+============  ====================================================  ======================================
+
+The clock slew is worse than pd-top-4's: the label registers' clock pins reach 353 ps at TT, which trial F's
+cluster limit addresses. The worst slew pins of the electrical check sit on one tie net that drives every slice's
+``slice_id`` pins and the core reset synchronizer's SETN pins across the die; each load wants its own tie cell.
+The rest are wire buffers' inputs on routed wires, which only a working ECO stage repairs.
+
+Own scripts on pd-top-5: the scan shift simulation passed on the routed netlists (``scan_shift: pingo_gse PASS``);
+flat timing gave func SS setup -388.8 ps and hold -166.3 ps, func FF setup -159.2 ps and hold -153.0 ps, and
+hold -166.3 and -153.0 ps in shift (FAIL, as listed); ``check_nested_macros.py`` on this run's markers: 4,647 of
+4,647 inside the slices' macros.
+
+What is open after this run
+---------------------------
+
+- An ECO stage that runs: repair on the extracted wires stops with RSZ-0074 when the incremental router is started
+  from the database's guides.
+- One tie cell for each ``slice_id`` and SETN load.
+- The clock's insertion delay and the port budgets' reference register, which give most of the setup miss, and the
+  gate clusters of trial F.
+- The short at the east edge.
