@@ -9,7 +9,7 @@ controller and an APB register file. Eight hardened `pingo_slice` partitions eac
 banks (two `fakeram_256x64` each) and two accumulator banks (two `fakeregfile_128x64` each), 64 SRAMs in all. The
 target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) under the memory release that withdraws `fakeram_256x128`.
 
-![Top level after placement (run pd-top-3): upper slice row mirrored, spine, lower row](runs/pictures/pingo_gse_place_3.png)
+![Routed top level (run pd-top-5): upper slice row mirrored, spine, lower row](runs/pictures/pingo_gse_final_5.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst); review findings
 and the runs that cover them are in [doc/design_review.rst](doc/design_review.rst), integration notes in
@@ -19,47 +19,51 @@ and the runs that cover them are in [doc/design_review.rst](doc/design_review.rs
 
 **`pingo_slice` is signed off; `pingo_gse` is not.** The slice's whole sign-off run, both modes at every corner,
 ends in `SIGNOFF PASS pingo_slice: 28 passed` (run signoff-slice-4 on the layout of commit 35c05bf's flow,
-recorded in commit 774161a). The top is routed and has a GDS with the slices merged (run pd-top-4, layout from the
-flow of commit d531f03, four detailed-routing iterations, 2,832 router violations left); its whole sign-off run, both
-modes at every corner, ended in SIGNOFF FAIL with 7 checks passed, 15 failing only on pending rows from before the
-layout existed (since removed) and equiv, rtl, routing, drc, lvs, slack, clocks and electrical open (commit
-ed3de56, runs/Top second route). The RTL is frozen at commit adfa272 (see the plan, RTL freeze). Figures below
-name their run and commit.
+recorded in commit 774161a). The top is routed with 2 router violations left and has a GDS with the slices merged
+(run pd-top-5: RTL of commit 3524725, route stage of commit 01280fd, nine detailed-routing iterations, no ECO). Its
+whole sign-off run, both modes at every corner, ended in SIGNOFF FAIL with 20 checks passed; equiv and rtl passed
+every item and failed only on pending rows of the run before; levels failed because the slice's report predates
+the top-level RTL change; routing, drc, lvs, slack, clocks and electrical are open (commit 11467e5, runs/Top third
+route). The RTL is frozen at commit adfa272, with two later changes that reports asked for (see the plan, RTL
+freeze). Figures below name their run and commit.
 
 | target | value | measured | run, commit |
 |---|---|---|---|
 | clock, slice | 1.0 GHz at SS | setup +12.3 ps (func SS), hold +2.4 ps (func and shift FF), both modes and all corners met | signoff-slice-4, 35c05bf |
-| clock, top | 1.0 GHz at SS | routed, no ECO: setup -531.5 ps (3,140 endpoints), hold -99.2 ps at SS in sign-off; flat timing hold -153.9 ps SS, -122.8 ps FF (open) | pd-top-4, d531f03 |
+| clock, top | 1.0 GHz at SS | routed, no ECO: setup -387.8 ps (3,433 endpoints), hold -119.6 ps at SS and -122.4 ps at FF in sign-off; flat timing setup -388.8 ps, hold -166.3 ps SS, -153.0 ps FF (open) | pd-top-5, 01280fd |
 | sustained rate, benchmark mesh | at least 0.8 elements/cycle | 0.9764 at depth 8 (0.9764 at 4, 0.7374 at 2 with `make bench-depth`) | signoff bench, 774161a |
 | gather latency | at most 8 cycles | 7 | signoff bench, 774161a |
 | slice size | about 23,000 cells | 13,430 at synthesis, 20,997 routed | signoff-slice-4, 35c05bf |
-| top size | about 18,000 cells (36,000 in the limits) | 38,403 at synthesis (sign-off count), 66,322 routed; 60,865 and 61,893 after the clock tree of the later trials C3 and D (open, review P1) | pd-top-4, d531f03 |
+| top size | about 18,000 cells (36,000 in the limits) | 37,747 at synthesis (sign-off count), 62,690 routed; 61,277 after the clock tree of trial F (open, review P1) | pd-top-5, 01280fd |
 | SLVT share | at most 28% of cells | slice 2.9% routed; top with its eight slices 2.2% of 237,040 cells at the clock tree (`check_vt`) | pd-slice-2 and pd-top-3 |
 | slice starting utilization | 54% | 53.7% | floorplan of pd-slice-2 |
 | plain channels | at most 12 um | 8 um (slice macro channels), 4.32 um (between slices) | floorplans of pd-slice-2 and pd-top-3 |
 | die | | slice 136.08 x 90.18 um, top 561.60 x 260.82 um (146,477 um2) | floorplans of pd-slice-2 and pd-top-3 |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.341% VDD, 0.432% VSS; top 1.175% VDD, 1.347% VSS (both estimates: typical-only macro views) | signoff-slice-4, 35c05bf; pd-top-4, d531f03 |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.341% VDD, 0.432% VSS; top 1.538% VDD, 1.347% VSS (both estimates: typical-only macro views) | signoff-slice-4, 35c05bf; pd-top-5, 01280fd |
 | withdrawn macro | 0 instances | 0 in the four netlists under build/ (both synthesized netlists and the routed slice's two) | `check-withdrawn`, 774161a |
-| DRC, LVS | no error beyond a stock block's | slice: pass; top: 13,329 DRC hits and 185 shorts (open) | signoff-slice-4; pd-top-4 |
+| DRC, LVS | no error beyond a stock block's | slice: pass; top: 4,647 M4.W.3 markers, all on the slices' SRAMs (listed as a fault of the sign-off command), and 1 short (open) | signoff-slice-4; pd-top-5 |
 | coverage | 90% of lines and branches | slice 100% and 100%; top 100% (565 lines) and 100% (263 branches), one exclusion | signoff-slice-4; CI in a clean clone |
 
 Figures that rest on the SRAMs' typical-only views (SRAM timing, macro power, IR) are estimates.
 
 Open items:
 
-- The top's timing: setup -531.5 ps at SS on the routed layout, with no ECO and no repair after global route
-  (drain paths on unbuffered long wires; `u_slice_*/sc_ready` into the scatter path's clock gate enables across the
-  die), hold -99.2 ps at SS, port skew 142.6 ps, clock slew 150 ps at TT, and the clock gates' SE pins at 1.71 ns
-  (the scan_en net is not repaired after the clock stage splits the gates).
-- The top's route and drawing: 2,740 router violations after four iterations, 13,329 DRC hits (7,638 on the spine's
-  M6-to-M7 power vias, 5,344 M4.W.3 around y 220 um not yet traced), 185 LVS shorts. The flow of commit cb0c370
-  (M5 and M6 straps in the spine, placement target 0.30, clock columns balanced) halved the router's violations on
-  trial D (49,051 and 12,629 after the first two iterations, against 70,900 and 25,261); it has not been taken to
-  a GDS.
-- equiv and rtl: the slices' 32 scan_in pins come from the flow's scan retiming flops; those flops belong in the RTL.
+- The top's timing: setup -387.8 ps at SS, mostly port paths whose budget is counted from a late gated register,
+  with derate on about 900 ps of clock insertion; hold -122.4 ps at FF on the scatter inputs; output setup -338.4
+  ps (head data to `gat_data`). The ECO stage stops with RSZ-0074 in setup repair, so nothing was repaired after
+  routing.
+- Clocks and electrical: port skew 116.8 ps against 50; clock slew 353 ps at TT on the output FIFO's label
+  registers (the 50 um gate-cluster limit of commit 4b6f063, trial F, is not in a routed run yet); the tie net of
+  every `slice_id` pin and the core reset synchronizer's SETN pins at 2.37 ns; wire buffers' inputs over the
+  slew limit.
+- One M6 short at the die's east edge (router violation, LVS short).
+- drc at the top: 4,647 M4.W.3 markers lie on the SRAMs inside the slices, whose metal the command leaves out at
+  the top (a `tool:` row in `signoff/pending`); `scripts/check_nested_macros.py` stands in and finds all of them
+  inside the slices' macros.
+- levels: the slice's sign-off run is repeated after the RTL change of commit 3524725, which touched top-level
+  files only.
 - `make signoff` is written and its steps ran one by one; it has not run in one piece from a clean checkout (the
   top's detailed route alone takes about two hours).
-- The sign-off command's own pending list is `signoff/pending`; nothing in it starts with `tool:`.
 
 ## Building and testing
 
