@@ -101,8 +101,8 @@ is still to run.
      - reset runs in mid-traffic and at the minimum length, the four-state
        Icarus check (``make four-state``), testbench on netlists from random
        starts (sign-off ``gatesim``)
-     - four-state check passed; ``gatesim`` passed on the routed slice; the
-       top has no routed netlist yet
+     - passed: four-state check; ``gatesim`` on the routed slice and on the
+       routed top (run pd-top-5)
    * - R9
      - The APB flops sit among the spine's ``clk`` flops, which are clocked
        several hundred ps later, so a chain stitched by location loses a bit
@@ -112,8 +112,8 @@ is still to run.
        a lockup latch, and the shift constraints keep hold on every hop.
      - scan shift simulation on the routed netlists (``make scan-shift``),
        CI chain check
-     - passed on the routed slice and on the top's placed netlist with the
-       routed slice; the top has no routed netlist yet
+     - passed on the routed slice and on the routed top with the routed
+       slice (run pd-top-5, 38 chains)
    * - R10
      - Each slice carries 28 mW of macros, 2.3 W/mm\ :sup:`2`. Scaled from
        the kit's 1.3% at 1.6 W/mm\ :sup:`2` with 50 um bumps this gives about 2.3% at
@@ -222,8 +222,8 @@ findings are P1 to P7.
        loop, which needs 7 credits for one record per cycle and has 8. The
        planned size is corrected to the synthesis count.
      - synthesis size check, the placed count of each top layout run
-     - open: 38,411 cells at synthesis, 54,803 placed and 69,064 after the
-       clock tree (10,247 hold buffers) in run pd-top-3
+     - open: 37,747 cells at synthesis and 62,690 routed in run pd-top-5;
+       61,277 after the clock tree of trial F
    * - P2
      - Queue depth 8 gives no rate over depth 4 on the benchmark (0.976 at
        both with two beat registers) and adds about 2,000 cells per slice.
