@@ -19,11 +19,13 @@ and the runs that cover them are in [doc/design_review.rst](doc/design_review.rs
 
 **`pingo_slice` is signed off; `pingo_gse` is not.** The slice's whole sign-off run, both modes at every corner,
 ends in `SIGNOFF PASS pingo_slice: 28 passed` (run signoff-slice-4 on the layout of commit 35c05bf's flow,
-recorded in commit 774161a). The top is routed with 2 router violations left and has a GDS with the slices merged
+recorded in commit 774161a). It was repeated on the same layout after the top-level RTL change of commit 3524725:
+`SIGNOFF PASS pingo_slice: 27 passed` (record not applicable), with the same recorded figures. The top is routed with 2 router violations left and has a GDS with the slices merged
 (run pd-top-5: RTL of commit 3524725, route stage of commit 01280fd, nine detailed-routing iterations, no ECO). Its
 whole sign-off run, both modes at every corner, ended in SIGNOFF FAIL with 20 checks passed; equiv and rtl passed
-every item and failed only on pending rows of the run before; levels failed because the slice's report predates
-the top-level RTL change; routing, drc, lvs, slack, clocks and electrical are open (commit 11467e5, runs/Top third
+every item and failed only on pending rows of the run before; levels failed because the slice's report predated
+the top-level RTL change (the slice's run has since been repeated and passes); routing, drc, lvs, slack, clocks
+and electrical are open (commit 11467e5, runs/Top third
 route). The RTL is frozen at commit adfa272, with two later changes that reports asked for (see the plan, RTL
 freeze). Figures below name their run and commit.
 
@@ -60,8 +62,6 @@ Open items:
 - drc at the top: 4,647 M4.W.3 markers lie on the SRAMs inside the slices, whose metal the command leaves out at
   the top (a `tool:` row in `signoff/pending`); `scripts/check_nested_macros.py` stands in and finds all of them
   inside the slices' macros.
-- levels: the slice's sign-off run is repeated after the RTL change of commit 3524725, which touched top-level
-  files only.
 - `make signoff` is written and its steps ran one by one; it has not run in one piece from a clean checkout (the
   top's detailed route alone takes about two hours).
 
