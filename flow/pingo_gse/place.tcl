@@ -45,6 +45,14 @@ foreach bterm [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b ge
 }
 puts "place: [llength $held] port buffers under the north pins"
 
+# tie cells
+# Synthesis leaves one tie cell of each kind for the whole top. Its net reached every slice's slice_id pins and the
+# reset synchronizers' SETN pins across the die, 2.37 ns of slew in run pd-top-5's sign-off, so each load gets a
+# tie cell of its own.
+foreach port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+    repair_tie_fanout -separation 1 $port
+}
+
 # core reset synchronizer
 # Its output gates the ready and valid ports along the whole north edge within their budgets, while rst_n reaches it
 # under a bound of a whole period, so it stands at the middle of the spine rather than beside the west pins.
