@@ -41,3 +41,4 @@ pd-top-5,01280fd,pingo_gse,global route (taps balanced; the stage before its las
 pd-top-E,01280fd,pingo_gse,global route of pd-top-5's clock tree with setup repair (hold repair stopped),-304.6,-231919,-86.2,49,-,-,top_third_route
 pd-top-F,4b6f063,pingo_gse,clock tree on pd-top-5's placement (gate clusters within 50 um),-118.8,-68293,0,-,-,61277 cells,top_third_route
 pd-top-5,01280fd,pingo_gse,detailed route (nine iterations) and sign-off,-387.8,-409480,-122.4,-,2,62690 cells,top_third_route
+pd-top-H,5db3c63,pingo_gse,placement with a tie cell for each load,-20.4,-140,0,-,-,55200 cells,top_third_route

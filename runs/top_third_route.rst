@@ -175,7 +175,9 @@ What is open after this run
 
 - An ECO stage that runs: repair on the extracted wires stops with RSZ-0074 when the incremental router is started
   from the database's guides.
-- One tie cell for each ``slice_id`` and SETN load.
+- One tie cell for each ``slice_id`` and SETN load: the place stage now runs ``repair_tie_fanout``. Trial H
+  (pd-top-5's floorplan) placed 24 TIEHI and 20 TIELO cells, and ended at -20.4 ps at SS against pd-top-5's
+  -37.1 ps. It has not been routed.
 - The clock's insertion delay and the port budgets' reference register, which give most of the setup miss, and the
   gate clusters of trial F.
 - The short at the east edge.
