@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned 18,000 cells of the top's own logic; ceiling at twice that
+# the top's own logic at synthesis, slices excluded; sign-off holds it to 1.5 times this count
 cells = 36000
 
 # 2.5% of the 3% static drop budget; each partition holds the other 0.5%
@@ -115,3 +115,8 @@ min = 0.8
 [[goal]]
 figure = "bench_gather_latency_cycles"
 max = 8
+
+# outline at RTL freeze: 561.60 x 260.82 um, the slices at 54% starting utilization in two rows of four
+[[goal]]
+figure = "die_area_um2"
+max = 146480

@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned 23,000 cells; ceiling at twice that
+# one slice at synthesis; sign-off holds it to 1.5 times this count
 cells = 46000
 
 # 0.5% of the 3% static drop budget; the top level holds the other 2.5%
@@ -33,3 +33,8 @@ uncertainty_ns = [0.008, 0.030]
 [power]
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeregfile_128x64 = 4.0
+
+# outline at RTL freeze: 136.08 x 90.18 um, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12272
