@@ -307,3 +307,173 @@ that they hold:
 * the drain read and its +0 write never colliding, and the sweep end with a
   beat taken at the last edge
 * the SRAM clock 60 ps early against the macro input hold
+
+Closure changes
+===============
+
+The routed top missed setup by 415 ps at its core reset flop, 195 ps at
+``gat_ready`` and 373 ps at the gather data ports, with 1.0 to 1.16 ns of
+clock insertion and clock pin slews over the limit. The changes to the plan
+that answer them (the core reset's distribution stage, the FIFO control
+copies and the ``sca_ready`` copies, the lane regions, the faster H-tree and
+the smaller clock clusters) were reviewed in the same way, from the
+requirements and the changed plan alone, and gave cases C1 to C14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 25 20 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - C1
+     - With the distribution stage the load unit first runs one edge later,
+       so ``ld_ready`` rises at the fourth or fifth ``clk`` edge after
+       ``rst_n`` rises, against the third or fourth that the Load section
+       gave. A ready register that met the old edge would take a load while
+       the load port is still in reset.
+     - high
+     - The Load section gives the fourth or fifth edge. Every ready register
+       resets to 0, so a port is never ready before its unit runs.
+     - ``reset_core`` with ``ld_valid`` held across the release and the node
+       read back
+     - testbench check being added
+   * - C2
+     - A drain that ends in the cycle before ``rst_n`` falls lets the sweep
+       controller, not yet reset, set done for one cycle. The pulse reaches
+       the unreset status synchronizer in 1 of 10 ``pclk`` phases, so
+       ``STATUS.done`` reads 1, ``apb_irq`` pulses and ``CYCLES`` is loaded,
+       against the outcome of ``rst_n`` alone.
+     - high
+     - The sweep controller takes the synchronizer's output directly, as
+       before the change.
+     - ``reset_core`` with ``rst_n`` falling in the cycles around the last
+       drain transfer at several ``pclk`` phases
+     - testbench check being added
+   * - C3
+     - The distribution flops have equal inputs, and the control copies
+       equal next-state logic, so synthesis can merge each group into one
+       register and ``gat_ready`` again reaches all 896 head selects.
+       Equivalence would still pass.
+     - high
+     - Each flop and copy has a keep attribute (each ``sca_ready`` copy in an
+       always block of its own, since one vector with a keep attribute was
+       still merged into one bit). The testbench checks that the copies
+       agree in every run.
+     - the synthesized netlist's register names (31 distribution flops, 9
+       control copies and 8 ready copies found), testbench agreement check
+     - names counted by hand on the synthesis of this change; no own check
+       yet
+   * - C4
+     - The distribution flops sample a signal that falls asynchronously, and
+       the far ones are 210 to 270 um from the synchronizer. When ``rst_n``
+       falls within that wire delay of an edge, the centre units reset one
+       edge before the far lanes, so "every register is reset from the
+       second edge" is false.
+     - low
+     - The plan and the reset table say the second or third edge. The
+       8-cycle ``clk`` share of the minimum length covers three edges.
+     - reasoning; a gate-level reset run is not made
+     - fixed in the text
+   * - C5
+     - The ready and valid ports fall only after their gate and wire delay,
+       up to about 0.6 ns, so a load can still complete at the first edge
+       after ``rst_n`` falls and is then dropped.
+     - low
+     - The plan states the gate delay. The Load rule that a load near the
+       reset may or may not be written covers the window.
+     - reasoning
+     - fixed in the text
+   * - C6
+     - The changed plan listed 40 flops with one for the FIFO control but
+       named nine copies, and did not say which copy gives ``gat_valid``,
+       the credit return and the empty condition.
+     - low
+     - The label's copy gives ``gat_valid``, the tag and color and the pop
+       that returns a credit, the FIFO's own flop resets the credit counter,
+       and the sweep takes the synchronizer directly, 39 flops in all.
+     - netlist names
+     - fixed in the text
+   * - C7
+     - ``gat_ready`` runs 299 to 421 um from the centre pins to the copies
+       of lanes 0 and 7, 399 to 551 ps with a clock gate on the head, against
+       520 ps.
+     - high
+     - The head registers have no clock gate (an enable multiplexer, as for
+       every port register), which takes the gate's setup and clock lead off
+       the path. The margin is still small and is read from each stage's
+       report.
+     - timing of ``gat_ready`` after the clock tree and global route
+     - open, measured in the runs
+   * - C8
+     - Port skew is not only the skew between the lanes' taps. A column's
+       gated and ungated trees may differ by a buffer, and the taps are
+       balanced by whole buffers, so 60 to 140 ps can add up against 50.
+     - high
+     - No port register is behind a clock gate. The port registers' earliest
+       and latest arrival are reported at each stage, and balancing them as
+       one group is left for the next run if the report needs it.
+     - port register arrivals in each stage report, sign-off port skew
+     - open, measured in the runs
+   * - C9
+     - The drain reads the head at the east end, so 96 to 672 wires from
+       the lane regions cross the spine west of lane 7's region, which the
+       spine table leaves out.
+     - high
+     - The spine table counts them. Global route shows whether the cut
+       overflows.
+     - global route congestion at that cut
+     - open, measured in the runs
+   * - C10
+     - A slice pin hung on the node directly adds about 290 um of wire to one
+       buffer and lands 16 to 21 ps early.
+     - low
+     - Every slice pin has a chain of at least one buffer.
+     - the clock step's slice balance report
+     - fixed in the plan
+   * - C11
+     - The lane's content and area were overstated (about 1,190 flops, not
+       1,300, and 630 um\ :sup:`2` at the top's density, not 900).
+     - low
+     - The plan restates them from the placement.
+     - lane counts in the placement log
+     - fixed in the plan
+   * - C12
+     - If the regions keep other cells out, the west end has only 3.7 um
+       for the APB block and the scan retiming flops, and the H-tree's
+       buffers stand inside lane regions.
+     - low
+     - The regions are inclusive.
+     - placement
+     - fixed in the plan
+   * - C13
+     - The Timing section's port paths (100 to 180 um, record bits 200 to
+       275 um) no longer match the region geometry.
+     - low
+     - The section is written again from the region geometry.
+     - port budget reports
+     - fixed in the plan
+   * - C14
+     - The 20 um cluster bound was not derived: scaling run pd-top-6's 130
+       to 170 ps linearly gives 52 to 68 ps at 20 um, against 60 ps.
+     - low
+     - The clock step and the routed top report the worst clock pin slew
+       at TT, and the bound is set from those figures.
+     - clock pin slew after the clock step and routing
+     - open, measured in the runs
+
+The review worked the following cases through the changed plan and found
+that they hold: the 40 ns minimum of ``rst_n`` and ``presetn``, alone and
+together; every transfer taken internally while the ports are gated, which
+reset clears or CLEAR rewrites, apart from C2; the release, at which every
+unit and slice first runs at the same edge; the credit loop (7 of 8 credits)
+and the 7-cycle gather latency, to which the copies add no stage; the nine
+copies' agreement apart from C4; the insertion arithmetic (544 um and 8
+stages, 0.59 to 0.70 ns of mean register arrival); the second-level node,
+reached at about 330 ps; the balance at TT and FF (slices 6 and 11 ps
+early); the data port budgets with the new insertion; the strips left for
+the registers that face the slices; the crossbar lane selects (538 to
+650 ps); and the remaining spine area with inclusive regions.

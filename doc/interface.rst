@@ -496,7 +496,7 @@ the idle gather buffer. ``ld_ready`` is low while ``rst_n`` is asserted and
 during the swap, and high otherwise, so loads are accepted in every other
 phase, CLEAR included. It falls at the edge that takes a START and rises 8
 edges later, so no load is accepted in the 8 cycles of the swap. After
-``rst_n`` it rises at the third or fourth ``clk`` edge after ``rst_n`` rises.
+``rst_n`` it rises at the fourth or fifth ``clk`` edge after ``rst_n`` rises.
 Of two loads into one node before a START, the later one stays.
 
 ``STATUS.bank`` names the active buffer, which gathers read. It is 0 after
@@ -738,8 +738,10 @@ completes at a clock edge at which the reset of that port's domain is low.
    * - ``rst_n``
      - 40 ns, the longer of 8 ``clk`` and 4 ``pclk`` cycles
      - covers the core's reset synchronizer, the register stage that carries
-       the reset to the slices, the pipelines, and two ``pclk`` edges to clear
-       the APB side of the START handshake
+       the reset to the slices and to the top's units (every control
+       register on ``clk`` is reset from the second or third ``clk`` edge),
+       the pipelines, and two ``pclk`` edges to clear the APB side of the
+       START handshake
    * - ``presetn``
      - 40 ns, 4 ``pclk`` cycles
      - covers the APB reset synchronizer and the core side of the handshake

@@ -103,7 +103,15 @@ entries, which leaves one spare. The top holds:
   entry, which is complete after the last round and reaches the head one cycle
   later. The scheduler and the drain sequencer issue against 8 credits, one
   per entry (the interface specification, Gather), so every round in flight
-  has an entry and the slices never stall.
+  has an entry and the slices never stall. The FIFO's control state (write
+  and read slots, stored count and the head's gather and drain valid bits)
+  is kept in nine copies, one for each lane and one for the label, with the
+  same reset and next state. Each copy forms the head load enable and the
+  read select of its own lane, so ``gat_ready`` and the drain's pop reach
+  nine gates instead of the select of every one of the 896 head registers.
+  The label's copy also gives ``gat_valid``, the head's tag and color and the
+  pop that returns a credit. The copies are kept apart in synthesis, and
+  the testbench checks in every run that they agree.
 * The scatter port register, a skid register of 856 bits and a broadcast
   register that holds each beat until all eight slices have taken it, with
   one ``sc_valid`` per slice. The port register loads at every edge at which
@@ -116,7 +124,10 @@ entries, which leaves one spare. The top holds:
   skid register or waits. ``sca_ready`` is 1 only while the skid register is
   empty, so a beat in the port register always has a place to go when it is
   overwritten, ``sca_ready`` can be a register, and the top still takes one
-  beat per cycle (the interface specification, Scatter).
+  beat per cycle (the interface specification, Scatter). The ``sca_ready``
+  register has a copy for each lane, with the same reset and next state,
+  which loads that lane's 107 port register bits, so that no single
+  register loads all 856 across the die.
 * The load port register and load broadcast register.
 * The drain sequencer, which issues reads of local addresses 0 to 255
   through the return path, and the serializer, which sends one node per
@@ -132,8 +143,24 @@ entries, which leaves one spare. The top holds:
   ignores a request that is still high when either side leaves reset until it
   has seen the request low.
 * Reset synchronizers (asynchronous assertion, two-stage release) for each
-  reset in each domain, and a register stage that carries the core reset to
-  the slices, so a slice sees reset one cycle after the top.
+  reset in each domain, and one register stage that carries the core reset
+  from its synchronizer to its loads. The stage has one flop for each slice,
+  for each lane of the output FIFO and of the scatter port, for each slice
+  input of the return crossbar, and for the scheduler, the drain, the return
+  control, the FIFO's credit counter, the FIFO label, the scatter control
+  and the load port, 39 flops in all, each placed by its loads and kept
+  apart in synthesis. The control registers of the top and of the slices
+  are therefore reset from the second ``clk`` edge after ``rst_n`` falls (the
+  third for a far flop when ``rst_n`` falls within its wire delay of an
+  edge), and leave reset one edge after the synchronizer releases. The sweep
+  controller alone takes the synchronizer's output directly. Otherwise a
+  drain that ends in the cycle before ``rst_n`` falls would set done for one
+  cycle into the unreset status synchronizers of the APB block and load
+  ``CYCLES``. The ready and valid ports are gated by the synchronizer's
+  output itself, so they still fall as soon as ``rst_n`` falls, after their
+  gate and wire delay. A transfer that a unit takes internally in the cycle
+  in which the ports are already gated is cleared by the reset one edge
+  later.
 
 Slice
 -----
@@ -524,11 +551,30 @@ flops included, take 7,370 um\ :sup:`2`, about 19% of the spine.
 The north pins put the record stream and the shared handshakes at the
 centre, beside the scheduler and record window, and the load and drain
 streams at the east end, beside the drain serializer. Lane *p*'s crossbar,
-FIFO bits and scatter port registers belong under lane *p*'s pins, but the
-flow sets no region for them, and the second top placement drew them towards
-the spine centre (see the run record Top second placement). The core reset
-synchronizer is fixed at the middle of the spine, because its output gates
-the ready and valid ports along the whole north edge.
+FIFO bits and scatter port registers belong under lane *p*'s pins. Without a
+region the placer drew them towards the spine centre (see the run records
+Top second placement and Top fourth route), so that ``gat_ready`` reached
+head registers over 390 um and the head data ran 100 to 180 um along the
+spine to its pins. Placement therefore holds each lane's registers in a
+region under its pins: the lane's FIFO values, head data and index
+registers, its copy of the FIFO control, its reset flops and its scatter
+port, skid and broadcast registers, with their clock gates and every gate
+whose loads all lie in the same lane. A lane's region spans its pins' x
+range widened by 3.4 um on each side (54.4 um at the lane pitch), and the
+spine's height less 10.8 um at the bottom and the top, which are left to
+the registers that face the slices. A lane holds about 1,130 flops (672
+FIFO values, 107 head, 321 scatter port, skid and broadcast bits, its
+crossbar select, control copy, ready copy and reset flops) and, with the
+crossbar multiplexer and the gates that follow the registers, about 2,870
+cells, some 630 um\ :sup:`2` in a region of 2,648 um\ :sup:`2`. The regions
+are inclusive: other cells may stand in them, so the APB block and the
+scan retiming flops at the west pins and the H-tree's buffers are placed
+as before. The port registers of lane *p* then stand within 4 um in x of
+their pins' range. Port skew is the skew between the lanes' column taps
+and within each column's tree, and the clock step and global route report
+the port registers' earliest and latest arrival. The core reset synchronizer is fixed at the middle of
+the spine, because its output gates the ready and valid ports along the
+whole north edge.
 
 The spine height follows from the buses that span the die horizontally.
 
@@ -662,9 +708,12 @@ Clocking
 
 ``clk`` enters on the west edge at the middle of the spine. The top's clock
 step first splits every clock gate. Each gate becomes an ``ICGx5`` and is
-cloned once for every cluster of at most 16 of its registers, found by
-halving the registers along the longer side of their box, and each copy
-stands at its cluster and drives it alone. Without the split, a gate whose
+cloned once for every cluster of at most 12 of its registers within 20 um,
+found by halving the registers along the longer side of their box, and each
+copy stands at its cluster and drives it alone. Clusters of 16 registers
+over 50 um gave clock pin slews of 130 to 170 ps at TT on the routed top of
+run pd-top-6, where the sign-off limit is 60 ps, because the leaf wire on
+M2 to M4 dominates. Without the split, a gate whose
 registers spread over up to 340 um of the spine gets a deep tree of its own
 (up to 300 ps) that is balanced only coarsely and clocks the gate far ahead
 of the launch of its enable. The register trees of ``clk`` and ``pclk`` are
@@ -673,22 +722,38 @@ then built with the slice clock pins held off the net.
 The top's registers and the slices are clocked from an H-tree along the
 middle row of the spine. From the ``clk`` pin a line of buffers reaches the
 middle of the die, and the tree then splits four times into 16 taps, each at
-the middle of a column 35 um wide, with a buffer at most 70 um from the one
-before it. Every tap has the same buffers and wire lengths behind it. Each
-register and clock gate on ``clk`` hangs from the tap of its column, and the
-tree builder makes a tree of its own from each tap. A column's gated and
-ungated trees are then brought within a buffer's delay of each other by
-buffers ahead of the earlier one.
+the middle of a column 35 um wide, with a ``BUFx16f`` at most 100 um from
+the one before it. Every tap has the same buffers and wire lengths behind
+it. Each register and clock gate on ``clk`` hangs from the tap of its
+column, and the tree builder makes a tree of its own from each tap, with
+leaf clusters of at most 12 sinks within 20 um for the clock slew limit. A
+column's gated and ungated trees are then brought within a buffer's delay
+of each other by buffers ahead of the earlier one.
+
+The insertion delay follows from the die. The pin is on the west edge, so
+every tap is 280.8 um (to the middle) plus 140.4, 70.2, 35.1 and 17.55 um
+of wire from it, 544 um in all, which takes 3, 2, 1, 1 and 1 buffer stages.
+At about 55 ps a stage at SS that is 440 ps to a tap, and the column tree
+and clock gates add about 150 ps, so the planned mean register arrival of
+the top is 0.60 ns at SS, and a slice's pin is due 234 ps earlier. Run
+pd-top-6 had 12 stages of ``BUFx12`` at most 70 um apart, 0.80 ns to a tap
+after routing, and five to eight delay buffers at each tap for the slices,
+for 0.73 ns of mean register arrival at the clock tree step and 1.0 to
+1.16 ns after routing. With 5% OCV on each side of a port path, which gets
+no reconvergence credit, every 100 ps of insertion costs a port path about
+10 ps. The clock step, global route and the routed top report the mean and
+latest register arrival at SS.
 
 Each slice's clock pin, at the middle of its pin edge, is driven from the
-node of the second level nearest to it by a chain of buffers on the spine row
-next to the pin. A slice's registers are clocked later than its pin by the
+node of the second level nearest to it (x = 70.2, 210.6, 351.0 and 491.4 um)
+by a chain of at least one buffer on the spine row next to the pin. A slice's registers are clocked later than its pin by the
 slice's insertion delay, which is the latest clock tree path of its ``clk``
 pin in its SS Liberty view. The earliest path is not used, because it
 belongs to the SRAM clocks, which lead the registers on purpose. The pin is
 therefore due at the mean register arrival of the top less the insertion
-delay. The top's taps are first delayed by a chain of buffers, enough for
-the latest slice on a chain of one buffer, and each slice's chain is then
+delay. Every tap gets one buffer ahead of its column tree, and more if the
+latest slice is late on a chain of one buffer, and each slice's chain is
+then
 lengthened or shortened by the measured delay per buffer until every slice
 is within 15 ps of the top's mean register arrival.
 
@@ -728,14 +793,15 @@ Setup is checked at SS with 5% OCV, and hold at SS and FF. The setup
 uncertainty is 30 ps and the hold uncertainty 8 ps. LVT is the primary
 threshold, RVT may be used, and SLVT stays at or below 28% of cells.
 
-Every port register sits in the spine. A north port runs 100 to 180 um on
-M7 from its pin, across the north strip and the upper slice row, into the
-spine, and most port registers stand under their own pins. The longest
-paths also run along the spine. The record index bits of lanes 0 and 7 go a
-further 200 to 275 um to the record window at the centre, and ``gat_ready``
-goes as far from its pin between lanes 3 and 4 to the FIFO head select under
-lanes 0 and 7. That is 300 to 455 um of wire, about 165 to 340 ps at 55 to
-75 ps per 100 um of buffered wire on M4, M6 and M7 (SS, LVT). What the
+Every port register sits in the spine. A lane's port registers stand in its
+region, 111 to 211 um of wire from their pins on M7 across the north strip
+and the upper slice row and then in the spine. The record stream and the
+shared handshakes come in at the centre group beside the record window. The
+longest port path is ``gat_ready``, from its pin in the centre group to the
+nine FIFO control copies, 299 to 421 um to those of lanes 0 and 7. That is
+about 165 to 316 ps at 55 to 75 ps per 100 um of buffered wire on M4, M6 and
+M7 (SS, LVT), ahead of the copy's gate and the fanout to its lane's 107 head
+registers. What the
 budget leaves of the cycle after the setup uncertainty is 470 ps for the
 records, 520 ps for ``gat_ready`` and the scatter and gather data, and
 570 ps for load and drain. Whether these paths close with the port buffers,
