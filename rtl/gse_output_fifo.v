@@ -1,6 +1,8 @@
 module gse_output_fifo (
     input clk,
     input rst_n,
+    input label_rst_n,
+    input [7:0] lane_rst_n,
     input scan_en,
     input write_valid,
     input [7:0] write_lanes,
@@ -20,22 +22,82 @@ module gse_output_fifo (
     output reg [87:0] head_index,
     output reg [7:0] head_color,
     output reg [31:0] head_tag,
-    output reg head_gather_valid,
-    output reg head_drain_valid
+    output head_gather_valid,
+    output head_drain_valid
 );
 
+wire arrive_whole = write_valid & write_whole;
+wire arrive_final = write_valid & write_final;
+
+// head control, one copy for each lane and one for the label
+// Each copy stands with the registers that it loads, so gat_ready and drain_pop drive one load enable a lane
+// instead of all 896 head registers. The copies have the same reset and next state, so they always agree.
+wire [8:0] copy_rst_n = {label_rst_n, lane_rst_n};
+wire [8:0] head_load;
+wire [8:0] stored_any;
+wire [8:0] gather_valid;
+wire [8:0] drain_valid;
+wire [62:0] write_slot;
+wire [62:0] read_slot;
+
+genvar c;
+generate
+    for (c = 0; c < 9; c = c + 1) begin : g_control
+        (* keep *) reg [6:0] write_slot_q;
+        (* keep *) reg [6:0] read_slot_q;
+        (* keep *) reg [2:0] stored_q;
+        (* keep *) reg gather_valid_q;
+        (* keep *) reg drain_valid_q;
+
+        // gat_ready comes late in the cycle. Every next state is formed from registers for a head that is loaded
+        // and for one that holds, and the keep attributes hold those terms apart in synthesis, so that the pin
+        // only drives the final selects.
+        wire head_open = ~(gather_valid_q | drain_valid_q) | drain_pop;
+        wire load = head_open | (gather_valid_q & gat_ready);
+        wire any = stored_q != 3'd0;
+        wire commit_if_load = arrive_final & ~(arrive_whole & ~any);
+        wire commit_if_hold = arrive_final;
+        wire [6:0] write_slot_turned = {write_slot_q[5:0], write_slot_q[6]};
+        wire [6:0] read_slot_turned = {read_slot_q[5:0], read_slot_q[6]};
+        (* keep *) wire [6:0] write_slot_if_load = commit_if_load ? write_slot_turned : write_slot_q;
+        (* keep *) wire [6:0] write_slot_if_hold = commit_if_hold ? write_slot_turned : write_slot_q;
+        (* keep *) wire [6:0] read_slot_if_load = any ? read_slot_turned : read_slot_q;
+        (* keep *) wire [2:0] stored_if_load = stored_q + {2'd0, commit_if_load} - {2'd0, any};
+        (* keep *) wire [2:0] stored_if_hold = stored_q + {2'd0, commit_if_hold};
+        (* keep *) wire next_if_load = any | arrive_whole;
+
+        always @(posedge clk) begin
+            if (!copy_rst_n[c]) begin
+                gather_valid_q <= 1'b0;
+                drain_valid_q <= 1'b0;
+                write_slot_q <= 7'd1;
+                read_slot_q <= 7'd1;
+                stored_q <= 3'd0;
+            end else begin
+                gather_valid_q <= (load ? next_if_load : 1'b1) & ~drain_mode;
+                drain_valid_q <= (load ? next_if_load : 1'b1) & drain_mode;
+                write_slot_q <= load ? write_slot_if_load : write_slot_if_hold;
+                read_slot_q <= load ? read_slot_if_load : read_slot_q;
+                stored_q <= load ? stored_if_load : stored_if_hold;
+            end
+        end
+
+        assign head_load[c] = load;
+        assign stored_any[c] = any;
+        assign gather_valid[c] = gather_valid_q;
+        assign drain_valid[c] = drain_valid_q;
+        assign write_slot[7*c +: 7] = write_slot_q;
+        assign read_slot[7*c +: 7] = read_slot_q;
+    end
+endgenerate
+
 // entries behind the head register
-reg [6:0] write_slot;
-reg [6:0] read_slot;
-reg [2:0] stored;
-reg [3:0] used;
-
-wire [5375:0] entry_data;
-wire [895:0] entry_label;
-
 // Every arriving round is written into the tail entry, also when it goes straight to the head,
 // so that the entry clock enables do not depend on gat_ready. The tail entry is free whenever
 // a round is in flight, because credits are taken when a record is issued.
+wire [5375:0] entry_data;
+wire [895:0] entry_label;
+
 genvar e;
 genvar p;
 generate
@@ -45,7 +107,7 @@ generate
 
         clock_gate u_gate_label (
             .clk(clk),
-            .enable((write_valid & write_slot[e]) | ~rst_n),
+            .enable((write_valid & write_slot[7*8 + e]) | ~label_rst_n),
             .test_enable(scan_en),
             .gclk(label_clock)
         );
@@ -62,7 +124,7 @@ generate
 
             clock_gate u_gate_lane (
                 .clk(clk),
-                .enable((write_valid & write_slot[e] & write_lanes[p]) | ~rst_n),
+                .enable((write_valid & write_slot[7*p + e] & write_lanes[p]) | ~lane_rst_n[p]),
                 .test_enable(scan_en),
                 .gclk(lane_clock)
             );
@@ -76,75 +138,59 @@ generate
     end
 endgenerate
 
-// oldest stored entry
+// oldest stored entry, read for each lane by its own copy of the read slot
 reg [767:0] read_data;
-reg [127:0] read_label;
+reg [87:0] read_index;
+reg [39:0] read_label;
 integer k;
+integer q;
 
 always @* begin
     read_data = 768'd0;
-    read_label = 128'd0;
-    for (k = 0; k < 7; k = k + 1) begin
-        if (read_slot[k]) begin
-            read_data = read_data | entry_data[768*k +: 768];
-            read_label = read_label | entry_label[128*k +: 128];
+    read_index = 88'd0;
+    read_label = 40'd0;
+    for (q = 0; q < 8; q = q + 1) begin
+        for (k = 0; k < 7; k = k + 1) begin
+            if (read_slot[7*q + k]) begin
+                read_data[96*q +: 96] = read_data[96*q +: 96] | entry_data[768*k + 96*q +: 96];
+                read_index[11*q +: 11] = read_index[11*q +: 11] | entry_label[128*k + 11*q +: 11];
+            end
         end
     end
+    for (k = 0; k < 7; k = k + 1) begin
+        if (read_slot[7*8 + k])
+            read_label = read_label | entry_label[128*k + 88 +: 40];
+    end
 end
 
-// head register and pop
-// gat_ready comes late in the cycle. Every next state is formed from registers for a head that is loaded and for
-// one that holds, and the keep attributes hold those terms apart in synthesis, so that the pin only drives the
-// final selects.
-wire head_valid = head_gather_valid | head_drain_valid;
-wire head_open = ~head_valid | drain_pop;
-wire gather_pop = head_gather_valid & gat_ready;
-wire head_load = head_open | gather_pop;
-wire pop = gather_pop | drain_pop;
+// head register, loaded by lane
+integer h;
 
-wire stored_any = stored != 3'd0;
-wire arrive_whole = write_valid & write_whole;
-wire arrive_final = write_valid & write_final;
-wire commit_if_load = arrive_final & ~(arrive_whole & ~stored_any);
-wire commit_if_hold = arrive_final;
+always @(posedge clk) begin
+    for (h = 0; h < 8; h = h + 1) begin
+        if (head_load[h]) begin
+            head_data[96*h +: 96] <= stored_any[h] ? read_data[96*h +: 96] : write_data[96*h +: 96];
+            head_index[11*h +: 11] <= stored_any[h] ? read_index[11*h +: 11] : write_index[11*h +: 11];
+        end
+    end
+    if (head_load[8])
+        {head_tag, head_color} <= stored_any[8] ? read_label : {write_tag, write_color};
+end
 
-wire [6:0] write_slot_turned = {write_slot[5:0], write_slot[6]};
-wire [6:0] read_slot_turned = {read_slot[5:0], read_slot[6]};
-(* keep *) wire [6:0] write_slot_if_load = commit_if_load ? write_slot_turned : write_slot;
-(* keep *) wire [6:0] write_slot_if_hold = commit_if_hold ? write_slot_turned : write_slot;
-(* keep *) wire [6:0] read_slot_if_load = stored_any ? read_slot_turned : read_slot;
-(* keep *) wire [2:0] stored_if_load = stored + {2'd0, commit_if_load} - {2'd0, stored_any};
-(* keep *) wire [2:0] stored_if_hold = stored + {2'd0, commit_if_hold};
-(* keep *) wire head_next_if_load = stored_any | arrive_whole;
+assign head_gather_valid = gather_valid[8];
+assign head_drain_valid = drain_valid[8];
+
+// credits
+reg [3:0] used;
 (* keep *) wire [3:0] used_taken = used + {3'd0, issue_take};
 (* keep *) wire [3:0] used_if_pop = used_taken - 4'd1;
-
-wire [767:0] fill_data = stored_any ? read_data : write_data;
-wire [127:0] fill_label = stored_any ? read_label : {write_tag, write_color, write_index};
+wire pop = (gather_valid[8] & gat_ready) | drain_pop;
 
 always @(posedge clk) begin
-    if (head_load) begin
-        head_data <= fill_data;
-        {head_tag, head_color, head_index} <= fill_label;
-    end
-end
-
-always @(posedge clk) begin
-    if (!rst_n) begin
-        head_gather_valid <= 1'b0;
-        head_drain_valid <= 1'b0;
-        write_slot <= 7'd1;
-        read_slot <= 7'd1;
-        stored <= 3'd0;
+    if (!rst_n)
         used <= 4'd0;
-    end else begin
-        head_gather_valid <= (head_load ? head_next_if_load : 1'b1) & ~drain_mode;
-        head_drain_valid <= (head_load ? head_next_if_load : 1'b1) & drain_mode;
-        write_slot <= head_load ? write_slot_if_load : write_slot_if_hold;
-        read_slot <= head_load ? read_slot_if_load : read_slot;
-        stored <= head_load ? stored_if_load : stored_if_hold;
+    else
         used <= pop ? used_if_pop : used_taken;
-    end
 end
 
 assign credit_ok = ~used[3];

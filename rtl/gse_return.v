@@ -1,6 +1,7 @@
 module gse_return (
     input clk,
     input rst_n,
+    input [7:0] input_rst_n,
     input scan_en,
     input gi_valid,
     input [7:0] gi_lanes,
@@ -101,7 +102,7 @@ generate
 
         clock_gate u_gate (
             .clk(clk),
-            .enable(ret_valid[g] | ~rst_n),
+            .enable(ret_valid[g] | ~input_rst_n[g]),
             .test_enable(scan_en),
             .gclk(return_clock)
         );

@@ -1,11 +1,12 @@
 module gse_scatter (
     input clk,
     input rst_n,
+    input [7:0] lane_rst_n,
     input scan_en,
     input [767:0] sca_data,
     input [87:0] sca_index,
     input sca_valid,
-    output sca_ready,
+    output sca_ready_q,
     input stream_open_next,
     input count_load,
     input [23:0] count,
@@ -23,16 +24,9 @@ reg [87:0] port_index;
 reg [767:0] port_data;
 reg [23:0] remaining;
 
-assign sca_ready = ready_q & rst_n;
+assign sca_ready_q = ready_q;
 
 wire sca_fire = sca_valid & ready_q;
-
-always @(posedge clk) begin
-    if (ready_q) begin
-        port_index <= sca_index;
-        port_data <= sca_data;
-    end
-end
 
 // The port register is loaded whenever ready is high, so ready may only be high while the
 // skid register is empty: the beat in the port register then always has a place to go.
@@ -49,6 +43,34 @@ wire skid_next = skid_load | (skid_valid & ~broadcast_free);
 (* keep *) wire ready_if_not = stream_open_next & (remaining != 24'd0) & ~skid_next;
 (* keep *) wire [23:0] remaining_if_taken = remaining - 24'd1;
 (* keep *) wire [23:0] remaining_if_not = count_load ? count : remaining;
+
+// ready, one copy for each lane's port register
+// A single ready register loaded the 856 port registers across the die. Every copy has the same reset and next
+// state as ready_q, so they always agree.
+reg [7:0] lane_ready_q;
+integer l;
+genvar c;
+
+generate
+    for (c = 0; c < 8; c = c + 1) begin : g_ready
+        (* keep *)
+        always @(posedge clk) begin
+            if (!rst_n)
+                lane_ready_q[c] <= 1'b0;
+            else
+                lane_ready_q[c] <= sca_fire ? ready_if_taken : ready_if_not;
+        end
+    end
+endgenerate
+
+always @(posedge clk) begin
+    for (l = 0; l < 8; l = l + 1) begin
+        if (lane_ready_q[l]) begin
+            port_index[11*l +: 11] <= sca_index[11*l +: 11];
+            port_data[96*l +: 96] <= sca_data[96*l +: 96];
+        end
+    end
+end
 
 always @(posedge clk) begin
     if (!rst_n) begin
@@ -80,14 +102,14 @@ generate
 
         clock_gate u_gate_skid (
             .clk(clk),
-            .enable(skid_load | ~rst_n),
+            .enable(skid_load | ~lane_rst_n[p]),
             .test_enable(scan_en),
             .gclk(skid_clock)
         );
 
         clock_gate u_gate_broadcast (
             .clk(clk),
-            .enable(broadcast_load | ~rst_n),
+            .enable(broadcast_load | ~lane_rst_n[p]),
             .test_enable(scan_en),
             .gclk(broadcast_clock)
         );

@@ -3,7 +3,7 @@ module gse_scheduler (
     input rst_n,
     input [127:0] rec_data,
     input rec_valid,
-    output rec_ready,
+    output rec_ready_q,
     input stream_open_next,
     input count_load,
     input [23:0] count,
@@ -56,7 +56,7 @@ reg [7:0] current_color;
 reg round_active;
 reg [7:0] round_left;
 
-assign rec_ready = ready_q & rst_n;
+assign rec_ready_q = ready_q;
 assign rec_fire = rec_valid & ready_q;
 
 wire [7:0] insert = free_slot & {8{ready_q}};

@@ -83,6 +83,44 @@ generate
     end
 endgenerate
 
+// one distribution flop for each unit of the top, and for each lane or slice input of the wide units
+// A single flop loaded every clk unit across the die. The ready and valid ports are still gated by core_rst_n
+// itself, which falls as soon as rst_n does. The sweep controller takes core_rst_n directly, so that a done that it
+// would set in the cycle after rst_n falls never reaches the unreset status synchronizers in the APB block.
+reg [7:0] return_rst_n;
+reg [7:0] fifo_rst_n;
+reg [7:0] scatter_rst_n;
+reg scheduler_rst_n;
+reg drain_rst_n;
+reg return_control_rst_n;
+reg fifo_control_rst_n;
+reg fifo_label_rst_n;
+reg scatter_control_rst_n;
+reg load_rst_n;
+wire sweep_rst_n = core_rst_n;
+
+generate
+    for (reset_index = 0; reset_index < 8; reset_index = reset_index + 1) begin : g_lane_reset
+        (* keep *)
+        always @(posedge clk) begin
+            return_rst_n[reset_index] <= core_rst_n;
+            fifo_rst_n[reset_index] <= core_rst_n;
+            scatter_rst_n[reset_index] <= core_rst_n;
+        end
+    end
+endgenerate
+
+(* keep *)
+always @(posedge clk) begin
+    scheduler_rst_n <= core_rst_n;
+    drain_rst_n <= core_rst_n;
+    return_control_rst_n <= core_rst_n;
+    fifo_control_rst_n <= core_rst_n;
+    fifo_label_rst_n <= core_rst_n;
+    scatter_control_rst_n <= core_rst_n;
+    load_rst_n <= core_rst_n;
+end
+
 // scan chains of the top are stitched after synthesis
 assign scan_out[37:32] = 6'd0;
 
@@ -140,7 +178,7 @@ wire path_empty = scheduler_idle & ~return_busy & fifo_empty;
 
 gse_sweep u_sweep (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(sweep_rst_n),
     .apb_alive(apb_alive),
     .start_request(start_request_sync),
     .slice_idle(slice_idle),
@@ -172,12 +210,14 @@ wire [31:0] issue_tag;
 wire issue_final;
 wire issue_whole;
 
+wire rec_ready_q;
+
 gse_scheduler u_scheduler (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(scheduler_rst_n),
     .rec_data(rec_data),
     .rec_valid(rec_valid),
-    .rec_ready(rec_ready),
+    .rec_ready_q(rec_ready_q),
     .stream_open_next(stream_open_next),
     .count_load(start_take),
     .count(count),
@@ -194,6 +234,8 @@ gse_scheduler u_scheduler (
     .idle(scheduler_idle)
 );
 
+assign rec_ready = rec_ready_q & core_rst_n;
+
 // drain reads and serializer
 wire drain_issue;
 wire dr_valid;
@@ -206,7 +248,7 @@ wire head_drain_valid;
 
 gse_drain u_drain (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(drain_rst_n),
     .drain_mode(drain_mode),
     .credit_ok(credit_ok),
     .drain_issue(drain_issue),
@@ -237,7 +279,8 @@ wire [767:0] write_data;
 
 gse_return u_return (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(return_control_rst_n),
+    .input_rst_n(return_rst_n),
     .scan_en(scan_en),
     .gi_valid(gi_valid),
     .gi_lanes(gi_lanes),
@@ -264,7 +307,9 @@ gse_return u_return (
 // output fifo, head drives the gather port
 gse_output_fifo u_output_fifo (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(fifo_control_rst_n),
+    .label_rst_n(fifo_label_rst_n),
+    .lane_rst_n(fifo_rst_n),
     .scan_en(scan_en),
     .write_valid(write_valid),
     .write_lanes(write_lanes),
@@ -293,14 +338,17 @@ assign gat_index = head_index;
 assign gat_valid = head_gather_valid & core_rst_n;
 
 // scatter port and broadcast
+wire sca_ready_q;
+
 gse_scatter u_scatter (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(scatter_control_rst_n),
+    .lane_rst_n(scatter_rst_n),
     .scan_en(scan_en),
     .sca_data(sca_data),
     .sca_index(sca_index),
     .sca_valid(sca_valid),
-    .sca_ready(sca_ready),
+    .sca_ready_q(sca_ready_q),
     .stream_open_next(stream_open_next),
     .count_load(start_take),
     .count(count),
@@ -311,19 +359,25 @@ gse_scatter u_scatter (
     .done(scatter_done)
 );
 
+assign sca_ready = sca_ready_q & core_rst_n;
+
 // load port and broadcast
+wire ld_ready_q;
+
 gse_load u_load (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(load_rst_n),
     .ld_index(ld_index),
     .ld_data(ld_data),
     .ld_valid(ld_valid),
-    .ld_ready(ld_ready),
+    .ld_ready_q(ld_ready_q),
     .load_open_next(load_open_next),
     .bc_valid(bc_valid),
     .bc_index(bc_index),
     .bc_data(bc_data)
 );
+
+assign ld_ready = ld_ready_q & core_rst_n;
 
 // apb registers and crossings
 wire pready_q;
