@@ -40,7 +40,7 @@ proc gate_clusters {sinks} {
     set xs [lsort -integer $xs]
     set ys [lsort -integer $ys]
     set span [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
-    if {[llength $sinks] <= 16 && $span <= $::gate_cluster_span} {
+    if {[llength $sinks] <= 12 && $span <= $::gate_cluster_span} {
         return [list $sinks]
     }
     set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
@@ -56,9 +56,9 @@ proc gate_clusters {sinks} {
     return [concat [gate_clusters [lrange $sorted 0 [expr {$half - 1}]]] [gate_clusters [lrange $sorted $half end]]]
 }
 
-# A cluster is also split while its registers span more than 50 um. The label gates of the output FIFO entries drove
-# 16 registers over 200 um, and their clock pins reached 150 ps of slew at TT on run pd-top-4 (60 ps allowed).
-set gate_cluster_span [expr {round(50.0 * $dbu)}]
+# A cluster is also split while its registers span more than 20 um. Clusters of 16 registers over 50 um reached 130
+# to 170 ps of clock pin slew at TT on routed run pd-top-6 (60 ps allowed), where the leaf wire dominates.
+set gate_cluster_span [expr {round(20.0 * $dbu)}]
 
 # Each copy drives its registers itself, without a tree of its own below it, so it is a size up from ICGx3.
 set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
@@ -115,7 +115,7 @@ puts "clock: [llength $gates] clock gates split into [expr {[llength $gates] + $
 
 # H-tree along the spine
 # The clock runs from the pin to the middle of the spine and then splits four times into 16 taps, each in the middle
-# of a column 35 um wide, with a buffer at most 70 um from the one before it. Every tap has the same buffers and wire
+# of a column 35 um wide, with a buffer at most 100 um from the one before it. Every tap has the same buffers and wire
 # lengths behind it, so the taps agree at every corner. The tree builder then makes a tree of its own from each tap
 # for the registers and clock gates of its column. The stock tree of run pd-top-3b was wire-dominated (stages of 60
 # to 130 ps), so that against the slices' cell-dominated chains it was balanced at SS only: flat timing and global
@@ -161,10 +161,10 @@ proc clock_buffer {name master input x y} {
 
 
 proc clock_line {prefix source x0 x1} {
-    set steps [expr {max(1, int(ceil(abs($x1 - $x0) / (70.0 * $::dbu))))}]
+    set steps [expr {max(1, int(ceil(abs($x1 - $x0) / (100.0 * $::dbu))))}]
     for {set step 1} {$step <= $steps} {incr step} {
         set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
-        set source [clock_buffer "${prefix}_$step" BUFx12_ASAP7_75t_L $source $x $::spine_middle]
+        set source [clock_buffer "${prefix}_$step" BUFx16f_ASAP7_75t_L $source $x $::spine_middle]
     }
     return $source
 }
@@ -223,7 +223,7 @@ foreach net $tap_nets {
 lappend cts_nets [[[$block findBTerm pclk] getNet] getName]
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 -distance_between_buffers 70 \
+    -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 -distance_between_buffers 70 \
     -clk_nets [join $cts_nets " "]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -358,9 +358,9 @@ puts [format "clock: slice insertion delay %.1f ps at SS" $slice_insertion]
 
 # balance
 # A slice's registers lag its pin by the insertion delay, so its pin is due at the mean arrival of the top's
-# registers less that delay. If a slice is late on a chain of one buffer, every tap gets the same number of buffers
-# ahead of its column tree. Each chain's length is then set from the measured delay a buffer until every slice is
-# within 15 ps.
+# registers less that delay. Every tap gets one buffer ahead of its column tree, and more if a slice is late on a
+# chain of one buffer, so that the global route stage finds a chain to lengthen at each tap and each slice. Each
+# chain's length is then set from the measured delay a buffer until every slice is within 15 ps.
 set counts {}
 foreach iterm $slice_clocks {
     slice_chain $iterm [dict get $taps $iterm] 1
@@ -373,7 +373,7 @@ foreach iterm $slice_clocks {
     set pin_arrival [flow_arrival "[[$iterm getInst] getName]/clk" ss]
     set early [expr {min($early, [mean_clock_arrival clk ss] - $slice_insertion - $pin_arrival)}]
 }
-set root_stages [expr {$early >= 15 ? 0 : int(ceil((15 - $early) / 22.0))}]
+set root_stages [expr {max(1, int(ceil((15 - $early) / 22.0)))}]
 puts [format "clock: the latest slice is %.1f ps early on one buffer, %d buffers at each tap" $early $root_stages]
 if {$root_stages} {
     set index 0
@@ -475,7 +475,8 @@ foreach {key value} $hold_pairs {
 }
 
 # A hold repair that runs out of buffers stops with an error; the stage still reports and saves what it reached.
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 20} message]} {
+# The margin covers the routed wires: run pd-top-6 lost 50 to 70 ps of hold from this stage to the routed layout.
+if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 20} message]} {
     puts "clock: functional hold repair stopped: $message"
 }
 

@@ -130,7 +130,35 @@ global_route -congestion_iterations 10 -allow_congestion -critical_nets_percenta
     -congestion_report_file $out/reports/congestion_eco.rpt
 top_routing_layers
 top_guides_to_m7
-detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $route_end_iter -verbose 1
+# Detailed routing can stop with DRT-1231, a pin without an access point, on a register that repair did not touch,
+# when the wires of its neighbours' nets stay where a new or resized cell now stands (trial K5). The wires of every
+# net of that pin's instance are then taken off and routing starts again.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $route_end_iter -verbose 1} \
+        message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {![regexp {Pin (\S+) does not have access point} $log -> pin_name] || $attempt >= 8} {
+        error "eco: detailed routing stopped: $message"
+    }
+    set pin_name [string map {\\ {}} $pin_name]
+    set inst [$block findInst [file dirname $pin_name]]
+    if {$inst eq "NULL"} {
+        error "eco: detailed routing stopped on $pin_name, an instance that the database does not hold"
+    }
+    set cleared 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "eco: attempt $attempt stopped on $pin_name with no access point, wires of $cleared nets taken off"
+}
 puts "eco: [drt::detailed_route_num_drvs] violations after detailed routing"
 filler_placement $kit_fill_cells
 global_connect

@@ -83,6 +83,29 @@ if {[info exists ::env(ROUTE_END_ITER)]} {
     set route_end_iter $::env(ROUTE_END_ITER)
 }
 
+# clock pins of the registers at the north ports, the ones that the port skew limit judges
+proc top_port_register_clocks {} {
+    set patterns {rec_* gat_* sca_* ld_* drn_*}
+    set pins {}
+    foreach pin [all_fanout -from [get_ports -filter "direction == input" $patterns] -endpoints_only -flat] {
+        lappend pins $pin
+    }
+    foreach pin [all_fanin -to [get_ports -filter "direction == output" $patterns] -startpoints_only -flat] {
+        lappend pins $pin
+    }
+    set clocks {}
+    foreach pin $pins {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set clock [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
+        if {[llength $clock]} {
+            dict set clocks [get_full_name $clock] 1
+        }
+    }
+    return [dict keys $clocks]
+}
+
 proc top_report {stage} {
     set path build/pingo_gse/reports/$stage.txt
     file mkdir [file dirname $path]
@@ -103,8 +126,27 @@ proc top_report {stage} {
                 [expr {[sta::total_negative_slack_scene_cmd $scene $min_max] * 1e12}]]
         }
     }
+    # clock insertion at SS, planned at 0.60 ns of mean register arrival (see the plan, Clocking)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        puts $channel [format "%s: clk mean register arrival %.1f ps at SS" $stage [mean_clock_arrival clk ss]]
+        set early ""
+        set late ""
+        foreach pin [top_port_register_clocks] {
+            set arrival [flow_arrival $pin ss]
+            if {$arrival ne ""} {
+                set early [expr {$early eq "" ? $arrival : min($early, $arrival)}]
+                set late [expr {$late eq "" ? $arrival : max($late, $arrival)}]
+            }
+        }
+        if {$early ne ""} {
+            puts $channel [format "%s: north port registers clocked from %.1f to %.1f ps at SS" $stage $early $late]
+        }
+    }
     close $channel
     report_worst_slack -max -digits 1 >> $path
+    if {[catch {report_clock_latency -clocks clk -scenes ss -digits 1 >> $path} message]} {
+        puts "$stage: no clock latency report: $message"
+    }
     report_worst_slack -min -digits 1 >> $path
     report_design_area >> $path
     report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
