@@ -110,7 +110,10 @@ entries, which leaves one spare. The top holds:
   read select of its own lane, so ``gat_ready`` and the drain's pop reach
   nine gates instead of the select of every one of the 896 head registers.
   The label's copy also gives ``gat_valid``, the head's tag and color and the
-  pop that returns a credit. The copies are kept apart in synthesis, and
+  pop that returns a credit. Each head bit's next value is formed for
+  ``gat_ready`` high and for ``gat_ready`` low, so the pin drives only the
+  final select of each bit, and the drain's output register is built the
+  same way around ``drn_ready``. The copies are kept apart in synthesis, and
   the testbench checks in every run that they agree.
 * The scatter port register, a skid register of 856 bits and a broadcast
   register that holds each beat until all eight slices have taken it, with

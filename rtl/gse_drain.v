@@ -82,16 +82,16 @@ always @(posedge clk) begin
     end
 end
 
-// selects and count kept apart from the drn_ready cone in synthesis, as in the output FIFO
-(* keep *) wire send_spare = output_free & spare_valid;
-(* keep *) wire send_lane = output_free & ~spare_valid;
-(* keep *) wire output_hold = ~output_free;
+// output data for drn_ready high and for drn_ready low, and the count, kept apart from the pin's cone in synthesis
+// as in the output FIFO, so that the pin drives only the final select of each output bit
+(* keep *) wire [95:0] data_if_ready = spare_valid ? spare_data : lane_value;
+(* keep *) wire [95:0] data_if_not = drn_valid_q ? drn_data : data_if_ready;
 (* keep *) wire [10:0] next_index = drn_index + 11'd1;
 
 always @(posedge clk) begin
     if (take)
         spare_data <= lane_value;
-    drn_data <= ({96{send_spare}} & spare_data) | ({96{send_lane}} & lane_value) | ({96{output_hold}} & drn_data);
+    drn_data <= drn_ready ? data_if_ready : data_if_not;
 end
 
 // node index, from 0 since nodes leave in ascending order; it wraps to 0 at the end of every drain

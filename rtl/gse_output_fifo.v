@@ -18,10 +18,10 @@ module gse_output_fifo (
     input gat_ready,
     output credit_ok,
     output empty,
-    output reg [767:0] head_data,
-    output reg [87:0] head_index,
-    output reg [7:0] head_color,
-    output reg [31:0] head_tag,
+    output [767:0] head_data,
+    output [87:0] head_index,
+    output [7:0] head_color,
+    output [31:0] head_tag,
     output head_gather_valid,
     output head_drain_valid
 );
@@ -33,7 +33,8 @@ wire arrive_final = write_valid & write_final;
 // Each copy stands with the registers that it loads, so gat_ready and drain_pop drive one load enable a lane
 // instead of all 896 head registers. The copies have the same reset and next state, so they always agree.
 wire [8:0] copy_rst_n = {label_rst_n, lane_rst_n};
-wire [8:0] head_load;
+wire [8:0] load_if_ready;
+wire [8:0] load_if_not;
 wire [8:0] stored_any;
 wire [8:0] gather_valid;
 wire [8:0] drain_valid;
@@ -53,7 +54,7 @@ generate
         // and for one that holds, and the keep attributes hold those terms apart in synthesis, so that the pin
         // only drives the final selects.
         wire head_open = ~(gather_valid_q | drain_valid_q) | drain_pop;
-        wire load = head_open | (gather_valid_q & gat_ready);
+        wire load = gat_ready ? head_open | gather_valid_q : head_open;
         wire any = stored_q != 3'd0;
         wire commit_if_load = arrive_final & ~(arrive_whole & ~any);
         wire commit_if_hold = arrive_final;
@@ -82,7 +83,8 @@ generate
             end
         end
 
-        assign head_load[c] = load;
+        assign load_if_ready[c] = head_open | gather_valid_q;
+        assign load_if_not[c] = head_open;
         assign stored_any[c] = any;
         assign gather_valid[c] = gather_valid_q;
         assign drain_valid[c] = drain_valid_q;
@@ -164,18 +166,36 @@ always @* begin
 end
 
 // head register, loaded by lane
-integer h;
+// The next value is formed for gat_ready high and for gat_ready low, and the keep attributes hold the two apart in
+// synthesis, so that the pin drives only the final select of each head bit.
+genvar h;
+generate
+    for (h = 0; h < 8; h = h + 1) begin : g_head
+        reg [106:0] head;
+        wire [106:0] fill = stored_any[h] ? {read_index[11*h +: 11], read_data[96*h +: 96]}
+            : {write_index[11*h +: 11], write_data[96*h +: 96]};
+        (* keep *) wire [106:0] next_if_ready = load_if_ready[h] ? fill : head;
+        (* keep *) wire [106:0] next_if_not = load_if_not[h] ? fill : head;
+
+        always @(posedge clk) begin
+            head <= gat_ready ? next_if_ready : next_if_not;
+        end
+
+        assign head_data[96*h +: 96] = head[95:0];
+        assign head_index[11*h +: 11] = head[106:96];
+    end
+endgenerate
+
+reg [39:0] head_label;
+wire [39:0] label_fill = stored_any[8] ? read_label : {write_tag, write_color};
+(* keep *) wire [39:0] label_if_ready = load_if_ready[8] ? label_fill : head_label;
+(* keep *) wire [39:0] label_if_not = load_if_not[8] ? label_fill : head_label;
 
 always @(posedge clk) begin
-    for (h = 0; h < 8; h = h + 1) begin
-        if (head_load[h]) begin
-            head_data[96*h +: 96] <= stored_any[h] ? read_data[96*h +: 96] : write_data[96*h +: 96];
-            head_index[11*h +: 11] <= stored_any[h] ? read_index[11*h +: 11] : write_index[11*h +: 11];
-        end
-    end
-    if (head_load[8])
-        {head_tag, head_color} <= stored_any[8] ? read_label : {write_tag, write_color};
+    head_label <= gat_ready ? label_if_ready : label_if_not;
 end
+
+assign {head_tag, head_color} = head_label;
 
 assign head_gather_valid = gather_valid[8];
 assign head_drain_valid = drain_valid[8];
