@@ -11,8 +11,12 @@ TOP_EARLY_INPUT ?= $(TOP_PLACED_DB)
 # the newest database of a level, or its synthesized netlist before there is one
 latest_design = $(firstword $(wildcard $(addprefix $(1)/,final.odb route.odb cts.odb place.odb)) $(1)/synth.v)
 
-.PHONY: check-withdrawn check-vt check-floorplan-slice check-floorplan-top check-placed check-cases ci \
+.PHONY: check-copies check-withdrawn check-vt check-floorplan-slice check-floorplan-top check-placed check-cases ci \
 	ci-signoff-slice ci-signoff-top ci-early-slice ci-early-top
+
+# the top's copied registers after synthesis
+check-copies: build/pingo_gse/synth.v
+	python3 scripts/check_copies.py build/pingo_gse/synth.v
 
 # withdrawn macro
 check-withdrawn:
@@ -60,6 +64,8 @@ check-cases:
 	expect "module fakeram_256x128_stub is defined" \
 		python3 scripts/check_withdrawn.py tests/cases/withdrawn_renamed_bad.v; \
 	expect "unparsed text" python3 scripts/check_withdrawn.py tests/cases/netlist_unparsed_bad.v; \
+	expect "check_copies: FAIL, 89 registers missing" python3 scripts/check_copies.py tests/cases/copies_merged_bad.v; \
+	expect "unparsed text" python3 scripts/check_copies.py tests/cases/netlist_unparsed_bad.v; \
 	expect pass python3 scripts/check_vt.py tests/cases/vt_good.v; \
 	expect "SLVT 30.0% is over 28%" python3 scripts/check_vt.py tests/cases/vt_slvt_bad.v; \
 	expect "unparsed text" python3 scripts/check_vt.py tests/cases/netlist_unparsed_bad.v; \
@@ -112,7 +118,7 @@ ci-early-top:
 # older run. Every other step runs whatever failed before it.
 CI_STEPS := ci-signoff-slice ci-signoff-top slice-place check-placed:slice-place ci-early-slice:slice-place \
 	check-floorplan-slice:slice-place top-place ci-early-top:top-place check-floorplan-top:top-place \
-	check-withdrawn check-vt four-state test-fp32 model-rate model-test check-cases
+	check-copies check-withdrawn check-vt four-state test-fp32 model-rate model-test check-cases
 
 ci:
 	@mkdir -p $(CI_OUT); \

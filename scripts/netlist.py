@@ -23,6 +23,7 @@ class Module:
     def __init__(self, name):
         self.name = name
         self.cells = Counter()
+        self.instances = {}
 
 
 def tokens(text, path):
@@ -135,6 +136,7 @@ def read(path):
             while True:
                 if position >= len(stream) or stream[position][0] not in ("word", "escaped"):
                     raise NetlistError(f"{path}:{line}: unparsed statement starting '{value}'")
+                module.instances[stream[position][1]] = cell_type
                 position += 1
                 if position < len(stream) and stream[position][1] == "[":
                     position = skip_group(position)
