@@ -231,8 +231,11 @@ estimate_parasitics -placement
 # gated and ungated registers of a column
 # The tree builder puts a column's clock gates on one tree and its other registers on another, both from the tap,
 # and balances them only coarsely: on run pd-top-4's clock tree the gated registers came about 70 ps after the others
-# at SS (857 against 786 ps on average), the cause of most of the hold misses between neighbouring registers. The
-# earlier tree of each tap is moved later by buffers ahead of its root until the two agree within a buffer's delay.
+# at SS (857 against 786 ps on average), the cause of most of the hold misses between neighbouring registers.
+# Columns also differ: on pd-top-7's clock tree a column without clock gates had two levels below its tap and one
+# with them four, and the drain's registers came 161 ps before the mean arrival that the port budgets count from.
+# Every tree below a tap is therefore moved later by buffers ahead of its root until it is within a buffer's delay
+# of the latest tree of all the taps.
 proc clock_sinks_below {inst} {
     set pins {}
     set stack [list $inst]
@@ -263,7 +266,7 @@ proc clock_sinks_below {inst} {
 proc clock_mean {pins corner} {
     set total 0.0
     set count 0
-    foreach pin [lrange $pins 0 39] {
+    foreach pin $pins {
         set arrival [flow_arrival $pin $corner]
         if {$arrival ne ""} {
             set total [expr {$total + $arrival}]
@@ -273,41 +276,38 @@ proc clock_mean {pins corner} {
     return [expr {$count ? $total / $count : ""}]
 }
 
+set roots {}
+set latest 0.0
 set tap_index 0
-set column_buffers 0
 foreach tap $tree_taps {
     set net [lindex $tap 0]
-    set roots {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
             set mean [clock_mean [clock_sinks_below [$iterm getInst]] ss]
             if {$mean ne ""} {
-                lappend roots [list $iterm $mean]
+                lappend roots [list $tap_index $net $iterm $mean]
+                set latest [expr {max($latest, $mean)}]
             }
         }
     }
-    set latest 0.0
-    foreach root $roots {
-        set latest [expr {max($latest, [lindex $root 1])}]
-    }
-    foreach root $roots {
-        lassign $root iterm mean
-        set stages [expr {int(round(($latest - $mean) / 22.0))}]
-        if {$stages < 1} {
-            continue
-        }
-        lassign [[$iterm getInst] getLocation] x y
-        $iterm disconnect
-        set source $net
-        for {set stage 0} {$stage < $stages} {incr stage} {
-            set source [clock_buffer "clock_column_${tap_index}_[incr column_buffers]" BUFx12_ASAP7_75t_L $source \
-                $x $y]
-        }
-        $iterm connect $source
-        puts [format "clock: tap %d: a tree %.1f ps ahead of the latest gets %d buffers" $tap_index \
-            [expr {$latest - $mean}] $stages]
-    }
     incr tap_index
+}
+set column_buffers 0
+foreach root $roots {
+    lassign $root tap_index net iterm mean
+    set stages [expr {int(round(($latest - $mean) / 22.0))}]
+    if {$stages < 1} {
+        continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    $iterm disconnect
+    set source $net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set source [clock_buffer "clock_column_${tap_index}_[incr column_buffers]" BUFx12_ASAP7_75t_L $source $x $y]
+    }
+    $iterm connect $source
+    puts [format "clock: tap %d: a tree %.1f ps ahead of the latest gets %d buffers" $tap_index \
+        [expr {$latest - $mean}] $stages]
 }
 detailed_placement
 estimate_parasitics -placement

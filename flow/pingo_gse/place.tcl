@@ -77,6 +77,24 @@ foreach name {u_reset_core.first u_reset_core.second} {
     set x [expr {$x + [[$inst getMaster] getWidth]}]
 }
 
+# lane regions
+# Without them the placer drew every lane towards the spine centre (run pd-top-7), so that gat_ready reached head
+# registers across the die and the gather data ran up to 180 um along the spine to its pins.
+source flow/pingo_gse/lanes.tcl
+set spine_bottom [$die yMin]
+set spine_top [$die yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {[$box yMin] > ([$die yMin] + [$die yMax]) / 2} {
+            set spine_top [expr {min($spine_top, [$box yMin])}]
+        } else {
+            set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+        }
+    }
+}
+lane_regions $spine_bottom $spine_top INCLUSIVE
+
 # slice chain retiming flops
 # The RTL puts one flop on clk at each end of every slice chain. Each is taken out before the top's chains are
 # stitched, so that no top chain runs through it, and put back beside its west scan pin with its chain on both D and
@@ -141,6 +159,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 unset_dont_touch $clock_nets
 detailed_placement
 global_connect
+lane_regions_remove
 
 check_placement
 estimate_parasitics -placement
