@@ -1,6 +1,10 @@
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := build/signoff
 
+# The released layouts are built at this thread count whatever FLOW_THREADS says, so that a make signoff from a clean
+# checkout repeats them.
+SIGNOFF_THREADS := 12
+
 # own scripts that follow the sign-off runs
 SIGNOFF_OWN := check-withdrawn check-vt check-floorplan-slice check-floorplan-top flat-timing scan-shift four-state \
 	check-cases
@@ -19,9 +23,9 @@ signoff:
 	exit $$status
 
 signoff-build:
-	$(MAKE) --no-print-directory kit top-slice-pins
-	$(MAKE) --no-print-directory slice-final slice-abstract
-	$(MAKE) --no-print-directory top-final power-sources
+	$(MAKE) --no-print-directory FLOW_THREADS=$(SIGNOFF_THREADS) kit top-slice-pins
+	$(MAKE) --no-print-directory FLOW_THREADS=$(SIGNOFF_THREADS) slice-final slice-abstract
+	$(MAKE) --no-print-directory FLOW_THREADS=$(SIGNOFF_THREADS) top-final power-sources
 
 signoff-slice:
 	signoff run signoff/pingo_slice.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/pingo_slice
