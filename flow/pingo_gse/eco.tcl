@@ -144,7 +144,6 @@ for {set attempt 1} {1} {incr attempt} {
     if {![regexp {Pin (\S+) does not have access point} $log -> pin_name] || $attempt >= 8} {
         error "eco: detailed routing stopped: $message"
     }
-    set pin_name [string map {\\ {}} $pin_name]
     set inst [$block findInst [file dirname $pin_name]]
     if {$inst eq "NULL"} {
         error "eco: detailed routing stopped on $pin_name, an instance that the database does not hold"

@@ -83,24 +83,45 @@ if {[info exists ::env(ROUTE_END_ITER)]} {
     set route_end_iter $::env(ROUTE_END_ITER)
 }
 
-# clock pins of the registers at the north ports, the ones that the port skew limit judges
+# clock pins of the registers at the north ports, the ones that the port skew limit judges, found through the gates
+# and buffers between a port and its first registers
 proc top_port_register_clocks {} {
-    set patterns {rec_* gat_* sca_* ld_* drn_*}
-    set pins {}
-    foreach pin [all_fanout -from [get_ports -filter "direction == input" $patterns] -endpoints_only -flat] {
-        lappend pins $pin
-    }
-    foreach pin [all_fanin -to [get_ports -filter "direction == output" $patterns] -startpoints_only -flat] {
-        lappend pins $pin
-    }
     set clocks {}
-    foreach pin $pins {
-        if {[get_property $pin is_port]} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![regexp {^(rec|gat|sca|ld|drn)_} [$bterm getName]] || [set net [$bterm getNet]] eq "NULL"} {
             continue
         }
-        set clock [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
-        if {[llength $clock]} {
-            dict set clocks [get_full_name $clock] 1
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set nets [list $net]
+        set seen [dict create [$net getName] 1]
+        for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {$forward != [$iterm isInputSignal]} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    set master [$inst getMaster]
+                    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+                        continue
+                    }
+                    if {[$inst findITerm CLK] ne "NULL"} {
+                        dict set clocks "[$inst getName]/CLK" 1
+                        continue
+                    }
+                    foreach other [$inst getITerms] {
+                        set other_net [$other getNet]
+                        if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}
+                                || $forward != [$other isOutputSignal] || [dict exists $seen [$other_net getName]]} {
+                            continue
+                        }
+                        dict set seen [$other_net getName] 1
+                        lappend next $other_net
+                    }
+                }
+            }
+            set nets $next
         }
     }
     return [dict keys $clocks]
