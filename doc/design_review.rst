@@ -338,9 +338,11 @@ requirements and the changed plan alone, and gave cases C1 to C14.
      - high
      - The Load section gives the fourth or fifth edge. Every ready register
        resets to 0, so a port is never ready before its unit runs.
-     - ``reset_core`` with ``ld_valid`` held across the release and the node
-       read back
-     - testbench check being added
+     - ``reset_core``: five resets at the minimum length released 0.05 to
+       0.95 of a period after an edge, ``ld_valid`` held across each release,
+       ``ld_ready`` seen to rise at the fourth edge and the five nodes read
+       back
+     - passed; fails on RTL whose ready rises one or two edges early
    * - C2
      - A drain that ends in the cycle before ``rst_n`` falls lets the sweep
        controller, not yet reset, set done for one cycle. The pulse reaches
@@ -350,9 +352,10 @@ requirements and the changed plan alone, and gave cases C1 to C14.
      - high
      - The sweep controller takes the synchronizer's output directly, as
        before the change.
-     - ``reset_core`` with ``rst_n`` falling in the cycles around the last
-       drain transfer at several ``pclk`` phases
-     - testbench check being added
+     - ``reset_core``: 30 resets in the cycle of the last drain transfer
+       and one and two cycles after it, at ten ``pclk`` phases
+     - passed after C15; fails with the sweep controller on a distribution
+       flop
    * - C3
      - The distribution flops have equal inputs, and the control copies
        equal next-state logic, so synthesis can merge each group into one
@@ -363,10 +366,11 @@ requirements and the changed plan alone, and gave cases C1 to C14.
        always block of its own, since one vector with a keep attribute was
        still merged into one bit). The testbench checks that the copies
        agree in every run.
-     - the synthesized netlist's register names (31 distribution flops, 9
-       control copies and 8 ready copies found), testbench agreement check
-     - names counted by hand on the synthesis of this change; no own check
-       yet
+     - ``check_copies`` on the synthesized netlist (39 distribution flops,
+       45 control copy registers and 8 ready copies), immediate assertions in
+       the RTL that the copies agree, in every bench run
+     - passed; the check fails on a merged netlist, and the assertions on a
+       copy with another reset value
    * - C4
      - The distribution flops sample a signal that falls asynchronously, and
        the far ones are 210 to 270 um from the synchronizer. When ``rst_n``
@@ -464,6 +468,17 @@ requirements and the changed plan alone, and gave cases C1 to C14.
        at TT, and the bound is set from those figures.
      - clock pin slew after the clock step and routing
      - open, measured in the runs
+   * - C15
+     - Found by the check for C2. When ``rst_n`` falls in the cycle after
+       done is set, a ``pclk`` edge can still see done, and ``CYCLES`` is
+       then loaded a few ns later from the core's counter, which the reset
+       has already cleared. ``CYCLES`` read 0 in 1 of 30 resets, against the
+       finished sweep's count.
+     - high
+     - Only a START clears the core's cycle counter, as the interface
+       specification, Sweep, states. ``rst_n`` stops it.
+     - ``reset_core`` as for C2
+     - passed; fails with the counter cleared by ``rst_n``
 
 The review worked the following cases through the changed plan and found
 that they hold: the 40 ns minimum of ``rst_n`` and ``presetn``, alone and

@@ -114,7 +114,8 @@ entries, which leaves one spare. The top holds:
   ``gat_ready`` high and for ``gat_ready`` low, so the pin drives only the
   final select of each bit, and the drain's output register is built the
   same way around ``drn_ready``. The copies are kept apart in synthesis, and
-  the testbench checks in every run that they agree.
+  immediate assertions beside them check in every bench run that they
+  agree, as do those of the ``sca_ready`` copies.
 * The scatter port register, a skid register of 856 bits and a broadcast
   register that holds each beat until all eight slices have taken it, with
   one ``sc_valid`` per slice. The port register loads at every edge at which
@@ -564,20 +565,24 @@ registers, its copy of the FIFO control, its reset flops and its scatter
 port, skid and broadcast registers, with their clock gates and every gate
 whose loads all lie in the same lane. A lane's region spans its pins' x
 range widened by 3.4 um on each side (54.4 um at the lane pitch), and the
-spine's height less 10.8 um at the bottom and the top, which are left to
+spine's height less 14.85 um at the bottom and the top, which are left to
 the registers that face the slices. A lane holds about 1,130 flops (672
 FIFO values, 107 head, 321 scatter port, skid and broadcast bits, its
 crossbar select, control copy, ready copy and reset flops) and, with the
-crossbar multiplexer and the gates that follow the registers, about 2,870
-cells, some 630 um\ :sup:`2` in a region of 2,648 um\ :sup:`2`. The regions
-are inclusive: other cells may stand in them, so the APB block and the
-scan retiming flops at the west pins and the H-tree's buffers are placed
-as before. The port registers of lane *p* then stand within 4 um in x of
-their pins' range. Port skew is the skew between the lanes' column taps
-and within each column's tree, and the clock step and global route report
-the port registers' earliest and latest arrival. The core reset synchronizer is fixed at the middle of
-the spine, because its output gates the ready and valid ports along the
-whole north edge.
+gates that serve only them, about 1,970 cells and 485 um\ :sup:`2` at
+synthesis, 22% of its region of 2,203 um\ :sup:`2`. The global placer
+keeps other cells out of the regions while it runs, so they are no larger
+than the lanes need at the placement density of 30%. With strips of
+10.8 um, the cells outside the regions had 26.8% of their room, and global
+placement diverged. Detailed placement and the later stages let other
+cells stand in the regions, so the APB block and the scan retiming flops at
+the west pins and the H-tree's buffers are placed as before. The port
+registers of lane *p* then stand within 4 um in x of their pins' range.
+Port skew is the skew between the lanes' column taps and within each
+column's tree, and the clock step and global route report the port
+registers' earliest and latest arrival. The core reset synchronizer is
+fixed at the middle of the spine, because its output gates the ready and
+valid ports along the whole north edge.
 
 The spine height follows from the buses that span the die horizontally.
 

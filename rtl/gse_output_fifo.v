@@ -40,6 +40,7 @@ wire [8:0] gather_valid;
 wire [8:0] drain_valid;
 wire [62:0] write_slot;
 wire [62:0] read_slot;
+wire [26:0] stored;
 
 genvar c;
 generate
@@ -90,8 +91,24 @@ generate
         assign drain_valid[c] = drain_valid_q;
         assign write_slot[7*c +: 7] = write_slot_q;
         assign read_slot[7*c +: 7] = read_slot_q;
+        assign stored[3*c +: 3] = stored_q;
     end
 endgenerate
+
+// every lane's copy agrees with the label's once all of them have left reset
+integer check;
+
+always @(posedge clk) begin
+    if (&copy_rst_n) begin
+        for (check = 0; check < 8; check = check + 1) begin
+            assert (write_slot[7*check +: 7] == write_slot[56 +: 7]);
+            assert (read_slot[7*check +: 7] == read_slot[56 +: 7]);
+            assert (stored[3*check +: 3] == stored[24 +: 3]);
+            assert (gather_valid[check] == gather_valid[8]);
+            assert (drain_valid[check] == drain_valid[8]);
+        end
+    end
+end
 
 // entries behind the head register
 // Every arriving round is written into the tail entry, also when it goes straight to the head,

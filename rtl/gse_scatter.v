@@ -64,6 +64,11 @@ generate
 endgenerate
 
 always @(posedge clk) begin
+    if (rst_n)
+        assert (lane_ready_q == {8{ready_q}});
+end
+
+always @(posedge clk) begin
     for (l = 0; l < 8; l = l + 1) begin
         if (lane_ready_q[l]) begin
             port_index[11*l +: 11] <= sca_index[11*l +: 11];

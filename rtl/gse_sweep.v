@@ -112,19 +112,24 @@ end
 
 // sweep cycles, first record accepted to last accumulator write
 // The count starts at 0 and also steps at the edge that sees the writes done, which gives the same total while
-// the increment depends on the counting flop only.
+// the increment depends on the counting flop only. Only a START clears the count. A done that reaches the APB block
+// just before rst_n falls has CYCLES loaded a few ns later, after the reset, so the count must outlast it.
 always @(posedge clk) begin
     if (!rst_n || start_take) begin
-        cycles <= 32'd0;
         sweep_started <= 1'b0;
         counting <= 1'b0;
     end else begin
-        if (counting)
-            cycles <= cycles + 32'd1;
         if (rec_fire)
             sweep_started <= 1'b1;
         counting <= (rec_fire & ~sweep_started) | (counting & ~writes_done);
     end
+end
+
+always @(posedge clk) begin
+    if (start_take)
+        cycles <= 32'd0;
+    else if (rst_n && counting)
+        cycles <= cycles + 32'd1;
 end
 
 endmodule

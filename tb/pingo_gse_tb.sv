@@ -245,6 +245,7 @@ module pingo_gse_tb;
   int drn_force = -1;
   int gat_stall_left = 0;
   int drn_stall_left = 0;
+  int drain_hold = -1;
 
   // sweep end and scatter port probes
   longint rec_ready_last = -1;
@@ -292,6 +293,9 @@ module pingo_gse_tb;
   longint apb_result_pcycle = 0;
   longint core_reset_fall_pcycle = 0;
   realtime start_begin_time = 0.0;
+  longint load_taken_cycle = -1;
+  bit irq_watch = 0;
+  bit irq_rose = 0;
 
   task automatic finish_run();
     if (finished)
@@ -963,6 +967,7 @@ module pingo_gse_tb;
     recent_node.push_back(int'(ld_index));
     recent_bank.push_back(bank);
     recent_cycle.push_back(cycle);
+    load_taken_cycle = cycle;
     if (recent_node.size() > 16) begin
       void'(recent_node.pop_front());
       void'(recent_bank.pop_front());
@@ -1117,7 +1122,7 @@ module pingo_gse_tb;
     ld_data <= ld_current.data;
 
     gat_ready <= ready_level(gat_force, gat_stall_pct, gat_stall_left);
-    drn_ready <= ready_level(drn_force, drn_stall_pct, drn_stall_left);
+    drn_ready <= ready_level(drn_force, drn_stall_pct, drn_stall_left) && drain_index != drain_hold;
   endfunction
 
   always @(posedge clk) begin
@@ -1134,11 +1139,11 @@ module pingo_gse_tb;
         gat_low_edges++;
 
       if (rst_n) begin
-        // ld_ready rises at the third or fourth edge after rst_n
-        if (cycle - core_release_cycle <= 2 && ld_ready !== 1'b0)
+        // ld_ready rises at the fourth or fifth edge after rst_n
+        if (cycle - core_release_cycle <= 3 && ld_ready !== 1'b0)
           fail($sformatf("ld_ready high %0d edges after rst_n rose", cycle - core_release_cycle));
-        if (cycle - core_release_cycle == 4 && ld_ready !== 1'b1)
-          fail("ld_ready still low 4 edges after rst_n rose");
+        if (cycle - core_release_cycle == 5 && ld_ready !== 1'b1)
+          fail("ld_ready still low 5 edges after rst_n rose");
         check_holds();
         check_levels();
         if (rec_ready)
@@ -1227,6 +1232,10 @@ module pingo_gse_tb;
       end
     endcase
   end
+
+  always @(posedge apb_irq)
+    if (irq_watch)
+      irq_rose = 1;
 
   // apb master
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
@@ -1495,10 +1504,31 @@ module pingo_gse_tb;
       @(posedge pclk);
   endtask
 
-  // waits for the drain and done, then checks CYCLES against the bench's own count
+  // CYCLES of the last finished sweep against the bench's own count
+  function automatic void check_cycles(logic [31:0] cycles_value, string what = "");
+    longint own;
+    if (what != "")
+      what = {what, ": "};
+    if (done_count > 0 && done_first_rec_cycle >= 0) begin
+      own = done_first_drain_cycle - done_first_rec_cycle;
+      if (!(longint'(cycles_value) < own && own - longint'(cycles_value) <= 64))
+        fail($sformatf("%sCYCLES %0d against %0d cycles from the first record to the first drain output", what,
+                       cycles_value, own));
+      if (longint'(cycles_value) <= done_last_beat_cycle - done_first_rec_cycle)
+        fail($sformatf("%sCYCLES %0d ends before the last scatter beat (%0d)", what, cycles_value,
+                       done_last_beat_cycle - done_first_rec_cycle));
+
+      // the last beat needs 11 edges to reach its accumulator
+      if (longint'(cycles_value) < done_last_beat_cycle - done_first_rec_cycle + 12)
+        fail($sformatf("%sCYCLES %0d, below the %0d edges to the last scatter beat plus 11", what, cycles_value,
+                       done_last_beat_cycle - done_first_rec_cycle + 1));
+    end else if (cycles_value != 0)
+      fail($sformatf("%sCYCLES %0d after a sweep of count %0d without records", what, cycles_value, done_count));
+  endfunction
+
+  // waits for the drain and done, then checks CYCLES
   task automatic finish_sweep(input int done_before, output int cycles_read);
     logic [31:0] status, cycles_value;
-    longint own;
     int polls;
     wait_sweeps(done_before + 1);
     polls = 0;
@@ -1515,21 +1545,7 @@ module pingo_gse_tb;
     check_status("after the drain");
     apb_read(REG_CYCLES, cycles_value);
     cycles_read = int'(cycles_value);
-    if (done_count > 0 && done_first_rec_cycle >= 0) begin
-      own = done_first_drain_cycle - done_first_rec_cycle;
-      if (!(longint'(cycles_value) < own && own - longint'(cycles_value) <= 64))
-        fail($sformatf("CYCLES %0d against %0d cycles from the first record to the first drain output",
-                       cycles_value, own));
-      if (longint'(cycles_value) <= done_last_beat_cycle - done_first_rec_cycle)
-        fail($sformatf("CYCLES %0d ends before the last scatter beat (%0d)", cycles_value,
-                       done_last_beat_cycle - done_first_rec_cycle));
-
-      // the last beat needs 11 edges to reach its accumulator
-      if (longint'(cycles_value) < done_last_beat_cycle - done_first_rec_cycle + 12)
-        fail($sformatf("CYCLES %0d, below the %0d edges to the last scatter beat plus 11", cycles_value,
-                       done_last_beat_cycle - done_first_rec_cycle + 1));
-    end else if (cycles_value != 0)
-      fail($sformatf("CYCLES %0d after a sweep of count %0d without records", cycles_value, done_count));
+    check_cycles(cycles_value);
   endtask
 
   task automatic set_stalls(int percent, int burst);
@@ -2405,6 +2421,175 @@ module pingo_gse_tb;
       clear_error();
   endtask
 
+  // A load waits on the port from the fall of rst_n, which lasts the minimum length and rises at the given fraction
+  // of the clk period after an edge. The load is taken at the edge after ld_ready rises.
+  task automatic load_across_release(input real offset, input logic [10:0] node, input logic [127:0] word,
+                                     output int rise);
+    longint release_cycle;
+    wait_loads();
+    @(posedge clk);
+    #(period_ns * offset);
+    rst_n = 0;
+    core_reset_event();
+    push_load(int'(node), word);
+    #(period_ns * $ceil(core_reset_ns / period_ns));
+    rst_n = 1;
+    release_cycle = cycle;
+
+    rise = 0;
+    for (int edge_number = 1; edge_number <= 8 && rise == 0; edge_number++) begin
+      @(posedge clk);
+      #(period_ns * 0.1);
+      if (ld_ready === 1'b1)
+        rise = edge_number;
+      else if (ld_valid !== 1'b1 || !ld_busy)
+        fail($sformatf("load of node %0d not waiting on the port %0d edges after rst_n rose", node, edge_number));
+    end
+    if (rise == 0)
+      fail($sformatf("ld_ready still low 8 edges after rst_n rose %0.2f clk periods after an edge", offset));
+    else begin
+      if (rise < 4 || rise > 5)
+        fail($sformatf("ld_ready rose at clk edge %0d after rst_n rose %0.2f clk periods after an edge, expected 4 or 5",
+                       rise, offset));
+      @(posedge clk);
+      #(period_ns * 0.1);
+      if (load_taken_cycle != release_cycle + longint'(rise + 1))
+        fail($sformatf("load of node %0d held across rst_n taken at clk edge %0d after the release, expected %0d",
+                       node, load_taken_cycle - release_cycle, rise + 1));
+    end
+    recover_after_core_reset("after a load held across rst_n");
+  endtask
+
+  // one load held across each release, read back by a sweep over the buffer that the loads went to
+  task automatic held_loads_at_release();
+    real offsets [5] = '{0.05, 0.25, 0.5, 0.75, 0.95};
+    logic [10:0] nodes [5];
+    logic [127:0] word;
+    int done_before, cycles_read, rise;
+    string edges;
+    edges = "";
+    foreach (offsets[i]) begin
+      nodes[i] = 11'(400 * i + int'(rnd_below(400)));
+      do
+        word = random_word(0);
+      while (gknown[1][nodes[i]] && gather_value(word) == gather_value(gbuf[1][nodes[i]]));
+      load_across_release(offsets[i], nodes[i], word, rise);
+      edges = $sformatf("%s %0d", edges, rise);
+    end
+    $display("reset_core: ld_ready rose at clk edges%s after releases 0.05, 0.25, 0.5, 0.75 and 0.95 periods after an edge",
+             edges);
+
+    done_before = sweeps_done;
+    foreach (nodes[i])
+      if (!gknown[!ref_bank][nodes[i]])
+        fail($sformatf("load of node %0d held across rst_n was never taken", nodes[i]));
+    start_sweep(5);
+    foreach (nodes[i])
+      push_record(free_index_with(nodes[i]), 8'd0);
+    finish_sweep(done_before, cycles_read);
+  endtask
+
+  // rst_n falls in the cycle of a sweep's last drain transfer (late 0), in the cycle after it (late 1) or in the one
+  // after that (late 2), with that transfer placed phase clk cycles after a pclk edge. Done is set at the edge after
+  // the last transfer, so only a reset at late 2 may let it through to STATUS, and CYCLES then takes the sweep's count.
+  task automatic reset_at_drain_end(input int late, input int phase, output bit seen);
+    logic [31:0] cycles_kept, cycles_value, status;
+    int count, done_before, waited;
+    bit sent, polling, done_read;
+    string when;
+
+    case (late)
+      0: when = "rst_n in the cycle of the last drain transfer";
+      1: when = "rst_n in the cycle after the last drain transfer";
+      default: when = "rst_n two cycles after the last drain transfer";
+    endcase
+    when = $sformatf("%s, %0d clk cycles after a pclk edge", when, phase);
+    seen = 0;
+
+    // a sweep whose last node waits with drn_ready low
+    apb_read(REG_CYCLES, cycles_kept);
+    set_stalls(0, 1);
+    drain_hold = NODES - 1;
+    count = 12 + phase + 10 * late;
+    done_before = sweeps_done;
+    start_sweep(count);
+    for (int n = 0; n < count; n++)
+      push_record(free_index(), 8'(rnd_below(8)));
+    waited = 0;
+    while (!(sweep_open && drain_index == NODES - 1 && drn_valid === 1'b1)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) begin
+        fatal("the drain never reached its last node");
+        return;
+      end
+    end
+    if (apb_irq !== 1'b0)
+      fail("apb_irq high during a drain");
+
+    // STATUS polled and apb_irq watched from here until CYCLES is read
+    irq_rose = 0;
+    irq_watch = 1;
+    done_read = 0;
+    polling = 1;
+    fork
+      begin
+        @(posedge pclk);
+        repeat (phase) @(posedge clk);
+        #(period_ns * 0.1);
+        drain_hold = -1;
+        repeat (late + 1) @(posedge clk);
+        #(period_ns * (phase % 2 == 0 ? 0.25 : 0.75));
+        sent = sweeps_done > done_before;
+        if (sent != (late > 0) || (!sent && !(drn_valid && drn_ready)))
+          fail($sformatf("%s: the last drain transfer missed its planned edge", when));
+        pulse_resets(1, 0, 0, 1);
+        polling = 0;
+      end
+      while (polling) begin
+        read_status(status);
+        if (status[2])
+          done_read = 1;
+      end
+    join
+    recover_after_core_reset(when);
+    apb_read(REG_CYCLES, cycles_value);
+    irq_watch = 0;
+
+    seen = irq_rose || done_read;
+    if (late < 2 || !seen) begin
+      if (irq_rose)
+        fail($sformatf("%s: apb_irq rose", when));
+      if (done_read)
+        fail($sformatf("%s: STATUS.done read 1", when));
+      if (cycles_value !== cycles_kept)
+        fail($sformatf("%s: CYCLES %0d, expected %0d kept", when, cycles_value, cycles_kept));
+    end else
+      check_cycles(cycles_value, {when, ", done reached STATUS"});
+  endtask
+
+  task automatic resets_at_drain_end();
+    int shown, done_before, cycles_read;
+    bit seen;
+    apb_write(REG_CTRL, 32'h1);
+    shown = 0;
+    for (int late = 0; late < 3; late++)
+      for (int phase = 0; phase < 10; phase++) begin
+        reset_at_drain_end(late, phase, seen);
+        if (seen) begin
+          shown++;
+
+          // a fresh count in CYCLES, so that the cases after this one can tell kept from cleared
+          done_before = sweeps_done;
+          start_sweep(8);
+          for (int n = 0; n < 8; n++)
+            push_record(free_index(), 8'd0);
+          finish_sweep(done_before, cycles_read);
+        end
+      end
+    $display("reset_core: done reached STATUS in %0d of 30 resets at the end of a drain", shown);
+  endtask
+
   task automatic test_reset_core();
     int done_before, cycles_read, k;
     load_all_nodes(10);
@@ -2466,6 +2651,9 @@ module pingo_gse_tb;
     done_before = sweeps_done;
     start_sweep(0);
     finish_sweep(done_before, cycles_read);
+
+    held_loads_at_release();
+    resets_at_drain_end();
 
     // both resets from assorted states
     for (k = 0; k < 4; k++) begin

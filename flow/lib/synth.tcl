@@ -28,6 +28,7 @@ foreach module $synth_blackboxes {
     blackbox $module
 }
 hierarchy -check -top $design_top
+chformal -remove
 foreach module $synth_keep {
     setattr -mod -set keep_hierarchy 1 $module
 }
