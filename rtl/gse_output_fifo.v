@@ -51,11 +51,11 @@ generate
         (* keep *) reg gather_valid_q;
         (* keep *) reg drain_valid_q;
 
-        // gat_ready comes late in the cycle. Every next state is formed from registers for a head that is loaded
-        // and for one that holds, and the keep attributes hold those terms apart in synthesis, so that the pin
-        // only drives the final selects.
+        // gat_ready comes late in the cycle. Every next state is formed for gat_ready high and for gat_ready low,
+        // and the keep attributes hold those terms apart in synthesis, so that the pin only drives the final
+        // selects.
         wire head_open = ~(gather_valid_q | drain_valid_q) | drain_pop;
-        wire load = gat_ready ? head_open | gather_valid_q : head_open;
+        wire load_when_ready = head_open | gather_valid_q;
         wire any = stored_q != 3'd0;
         wire commit_if_load = arrive_final & ~(arrive_whole & ~any);
         wire commit_if_hold = arrive_final;
@@ -67,6 +67,11 @@ generate
         (* keep *) wire [2:0] stored_if_load = stored_q + {2'd0, commit_if_load} - {2'd0, any};
         (* keep *) wire [2:0] stored_if_hold = stored_q + {2'd0, commit_if_hold};
         (* keep *) wire next_if_load = any | arrive_whole;
+        wire [17:0] state_if_load = {next_if_load, write_slot_if_load, stored_if_load, read_slot_if_load};
+        wire [17:0] state_if_hold = {1'b1, write_slot_if_hold, stored_if_hold, read_slot_q};
+        (* keep *) wire [17:0] state_if_ready = load_when_ready ? state_if_load : state_if_hold;
+        (* keep *) wire [17:0] state_if_not = head_open ? state_if_load : state_if_hold;
+        wire [17:0] state_next = gat_ready ? state_if_ready : state_if_not;
 
         always @(posedge clk) begin
             if (!copy_rst_n[c]) begin
@@ -76,15 +81,15 @@ generate
                 read_slot_q <= 7'd1;
                 stored_q <= 3'd0;
             end else begin
-                gather_valid_q <= (load ? next_if_load : 1'b1) & ~drain_mode;
-                drain_valid_q <= (load ? next_if_load : 1'b1) & drain_mode;
-                write_slot_q <= load ? write_slot_if_load : write_slot_if_hold;
-                read_slot_q <= load ? read_slot_if_load : read_slot_q;
-                stored_q <= load ? stored_if_load : stored_if_hold;
+                gather_valid_q <= state_next[17] & ~drain_mode;
+                drain_valid_q <= state_next[17] & drain_mode;
+                write_slot_q <= state_next[16:10];
+                stored_q <= state_next[9:7];
+                read_slot_q <= state_next[6:0];
             end
         end
 
-        assign load_if_ready[c] = head_open | gather_valid_q;
+        assign load_if_ready[c] = load_when_ready;
         assign load_if_not[c] = head_open;
         assign stored_any[c] = any;
         assign gather_valid[c] = gather_valid_q;
