@@ -1,7 +1,9 @@
 # lane regions
 # Each lane's registers go in a region under its north pins, with their clock gates and every gate whose loads all
-# lie in the same lane. The spine's bottom and top 10.8 um stay outside every region, for the registers that face the
-# slices.
+# lie in the same lane. The spine's bottom and top 14.85 um stay outside every region, for the registers that face
+# the slices. The global placer keeps other cells out of a region, so the regions are no larger than the lanes need at
+# the placement density: with 10.8 um strips the cells outside them reached 26.8% of their room against the target of
+# 30%, and global placement diverged (GPL-0305).
 
 proc lane_of {name} {
     set name [string map {\\ {}} $name]
@@ -43,7 +45,7 @@ proc lane_regions {spine_bottom spine_top region_type} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set margin [expr {round(3.4 * $dbu)}]
-    set strip [expr {round(10.8 * $dbu)}]
+    set strip [expr {round(14.85 * $dbu)}]
 
     # named members
     set members {}

@@ -77,24 +77,6 @@ foreach name {u_reset_core.first u_reset_core.second} {
     set x [expr {$x + [[$inst getMaster] getWidth]}]
 }
 
-# lane regions
-# Without them the placer drew every lane towards the spine centre (run pd-top-7), so that gat_ready reached head
-# registers across the die and the gather data ran up to 180 um along the spine to its pins.
-source flow/pingo_gse/lanes.tcl
-set spine_bottom [$die yMin]
-set spine_top [$die yMax]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        if {[$box yMin] > ([$die yMin] + [$die yMax]) / 2} {
-            set spine_top [expr {min($spine_top, [$box yMin])}]
-        } else {
-            set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
-        }
-    }
-}
-lane_regions $spine_bottom $spine_top INCLUSIVE
-
 # slice chain retiming flops
 # The RTL puts one flop on clk at each end of every slice chain. Each is taken out before the top's chains are
 # stitched, so that no top chain runs through it, and put back beside its west scan pin with its chain on both D and
@@ -143,6 +125,26 @@ foreach flop $retime_flops {
     lappend held $inst
 }
 puts "place: [llength $retime_flops] slice chain retiming flops at the west pins"
+
+# lane regions
+# Without them the placer drew every lane towards the spine centre (run pd-top-7), so that gat_ready reached head
+# registers across the die and the gather data ran up to 180 um along the spine to its pins. They are set after the
+# first placement, which orders the scan chains: with them there too, that placement diverged (GPL-0305, run
+# pd-top-8).
+source flow/pingo_gse/lanes.tcl
+set spine_bottom [$die yMin]
+set spine_top [$die yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {[$box yMin] > ([$die yMin] + [$die yMax]) / 2} {
+            set spine_top [expr {min($spine_top, [$box yMin])}]
+        } else {
+            set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+        }
+    }
+}
+lane_regions $spine_bottom $spine_top INCLUSIVE
 
 # placement and repair
 global_placement -timing_driven -density $place_density
