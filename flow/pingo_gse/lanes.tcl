@@ -2,8 +2,8 @@
 # Each lane's registers go in a region under its north pins, with their clock gates and every gate whose loads all
 # lie in the same lane. The spine's bottom and top 14.85 um stay outside every region, for the registers that face
 # the slices. The global placer keeps other cells out of a region, so the regions are no larger than the lanes need at
-# the placement density: with 10.8 um strips the cells outside them reached 26.8% of their room against the target of
-# 30%, and global placement diverged (GPL-0305).
+# the placement density: with 10.8 um strips the cells outside them had 26.8% of their room against the target of
+# 30%.
 
 proc lane_of {name} {
     set name [string map {\\ {}} $name]
