@@ -1,6 +1,8 @@
 # lane regions
 # Each lane's registers go in a region under its north pins, with their clock gates and every gate whose loads all
-# lie in the same lane. The spine's bottom and top 14.85 um stay outside every region, for the registers that face
+# lie in the same lane. The lane's copies of the FIFO control and of sca_ready stay free: they take gat_ready and
+# sca_valid from the centre pins, and in the regions those inputs crossed up to 300 um ahead of their next-state logic
+# (-71.7 ps on pd-top-8's placement, -260.6 ps on pd-top-9's), while their own outputs have a whole cycle to the lane. The spine's bottom and top 14.85 um stay outside every region, for the registers that face
 # the slices. The global placer keeps other cells out of a region, so the regions are no larger than the lanes need at
 # the placement density: with 10.8 um strips the cells outside them had 26.8% of their room against the target of
 # 30%.
@@ -8,7 +10,6 @@
 proc lane_of {name} {
     set name [string map {\\ {}} $name]
     if {[regexp {^u_output_fifo\.g_entry\[\d+\]\.g_lane\[(\d)\]\.} $name -> lane]
-            || [regexp {^u_output_fifo\.g_control\[(\d)\]\.} $name -> lane]
             || [regexp {^u_scatter\.g_lane\[(\d)\]\.} $name -> lane]
             || [regexp {^u_output_fifo\.g_head\[(\d)\]\.} $name -> lane]
             || [regexp {^(?:fifo|scatter)_rst_n\[(\d)\]$} $name -> lane]} {
@@ -18,7 +19,6 @@ proc lane_of {name} {
         {^u_scatter\.port_data\[(\d+)\]$} 96
         {^u_scatter\.port_index\[(\d+)\]$} 11
         {^u_return\.lane_select\[(\d+)\]$} 8
-        {^u_scatter\.lane_ready_q\[(\d+)\]$} 1
     } {
         if {[regexp $pattern $name -> bit]} {
             return [expr {$bit / $width}]
