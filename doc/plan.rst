@@ -561,14 +561,16 @@ Top second placement and Top fourth route), so that ``gat_ready`` reached
 head registers over 390 um and the head data ran 100 to 180 um along the
 spine to its pins. Placement therefore holds each lane's registers in a
 region under its pins: the lane's FIFO values, head data and index
-registers, its copy of the FIFO control, its reset flops and its scatter
-port, skid and broadcast registers, with their clock gates and every gate
-whose loads all lie in the same lane. A lane's region spans its pins' x
+registers, its reset flops and its scatter port, skid and broadcast
+registers, with their clock gates and every gate whose loads all lie in the
+same lane. The lane's copies of the FIFO control and of ``sca_ready`` stay
+outside the region, near the centre pins whose inputs their next state
+takes, because their own outputs have a whole cycle to reach the lane. A lane's region spans its pins' x
 range widened by 3.4 um on each side (54.4 um at the lane pitch), and the
 spine's height less 14.85 um at the bottom and the top, which are left to
-the registers that face the slices. A lane holds about 1,130 flops (672
+the registers that face the slices. A lane holds about 1,110 flops (672
 FIFO values, 107 head, 321 scatter port, skid and broadcast bits, its
-crossbar select, control copy, ready copy and reset flops) and, with the
+crossbar select and reset flops) and, with the
 gates that serve only them, about 1,970 cells and 485 um\ :sup:`2` at
 synthesis, 22% of its region of 2,203 um\ :sup:`2`. The global placer
 keeps other cells out of the regions while it runs, so they are no larger
@@ -806,10 +808,11 @@ region, 111 to 211 um of wire from their pins on M7 across the north strip
 and the upper slice row and then in the spine. The record stream and the
 shared handshakes come in at the centre group beside the record window. The
 longest port path is ``gat_ready``, from its pin in the centre group to the
-nine FIFO control copies, 299 to 421 um to those of lanes 0 and 7. That is
+final select of the head registers, 299 to 421 um to those of lanes 0
+and 7. That is
 about 165 to 316 ps at 55 to 75 ps per 100 um of buffered wire on M4, M6 and
-M7 (SS, LVT), ahead of the copy's gate and the fanout to its lane's 107 head
-registers. What the
+M7 (SS, LVT), ahead of the fanout to the lane's 107 head registers and
+their select. What the
 budget leaves of the cycle after the setup uncertainty is 470 ps for the
 records, 520 ps for ``gat_ready`` and the scatter and gather data, and
 570 ps for load and drain. Whether these paths close with the port buffers,
