@@ -13,48 +13,253 @@ plan.
 Hand-off views
 ==============
 
-``make signoff-build`` builds both levels from a clean checkout and the
-installed tools, and writes the views under ``build/``. The generated views
-are not kept in the repository, and the kit setup script is. The top's own
-LEF abstract and Liberty views are not built by the flow yet, and the top's
-GDS, netlists and SPEF wait for its first detailed route.
+The views are written from the routed databases of both levels.
+``make signoff-build`` builds those from a clean checkout and the installed
+tools, and ``make views`` then writes the views under ``build/views`` and
+checks them (``make views-build`` and ``make views-check`` run the two
+halves). The databases, the slice abstract and the top's DEF are read where
+they lie and are never prerequisites of a view, so ``make views`` starts no
+layout stage and stops at the first input that is missing. A view that a
+tool session writes is written again only when the content of its inputs
+changes. Each session on the top holds its routed database of several GB, so
+the sessions run one at a time. The views are not kept in the repository. The
+kit setup script and the north pin order are.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 56
+   :widths: 14 34 52
 
    * - view
-     - levels
-     - notes
+     - files under ``build/views``
+     - source
    * - GDS
-     - ``pingo_gse``
-     - The slice GDS is merged in. The memory macros have no GDS in the
-       kit, so their cells are empty and must be filled at chip assembly
-       from the memory release.
-   * - netlist (Verilog)
-     - ``pingo_gse``, ``pingo_slice``
-     - after scan insertion and any ECO, with the macros and the ASAP7 ICG
-       as instances
+     - ``pingo_slice/pingo_slice.gds``, ``pingo_gse/pingo_gse.gds``
+     - the final stage of each level. The top's GDS has the slice GDS
+       merged in. The memory macros have no GDS in the kit, so their cells
+       are empty and must be filled at chip assembly from the memory
+       release.
    * - LEF abstract
-     - ``pingo_slice``, ``pingo_gse``
-     - slice pins on M5 (north edge) and power on M6, top pins on M7 (north)
-       and M4 or M6 (west) and power on M9
-   * - Liberty, one per corner
-     - ``pingo_slice``, ``pingo_gse``
-     - SS, TT and FF, with the clock insertion delay to the port registers
+     - ``pingo_slice/pingo_slice.lef``, ``pingo_gse/pingo_gse.lef``
+     - the slice abstract that the top places, and an abstract of the whole
+       top for the chip, written by ``write_abstract_lef`` from the top's
+       routed database. The slice's abstract obstructs M1 to M6 over its
+       whole outline and the top's M1 to M9. The slice's signal pins are on
+       M5 at its north edge, and the top's on M7 at the north edge and M6 at
+       the west edge.
+   * - Liberty
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib`` in each level's
+       folder
+     - ``write_timing_model``, one corner a session
+   * - netlist
+     - ``LEVEL.v``, ``LEVEL_pg.v``
+     - the final stage of each level, without and with supply pins, after
+       scan insertion and any ECO, with the macros, the ASAP7 ICG and, in
+       the top, the eight slices as instances
    * - SPEF
-     - ``pingo_gse``, ``pingo_slice``
-     - extracted from the routed databases, per corner
+     - ``LEVEL.spef``
+     - the final stage of each level
    * - SDC
-     - ``pingo_gse``, ``pingo_slice``
-     - one per mode, ``func`` and ``shift``
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of each mode, written back by ``write_sdc``
    * - kit setup script
-     - all
-     - ``make kit``, see Memory release
+     - ``kit/setup.sh``
+     - ``flow/kit/setup.sh``, see Kit setup script
    * - north pin order
-     - ``pingo_gse``
-     - every north pin from west to east with its x position and layer, for
-       the kernel array owner
+     - ``pingo_gse/north_pins.csv``
+     - the routed top, see North pin order
+
+Each Liberty view is written in an OpenROAD session that loads one corner
+only, because with several corners loaded ``write_timing_model`` gives every
+view the slow corner's clock-to-output. The session reads the routed database
+with its SPEF and the functional constraints without ``set_driving_cell``,
+which would otherwise add the clock port's driver to every arc. The top's
+session also reads the slice views of the same corner. The views give the
+ports' setup and hold arcs, the outputs' clock-to-output and the clock
+insertion delay to the port registers at SS (0.63 V, 100 C), TT (0.70 V,
+25 C) and FF (0.77 V, 0 C). The slice's views come from the flow's abstract
+stage and the top's from ``make views``. Arcs through the SRAMs at SS and FF
+rest on their typical views and are estimates (see Estimates).
+
+The kit has one set of extraction rules, so each level has one SPEF, and it
+serves every corner.
+
+The constraints in the repository count each port budget from the mean clock
+arrival of the registers, which a procedure of the sign-off installation
+finds. ``make views`` reads each mode's constraints on the routed database
+with its SPEF at SS and FF and the clock tree built, as sign-off does, and
+writes them back with ``write_sdc``. Every port delay then names the register
+clock pin that the procedure chose (``-reference_pin``), so the budgets hold
+at every corner, and the file needs nothing but the netlist. The first lines
+of the file give that pin for each clock with its latest clock arrival at SS
+and FF, for a tool that takes a budget as a plain number. Every clock is
+propagated.
+
+Checks
+------
+
+``make views-check`` runs these checks, each in a tool session of its own,
+and keeps their logs in ``build/views/check``. A check passes only when it
+exits with 0 and prints its pass line, so a missing file, a tool error, a
+crash or a time-out of 30 minutes fails it. Every check runs whatever failed
+before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - check
+     - tool
+     - fails when
+   * - ``library_LEVEL``
+     - OpenROAD
+     - reading the kit LEF, the level's LEF (the top's with the slice's) and
+       its three Liberty views in one session gives a warning or an error, a
+       Liberty cell's pins differ from the LEF macro's in name or direction,
+       or the clock insertion of ``clk`` does not fall from SS to TT to FF
+   * - ``floorplan_pingo_gse``
+     - OpenROAD
+     - the top's LEF and SS Liberty do not load into an empty floorplan with
+       a margin of 10.8 um, a pin of the north pin order is missing from the
+       abstract or lies on another layer, at another x or off the north
+       edge, or VDD or VSS has no pin shape on M9, where the chip's bumps
+       land
+   * - ``netlist_NAME``
+     - OpenROAD
+     - reading one of the four netlists and linking it against the kit LEF
+       and SS Liberty, with the slice views in the top, gives a warning, or
+       its ports differ from the level's LEF. Tap, filler and decap cells
+       have no Liberty view and pass. The SRAMs' typical Liberty views have
+       no supply pins, so the link leaves out the macros' ``VDD`` and
+       ``VSS``, which passes when every macro has both.
+   * - ``sdc_LEVEL_MODE``
+     - OpenSTA
+     - a command of the SDC is not an SDC command, a bracket in it calls
+       anything but an object query, reading the SS Liberty, the netlist, the
+       SPEF or the SDC gives a warning, or a port is neither a clock source
+       nor held constant and has neither a port delay nor a timed path
+   * - ``gds_LEVEL``
+     - KLayout
+     - the top cell is not the level, the top does not place exactly eight
+       slices or the slice cell has no shapes, or a cell is named after
+       ``fakeram_256x128``
+   * - ``withdrawn``
+     - Python
+     - any of the four netlists has an instance of ``fakeram_256x128``
+   * - ``north_pins``
+     - Python
+     - any row of the north pin order in the repository differs from the
+       routed top
+
+In ``shift`` the scan multiplexers keep the functional data off every flop,
+so many slice ports with a delay have no timed path in that mode, and the
+SDC check counts them apart.
+
+``make views-cases`` runs the checks on their cases. The good case must pass,
+and each bad case must fail with the message given. The cut Liberty view and
+the missing folder are made from the built views, so the cases need them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - case
+     - check
+     - message
+   * - ``tests/cases/views_sdc_good.sdc`` on the slice
+     - SDC
+     - passes
+   * - ``tests/cases/views_sdc_port_bad.sdc``, without the delays of
+       ``ld_valid``
+     - SDC
+     - ``unconstrained ports (1): ld_valid``
+   * - ``constraints/pingo_slice.func.sdc``, which sources the sign-off
+       procedure
+     - SDC
+     - ``not an SDC command: source /opt/signoff/sdc.tcl``
+   * - a views folder without files
+     - library
+     - ``build/views/cases/missing/pingo_slice/pingo_slice.lef is missing or
+       empty``
+   * - the slice's TT Liberty view cut after 2,000 lines
+     - library
+     - ``read_liberty -corner tt ...: STA-0164`` (syntax error)
+   * - ``tests/cases/flat_timing_cell_bad.v``, with a cell that the kit
+       does not have, as the slice netlist
+     - netlist
+     - ``link_design pingo_slice: ORD-2013``
+   * - the slice GDS, checked as the top
+     - GDS
+     - ``the top cells are ['pingo_slice'], not pingo_gse``
+   * - ``tests/cases/north_pins_swapped_bad.csv``, with two pins swapped
+     - north pins
+     - ``2 rows of tests/cases/north_pins_swapped_bad.csv differ``
+
+Kit setup script
+----------------
+
+The memory release withdraws the single-port ``fakeram_256x128``.
+``make kit`` runs ``flow/kit/setup.sh``, which copies the installed ASAP7
+platform to ``build/kit`` without any file of that macro and unpacks the
+standard-cell Liberty files. It stops when ``fakeram_256x64`` or
+``fakeregfile_128x64`` lacks its LEF or Liberty view. A view of the withdrawn
+macro under another file name would pass the copy's filter, so the script
+also searches every file name and the text of every file in the copy, and
+stops if either names the macro. It then writes a manifest of the copy.
+Every flow step and every view reads the kit through ``flow/kit/kit.tcl``
+from this copy and never from the installed platform, so a netlist or view
+that refers to the withdrawn macro fails to link. The manifest is part of
+the stamp of every stage and of every view written in a session, so a change
+of the kit runs them again. The script needs ``FLOW_HOME`` to name the
+OpenROAD flow installation and takes the kit folder as its argument
+(``build/kit`` by default).
+
+North pin order
+---------------
+
+``doc/north_pins.csv`` lists every pin of the top's north edge from west to
+east, for the kernel array owner. It is generated from the routed top's DEF
+by ``make north-pins``, and its first line says so. The ``north_pins`` check
+fails when it differs from the routed top in any row, so it is written again
+whenever the top's pins move.
+
+The pins form eleven groups, from west to east: lanes 0 to 3, the centre
+group, lanes 4 to 7, the load stream and the drain stream, with equal gaps
+between the groups and at both ends. Lane *p*'s group holds its 96 bits of
+``gat_data``, its ``gat_index`` field, its ``sca_index`` field and its 96
+bits of ``sca_data``, in that order. The centre group holds ``rec_data``,
+``rec_valid``, ``rec_ready``, ``gat_color``, ``gat_tag``, ``gat_valid``,
+``gat_ready``, ``drn_ready``, ``sca_valid`` and ``sca_ready``. ``drn_ready``
+sits at the centre because it pops the same output FIFO as ``gat_ready``. The
+load group holds ``ld_index``, ``ld_data``, ``ld_valid`` and ``ld_ready``,
+and the drain group ``drn_index``, ``drn_data`` and ``drn_valid``. Every bus
+runs from bit 0 up. Every pin is on M7 at the north edge, on every third
+track within its group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - column
+     - contents
+   * - ``order``
+     - position from the west end, from 1
+   * - ``pin``
+     - port bit
+   * - ``direction``
+     - ``input`` or ``output``
+   * - ``interface``
+     - ``records``, ``gather``, ``scatter``, ``load`` or ``drain``
+   * - ``lane``
+     - kernel array lane of a lane field (``gat_data``, ``gat_index``,
+       ``sca_index``, ``sca_data`` and the node indices in ``rec_data``
+       bits 87:0), empty otherwise
+   * - ``bit``
+     - bit within the lane's field for a lane pin, the port's bit otherwise,
+       empty for a one-bit port
+   * - ``layer``
+     - routing layer of the pin
+   * - ``x_um``
+     - centre of the pin from the block's west edge, in um
 
 Building the top from the slice
 ===============================
@@ -132,10 +337,9 @@ Memory release
 The block uses 32 ``fakeram_256x64`` (gather buffers) and 32
 ``fakeregfile_128x64`` (accumulators), four of each per slice. The
 single-port ``fakeram_256x128`` is withdrawn in this release. The kit setup
-script makes a run-time copy of the installed ASAP7 platform under build/
-without that macro's views, and every flow step reads the copy, so any
-reference to it fails. A check of the project's own confirms that no netlist
-contains an instance of it.
+script keeps it out of every flow step and view (see Kit setup script), and
+a check of the project's own confirms that no netlist contains an instance
+of it.
 
 Estimates
 =========
