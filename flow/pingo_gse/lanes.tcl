@@ -1,32 +1,6 @@
-# lane regions
-# Each lane's registers go in a region under its north pins, with their clock gates and every gate whose loads all
-# lie in the same lane. The lane's copies of the FIFO control and of sca_ready stay free: they take gat_ready and
-# sca_valid from the centre pins, and in the regions those inputs crossed up to 300 um ahead of their next-state logic
-# (-71.7 ps on pd-top-8's placement, -260.6 ps on pd-top-9's), while their own outputs have a whole cycle to the lane. The spine's bottom and top 14.85 um stay outside every region, for the registers that face
-# the slices. The global placer keeps other cells out of a region, so the regions are no larger than the lanes need at
-# the placement density: with 10.8 um strips the cells outside them had 26.8% of their room against the target of
-# 30%.
+# lanes
 
-proc lane_of {name} {
-    set name [string map {\\ {}} $name]
-    if {[regexp {^u_output_fifo\.g_entry\[\d+\]\.g_lane\[(\d)\]\.} $name -> lane]
-            || [regexp {^u_scatter\.g_lane\[(\d)\]\.} $name -> lane]
-            || [regexp {^u_output_fifo\.g_head\[(\d)\]\.} $name -> lane]
-            || [regexp {^(?:fifo|scatter)_rst_n\[(\d)\]$} $name -> lane]} {
-        return [expr {$lane < 8 ? $lane : ""}]
-    }
-    foreach {pattern width} {
-        {^u_scatter\.port_data\[(\d+)\]$} 96
-        {^u_scatter\.port_index\[(\d+)\]$} 11
-        {^u_return\.lane_select\[(\d+)\]$} 8
-    } {
-        if {[regexp $pattern $name -> bit]} {
-            return [expr {$bit / $width}]
-        }
-    }
-    return ""
-}
-
+# x range of a lane's north pins
 proc lane_pin_range {lane} {
     set block [ord::get_db_block]
     set low ""
@@ -41,100 +15,69 @@ proc lane_pin_range {lane} {
     return [list $low $high]
 }
 
-proc lane_regions {spine_bottom spine_top region_type} {
+# A late input that reaches registers in every lane gets one buffer for the loads under each lane's pins, at their
+# centre, ahead of repair. Repair alone built gat_ready's tree to its 950 loads from its own clusters, nine buffers
+# deep to lane 0 (-191.7 ps on pd-top-9's placement).
+proc lane_fanout_buffers {port} {
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set margin [expr {round(3.4 * $dbu)}]
-    set strip [expr {round(14.85 * $dbu)}]
-
-    # named members
-    set members {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+    set port_net [[$block findBTerm $port] getNet]
+    set driver ""
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        error "place: no port buffer on $port"
+    }
+    set net [[$driver findITerm Y] getNet]
+    set ranges {}
+    for {set lane 0} {$lane < 8} {incr lane} {
+        lappend ranges [lane_pin_range $lane]
+    }
+    set groups {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
             continue
         }
-        set lane [lane_of [$inst getName]]
-        if {$lane ne ""} {
-            dict set members [$inst getName] $lane
-        }
-    }
-    set named [dict size $members]
-
-    # gates whose loads all lie in one lane, traced back from the registers
-    for {set round 0} {$round < 40} {incr round} {
-        set added 0
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            set master [$inst getMaster]
-            if {[dict exists $members $name] || [$master isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}
-                    || [regexp {^(SDF|DFF|ICG|DHL|DLL|TAP|FILL|DECAP)} [$master getName]]} {
-                continue
-            }
-            set lane ""
-            set loads 0
-            foreach iterm [$inst getITerms] {
-                if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
-                    continue
-                }
-                if {[llength [$net getBTerms]]} {
-                    set lane none
-                    break
-                }
-                foreach load [$net getITerms] {
-                    if {![$load isInputSignal]} {
-                        continue
-                    }
-                    set load_name [[$load getInst] getName]
-                    set load_lane [expr {[dict exists $members $load_name] ? [dict get $members $load_name] : "none"}]
-                    if {$lane eq ""} {
-                        set lane $load_lane
-                    } elseif {$lane ne $load_lane} {
-                        set lane none
-                    }
-                    incr loads
-                }
-            }
-            if {$loads && $lane ne "" && $lane ne "none"} {
-                dict set members $name $lane
-                incr added
+        set x [lindex [[$iterm getInst] getLocation] 0]
+        set group centre
+        for {set lane 0} {$lane < 8} {incr lane} {
+            lassign [lindex $ranges $lane] low high
+            set margin [expr {($high - $low) / 10}]
+            if {$x >= $low - $margin && $x <= $high + $margin} {
+                set group $lane
             }
         }
-        if {!$added} {
-            break
+        dict lappend groups $group $iterm
+    }
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set added 0
+    dict for {group iterms} $groups {
+        if {[llength $iterms] < 8} {
+            continue
         }
-    }
-
-    # regions
-    set counts {}
-    for {set lane 0} {$lane < 8} {incr lane} {
-        lassign [lane_pin_range $lane] low high
-        set region [odb::dbRegion_create $block "lane_$lane"]
-        $region setRegionType $region_type
-        odb::dbBox_create $region [expr {$low - $margin}] [expr {$spine_bottom + $strip}] [expr {$high + $margin}] \
-            [expr {$spine_top - $strip}]
-        set group [odb::dbGroup_create $region "lane_$lane"]
-        dict set groups $lane $group
-        dict set counts $lane 0
-    }
-    dict for {name lane} $members {
-        [dict get $groups $lane] addInst [$block findInst $name]
-        dict incr counts $lane
-    }
-    puts "place: lane regions hold [dict size $members] cells, $named of them by name, by lane [dict values $counts]"
-}
-
-# The regions serve global and detailed placement only. check_placement stops on them (a range error in its row
-# lookup), and later legalization moves lane cells by a few sites at most.
-proc lane_regions_remove {} {
-    set block [ord::get_db_block]
-    foreach group [$block getGroups] {
-        if {[string match lane_* [$group getName]]} {
-            odb::dbGroup_destroy $group
+        set x 0
+        set y 0
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            set x [expr {$x + $load_x}]
+            set y [expr {$y + $load_y}]
         }
-    }
-    foreach region [$block getRegions] {
-        if {[string match lane_* [$region getName]]} {
-            odb::dbRegion_destroy $region
+        set name "${port}_lane_$group"
+        set inst [odb::dbInst_create $block $master $name]
+        set lane_net [odb::dbNet_create $block "${name}_net"]
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $lane_net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $lane_net
         }
+        set x [expr {$x / [llength $iterms]}]
+        $inst setLocation [expr {$x - $x % $site_width}] [expr {$y / [llength $iterms]}]
+        $inst setPlacementStatus PLACED
+        incr added
     }
+    puts "place: $port drives [dict size $groups] groups of loads, $added of them through a buffer of their own"
 }

@@ -126,31 +126,13 @@ foreach flop $retime_flops {
 }
 puts "place: [llength $retime_flops] slice chain retiming flops at the west pins"
 
-# lane regions
-# Without them the placer drew every lane towards the spine centre (run pd-top-7), so that gat_ready reached head
-# registers across the die and the gather data ran up to 180 um along the spine to its pins. They are set after the
-# first placement, which orders the scan chains: with them there too, that placement diverged (GPL-0305, run
-# pd-top-8).
-source flow/pingo_gse/lanes.tcl
-set spine_bottom [$die yMin]
-set spine_top [$die yMax]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        if {[$box yMin] > ([$die yMin] + [$die yMax]) / 2} {
-            set spine_top [expr {min($spine_top, [$box yMin])}]
-        } else {
-            set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
-        }
-    }
-}
-lane_regions $spine_bottom $spine_top INCLUSIVE
-
 # placement and repair
 global_placement -timing_driven -density $place_density
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
+source flow/pingo_gse/lanes.tcl
+lane_fanout_buffers gat_ready
 # The clock nets are left whole for the clock tree stage, which would otherwise inherit repair's wire buffers.
 set clock_nets [get_nets {clk pclk}]
 set_dont_touch $clock_nets
@@ -161,7 +143,6 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 unset_dont_touch $clock_nets
 detailed_placement
 global_connect
-lane_regions_remove
 
 check_placement
 estimate_parasitics -placement
