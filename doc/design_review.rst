@@ -427,10 +427,10 @@ requirements and the changed plan alone, and gave cases C1 to C14.
        the lane regions cross the spine west of lane 7's region, which the
        spine table leaves out.
      - high
-     - The spine table counts them. Global route shows whether the cut
-       overflows.
+     - Global route shows whether the cut overflows.
      - global route congestion at that cut
-     - open, measured in the runs
+     - the regions were taken out after pd-top-8's global route overflowed
+       by 10,183 edges between lanes 3 and 4 (see the plan, Top floorplan)
    * - C10
      - A slice pin hung on the node directly adds about 290 um of wire to one
        buffer and lands 16 to 21 ps early.
@@ -442,17 +442,18 @@ requirements and the changed plan alone, and gave cases C1 to C14.
      - The lane's content and area were overstated (about 1,190 flops, not
        1,300, and 630 um\ :sup:`2` at the top's density, not 900).
      - low
-     - The plan restates them from the placement.
+     - The plan restated them from the placement.
      - lane counts in the placement log
-     - fixed in the plan
+     - no longer applies, the regions were taken out
    * - C12
      - If the regions keep other cells out, the west end has only 3.7 um
        for the APB block and the scan retiming flops, and the H-tree's
        buffers stand inside lane regions.
      - low
-     - The regions are inclusive.
-     - placement
-     - fixed in the plan
+     - The regions were made inclusive, but the global placer still kept
+       other cells out of them.
+     - placement and global route of pd-top-8
+     - found true; the regions were taken out
    * - C13
      - The Timing section's port paths (100 to 180 um, record bits 200 to
        275 um) no longer match the region geometry.

@@ -555,36 +555,21 @@ flops included, take 7,370 um\ :sup:`2`, about 19% of the spine.
 The north pins put the record stream and the shared handshakes at the
 centre, beside the scheduler and record window, and the load and drain
 streams at the east end, beside the drain serializer. Lane *p*'s crossbar,
-FIFO bits and scatter port registers belong under lane *p*'s pins. Without a
-region the placer drew them towards the spine centre (see the run records
-Top second placement and Top fourth route), so that ``gat_ready`` reached
-head registers over 390 um and the head data ran 100 to 180 um along the
-spine to its pins. Placement therefore holds each lane's registers in a
-region under its pins: the lane's FIFO values, head data and index
-registers, its reset flops and its scatter port, skid and broadcast
-registers, with their clock gates and every gate whose loads all lie in the
-same lane. The lane's copies of the FIFO control and of ``sca_ready`` stay
-outside the region, near the centre pins whose inputs their next state
-takes, because their own outputs have a whole cycle to reach the lane. A lane's region spans its pins' x
-range widened by 3.4 um on each side (54.4 um at the lane pitch), and the
-spine's height less 14.85 um at the bottom and the top, which are left to
-the registers that face the slices. A lane holds about 1,110 flops (672
-FIFO values, 107 head, 321 scatter port, skid and broadcast bits, its
-crossbar select and reset flops) and, with the
-gates that serve only them, about 1,970 cells and 485 um\ :sup:`2` at
-synthesis, 22% of its region of 2,203 um\ :sup:`2`. The global placer
-keeps other cells out of the regions while it runs, so they are no larger
-than the lanes need at the placement density of 30%. With strips of
-10.8 um, the cells outside the regions had 26.8% of their room, and global
-placement diverged. Detailed placement and the later stages let other
-cells stand in the regions, so the APB block and the scan retiming flops at
-the west pins and the H-tree's buffers are placed as before. The port
-registers of lane *p* then stand within 4 um in x of their pins' range.
-Port skew is the skew between the lanes' column taps and within each
-column's tree, and the clock step and global route report the port
-registers' earliest and latest arrival. The core reset synchronizer is
-fixed at the middle of the spine, because its output gates the ready and
-valid ports along the whole north edge.
+FIFO bits and scatter port registers would belong under lane *p*'s pins,
+but the placer draws them towards the spine centre (see the run records Top
+second placement and Top fourth route). Regions that held each lane's
+registers under its pins were tried (run pd-top-8, in the run record Top
+closure, first round). The global placer keeps other cells out of a region,
+so every cell outside the lanes was packed into the 47 um between lanes 3
+and 4 and the strips, and the global route overflowed by 10,183 edges, 79%
+of them at x = 200 to 300 um. Placement therefore sets no region. The
+crossbar sends each slice's 96 bits to every lane, so lanes that are spread
+along the die also need every slice's return bus along the whole spine.
+Instead, ``gat_ready`` gets one buffer for the loads under each lane's pins,
+placed at their centre before repair, so that its tree to about 950 head
+selects and control copies has two planned levels. The core reset
+synchronizer is fixed at the middle of the spine, because its output gates
+the ready and valid ports along the whole north edge.
 
 The spine height follows from the buses that span the die horizontally.
 
@@ -803,16 +788,16 @@ Setup is checked at SS with 5% OCV, and hold at SS and FF. The setup
 uncertainty is 30 ps and the hold uncertainty 8 ps. LVT is the primary
 threshold, RVT may be used, and SLVT stays at or below 28% of cells.
 
-Every port register sits in the spine. A lane's port registers stand in its
-region, 111 to 211 um of wire from their pins on M7 across the north strip
-and the upper slice row and then in the spine. The record stream and the
-shared handshakes come in at the centre group beside the record window. The
-longest port path is ``gat_ready``, from its pin in the centre group to the
-final select of the head registers, 299 to 421 um to those of lanes 0
-and 7. That is
-about 165 to 316 ps at 55 to 75 ps per 100 um of buffered wire on M4, M6 and
-M7 (SS, LVT), ahead of the fanout to the lane's 107 head registers and
-their select. What the
+Every port register sits in the spine. A north port runs 100 to 180 um on
+M7 from its pin, across the north strip and the upper slice row, into the
+spine, and further along the spine where the placer draws its register
+towards the centre. The record stream and the shared handshakes come in at
+the centre group beside the record window. The longest port path is
+``gat_ready``, from its pin in the centre group to the final select of the
+head registers, up to 300 to 420 um to those of lanes 0 and 7 where they
+stand under their pins. That is about 165 to 316 ps at 55 to 75 ps per
+100 um of buffered wire on M4, M6 and M7 (SS, LVT), ahead of the fanout to
+the lane's 107 head registers and their select. What the
 budget leaves of the cycle after the setup uncertainty is 470 ps for the
 records, 520 ps for ``gat_ready`` and the scatter and gather data, and
 570 ps for load and drain. Whether these paths close with the port buffers,
