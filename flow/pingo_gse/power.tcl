@@ -7,7 +7,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # rails, M7 straps and the M8 and M9 mesh
 # M7 keeps the pitch and offsets that the slices were built against. The mesh above it is sized for 3 W/mm2 over
 # the slice rows.
-define_pdn_grid -name top -voltage_domains CORE
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 foreach net {VDD VSS} {
