@@ -162,6 +162,17 @@ proc top_report {stage} {
         if {$early ne ""} {
             puts $channel [format "%s: north port registers clocked from %.1f to %.1f ps at SS" $stage $early $late]
         }
+        # Sign-off holds clock pins to 60 ps at TT, which the flow does not load; SS is the upper bound here.
+        set worst 0.0
+        set worst_pin ""
+        foreach pin [get_pins -quiet */CLK] {
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+                set worst_pin [get_full_name $pin]
+            }
+        }
+        puts $channel [format "%s: worst clock pin slew %.1f ps at SS (%s)" $stage $worst $worst_pin]
     }
     close $channel
     report_worst_slack -max -digits 1 >> $path
