@@ -165,7 +165,7 @@ proc top_report {stage} {
         # Sign-off holds clock pins to 60 ps at TT, which the flow does not load; SS is the upper bound here.
         set worst 0.0
         set worst_pin ""
-        foreach pin [get_pins -quiet */CLK] {
+        foreach pin [get_pins -quiet -hierarchical */CLK] {
             set slew [get_property $pin slew_max]
             if {$slew ne "" && $slew > $worst} {
                 set worst $slew
