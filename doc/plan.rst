@@ -565,9 +565,7 @@ and 4 and the strips, and the global route overflowed by 10,183 edges, 79%
 of them at x = 200 to 300 um. Placement therefore sets no region. The
 crossbar sends each slice's 96 bits to every lane, so lanes that are spread
 along the die also need every slice's return bus along the whole spine.
-Instead, ``gat_ready`` gets one buffer for the loads under each lane's pins,
-placed at their centre before repair, so that its tree to about 950 head
-selects and control copies has two planned levels. The core reset
+The core reset
 synchronizer is fixed at the middle of the spine, because its output gates
 the ready and valid ports along the whole north edge.
 
