@@ -160,9 +160,11 @@ entries, which leaves one spare. The top holds:
   controller alone takes the synchronizer's output directly. Otherwise a
   drain that ends in the cycle before ``rst_n`` falls would set done for one
   cycle into the unreset status synchronizers of the APB block and load
-  ``CYCLES``. The ready and valid ports are gated by the synchronizer's
-  output itself, so they still fall as soon as ``rst_n`` falls, after their
-  gate and wire delay. A transfer that a unit takes internally in the cycle
+  ``CYCLES``. The ready and valid ports are gated by two more
+  synchronizers of ``rst_n`` beside their pins, one at the centre group and
+  one at the east end, so they still fall as soon as ``rst_n`` falls, after
+  their gate and wire delay. Each releases within an edge of the core's,
+  while every ready register is still held at 0. A transfer that a unit takes internally in the cycle
   in which the ports are already gated is cleared by the reset one edge
   later.
 

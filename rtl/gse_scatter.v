@@ -43,6 +43,7 @@ wire skid_next = skid_load | (skid_valid & ~broadcast_free);
 (* keep *) wire ready_if_not = stream_open_next & (remaining != 24'd0) & ~skid_next;
 (* keep *) wire [23:0] remaining_if_taken = remaining - 24'd1;
 (* keep *) wire [23:0] remaining_if_not = count_load ? count : remaining;
+(* keep *) wire ready_if_valid = ready_q ? ready_if_taken : ready_if_not;
 
 // ready, one copy for each lane's port register
 // A single ready register loaded the 856 port registers across the die. Every copy has the same reset and next
@@ -58,7 +59,7 @@ generate
             if (!rst_n)
                 lane_ready_q[c] <= 1'b0;
             else
-                lane_ready_q[c] <= sca_fire ? ready_if_taken : ready_if_not;
+                lane_ready_q[c] <= sca_valid ? ready_if_valid : ready_if_not;
         end
     end
 endgenerate

@@ -51,6 +51,24 @@ reset_sync u_reset_core (
     .rst_sync_n(core_rst_n)
 );
 
+// The ready and valid ports are gated by synchronizers of their own beside their pins: the core's one stands at the
+// middle of the spine and reached ld_ready at the east end through 250 um (-220.0 ps on pd-top-7's global route).
+// Each asserts with rst_n at once, and releases within an edge of core_rst_n, while every ready register is still 0.
+wire port_centre_rst_n;
+wire port_east_rst_n;
+
+reset_sync u_reset_port_centre (
+    .clk(clk),
+    .rst_n(rst_n),
+    .rst_sync_n(port_centre_rst_n)
+);
+
+reset_sync u_reset_port_east (
+    .clk(clk),
+    .rst_n(rst_n),
+    .rst_sync_n(port_east_rst_n)
+);
+
 reset_sync u_reset_apb (
     .clk(pclk),
     .rst_n(presetn),
@@ -234,7 +252,7 @@ gse_scheduler u_scheduler (
     .idle(scheduler_idle)
 );
 
-assign rec_ready = rec_ready_q & core_rst_n;
+assign rec_ready = rec_ready_q & port_centre_rst_n;
 
 // drain reads and serializer
 wire drain_issue;
@@ -265,7 +283,7 @@ gse_drain u_drain (
     .drn_ready(drn_ready)
 );
 
-assign drn_valid = drn_valid_q & core_rst_n;
+assign drn_valid = drn_valid_q & port_east_rst_n;
 
 // return crossbar
 wire write_valid;
@@ -335,7 +353,7 @@ gse_output_fifo u_output_fifo (
 
 assign gat_data = head_data;
 assign gat_index = head_index;
-assign gat_valid = head_gather_valid & core_rst_n;
+assign gat_valid = head_gather_valid & port_centre_rst_n;
 
 // scatter port and broadcast
 wire sca_ready_q;
@@ -359,7 +377,7 @@ gse_scatter u_scatter (
     .done(scatter_done)
 );
 
-assign sca_ready = sca_ready_q & core_rst_n;
+assign sca_ready = sca_ready_q & port_centre_rst_n;
 
 // load port and broadcast
 wire ld_ready_q;
@@ -377,7 +395,7 @@ gse_load u_load (
     .bc_data(bc_data)
 );
 
-assign ld_ready = ld_ready_q & core_rst_n;
+assign ld_ready = ld_ready_q & port_east_rst_n;
 
 // apb registers and crossings
 wire pready_q;

@@ -77,6 +77,28 @@ foreach name {u_reset_core.first u_reset_core.second} {
     set x [expr {$x + [[$inst getMaster] getWidth]}]
 }
 
+# port reset synchronizers, in the spine's top row under the pins that they gate
+foreach {prefix ports} {u_reset_port_centre {rec_ready gat_valid sca_ready} u_reset_port_east {ld_ready drn_valid}} {
+    set x 0
+    foreach port $ports {
+        set box [[$block findBTerm $port] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    }
+    set x [expr {$x / [llength $ports]}]
+    set x [expr {$x - $x % $site_width}]
+    set y [lindex $spine_rows end-1]
+    foreach name [list $prefix.first $prefix.second] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "place: no $name"
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+}
+
 # slice chain retiming flops
 # The RTL puts one flop on clk at each end of every slice chain. Each is taken out before the top's chains are
 # stitched, so that no top chain runs through it, and put back beside its west scan pin with its chain on both D and
