@@ -7,6 +7,8 @@ module reset_sync (
 reg first;
 reg second;
 
+// kept, so that synthesis does not merge the synchronizers of one reset that stand at different places
+(* keep *)
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         first <= 1'b0;
