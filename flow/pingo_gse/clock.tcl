@@ -236,46 +236,6 @@ estimate_parasitics -placement
 # with them four, and the drain's registers came 161 ps before the mean arrival that the port budgets count from.
 # Every tree below a tap is therefore moved later by buffers ahead of its root until it is within a buffer's delay
 # of the latest tree of all the taps.
-proc clock_sinks_below {inst} {
-    set pins {}
-    set stack [list $inst]
-    while {[llength $stack]} {
-        set inst [lindex $stack end]
-        set stack [lrange $stack 0 end-1]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            set output [$inst findITerm GCLK]
-        } elseif {[$inst findITerm CLK] ne "NULL"} {
-            lappend pins "[$inst getName]/CLK"
-            continue
-        } else {
-            set output [$inst findITerm Y]
-        }
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-            continue
-        }
-        foreach iterm [[$output getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend stack [$iterm getInst]
-            }
-        }
-    }
-    return $pins
-}
-
-proc clock_mean {pins corner} {
-    set total 0.0
-    set count 0
-    foreach pin $pins {
-        set arrival [flow_arrival $pin $corner]
-        if {$arrival ne ""} {
-            set total [expr {$total + $arrival}]
-            incr count
-        }
-    }
-    return [expr {$count ? $total / $count : ""}]
-}
-
 set roots {}
 set latest 0.0
 set tap_index 0

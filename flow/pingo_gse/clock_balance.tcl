@@ -105,3 +105,57 @@ proc balance_clock {slice_insertion} {
         }
     }
 }
+
+# trees below the taps
+# The taps meet after the rounds above, but the global route moves the trees below them apart again: on pd-top-10 the
+# north port registers were clocked within 38 ps of each other after the clock tree and over 162 ps after global
+# route. Every tree root on a tap's last net is moved later by buffers until its registers' mean arrival is within a
+# buffer's delay of the latest tree's.
+proc balance_trees {} {
+    set roots {}
+    set latest 0.0
+    dict for {prefix chain} [balance_chains {clock_tap_\d+}] {
+        set net [[[lindex $chain end] findITerm Y] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set mean [clock_mean [clock_sinks_below [$iterm getInst]] ss]
+                if {$mean ne ""} {
+                    lappend roots [list $prefix $net $iterm $mean]
+                    set latest [expr {max($latest, $mean)}]
+                }
+            }
+        }
+    }
+    set block [ord::get_db_block]
+    set added 0
+    global_route -start_incremental
+    foreach root $roots {
+        lassign $root prefix net iterm mean
+        set stages [expr {int(round(($latest - $mean) / 22.0))}]
+        if {$stages < 1} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        $iterm disconnect
+        set source $net
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set name "clock_tree_${prefix}_[incr added]"
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+            set output [odb::dbNet_create $block ${name}_net]
+            $output setSigType CLOCK
+            [$inst findITerm A] connect $source
+            [$inst findITerm Y] connect $output
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            set source $output
+        }
+        $iterm connect $source
+        puts [format "balance: a tree on %s at %.1f ps, latest %.1f ps, +%d buffers" $prefix $mean $latest $stages]
+    }
+    if {$added} {
+        detailed_placement
+    }
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+}
+

@@ -67,6 +67,8 @@ if {$overflow > $route_overflow_limit} {
 top_report global_route_unrepaired
 source flow/pingo_gse/clock_balance.tcl
 balance_clock [top_slice_insertion]
+balance_trees
+balance_clock [top_slice_insertion]
 set clock_nets {}
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "CLOCK" || [$net getName] in {clk pclk}} {

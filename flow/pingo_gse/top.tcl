@@ -83,6 +83,49 @@ if {[info exists ::env(ROUTE_END_ITER)]} {
     set route_end_iter $::env(ROUTE_END_ITER)
 }
 
+# clock pins below a clock tree node, through buffers and clock gates
+proc clock_sinks_below {inst} {
+    set pins {}
+    set stack [list $inst]
+    while {[llength $stack]} {
+        set inst [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set output [$inst findITerm GCLK]
+        } elseif {[$inst findITerm CLK] ne "NULL"} {
+            lappend pins "[$inst getName]/CLK"
+            continue
+        } else {
+            set output [$inst findITerm Y]
+        }
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend stack [$iterm getInst]
+            }
+        }
+    }
+    return $pins
+}
+
+
+# mean SS arrival of a list of pins
+proc clock_mean {pins corner} {
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [flow_arrival $pin $corner]
+        if {$arrival ne ""} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$count ? $total / $count : ""}]
+}
+
 # clock pins of the registers at the north ports, the ones that the port skew limit judges, found through the gates
 # and buffers between a port and its first registers
 proc top_port_register_clocks {} {
