@@ -304,6 +304,51 @@ Clocks and resets
 Both resets are synchronized inside the block, so no timing is needed
 between them or against either clock. The reasons for the minimum lengths,
 and what each reset does alone, are in the interface specification, Resets.
+``rst_n`` is synchronized three times in the ``clk`` domain: once for the
+core, whose output reaches every unit and slice through a register stage,
+and once for each group of ready and valid ports (centre and east), so the
+ports fall as soon as ``rst_n`` falls. ``presetn`` is synchronized for the
+APB block, and each reset also in the other domain for the START handshake.
+
+``clk`` enters on the west edge at the middle of the spine and ``pclk`` next
+to it. The top's clock insertion, the mean arrival of its registers, is
+planned at 0.60 ns at SS (the plan, Clocking); the slices' registers are
+balanced to it through each slice's clock pin. Measured so far: 0.65 ns after
+the clock tree and 0.84 ns after global route (run pd-top-7), and about 1.0
+to 1.16 ns in the routed top of run pd-top-6, the last with a sign-off run.
+The TT and FF insertion of a routed top is given by its Liberty views
+(``make views``). The block needs no clock latency or skew from the chip,
+since every port budget counts from its own registers' mean arrival.
+
+Test
+====
+
+All 38 scan chains come out at the west edge as ``scan_in[37:0]`` and
+``scan_out[37:0]``: slice *s* chain *c* on ``4s + c`` (chains 0 to 31, about
+1,000 flops each with their retiming flops), the top's ``clk`` flops on
+chains 32 to 36 (about 2,600 each) and its ``pclk`` flops on chain 37 (about
+100). ``scan_en`` selects shift and ``test_mode`` forces the clock gates on.
+Shift runs at 100 MHz on both clocks, and every timed port then has half of
+the 10 ns period. The chains invert (the ASAP7 scan flop has only an
+inverted output), and a change of clock along a chain has a lockup latch.
+Chain lengths are given from the placed layout of run pd-top-3 and change by
+a few flops with each synthesis.
+
+Sign-off
+========
+
+The ``signoff`` command is the block's sign-off: its run on each level
+judges function (testbench, coverage, mutants, equivalence, crossings),
+timing in both modes at SS, TT and FF with 5% OCV, port budgets and skew,
+slew, capacitance and fanout, placement, routing, the power grid and static
+IR drop, and DRC and LVS. Flat timing across both levels, the scan shift
+simulation, the four-state simulation and the floorplan, Vt, withdrawn-macro
+and copy checks are the project's own scripts. One item is open against the
+command itself: at the top it gives the SRAMs inside a hardened slice no
+metal, so their power pin enclosures stand alone and break M4.W.3 (4,863
+markers on run pd-top-6); ``scripts/check_nested_macros.py`` stands in and
+finds all of them inside the slices' macros. The state of every check is in
+the README, and every open item in ``signoff/pending``.
 
 Port budgets
 ============

@@ -1078,3 +1078,38 @@ Changes after the freeze, each with the report that asked for it:
      - worst setup path of run pd-top-4 at func SS, -531.5 ps from
        ``u_drain.lane[0]`` to ``u_drain.drn_data[14]``
      - ``gse_drain``
+   * - the core reset reaches the top's units through distribution flops by
+       unit, lane and slice input
+     - worst setup path of run pd-top-6 at func SS, -414.9 ps from
+       ``u_reset_core.second`` to the scatter lanes' clock gate enables, 799
+       failing endpoints; review C1 to C6
+     - ``pingo_gse``, ``gse_output_fifo``, ``gse_scatter``, ``gse_return``,
+       ``gse_scheduler``, ``gse_load``
+   * - the FIFO control kept in nine copies, the head and the control formed
+       for ``gat_ready`` high and low
+     - ``gat_ready`` to the head registers at -195 ps in run pd-top-6's
+       sign-off, and to a control copy at -71.7 ps through six gate levels
+       on pd-top-8's placement
+     - ``gse_output_fifo``
+   * - ``sca_ready`` copied per lane, with ``sca_valid`` as the final select
+     - ``u_scatter.ready_q`` to ``port_data`` at -75.4 ps on pd-top-7's
+       placement; ``sca_valid`` to a copy through five gate levels at
+       -160.7 ps on pd-top-10's clock tree
+     - ``gse_scatter``
+   * - the drain's output register formed for ``drn_ready`` high and low
+     - ``drn_ready`` to ``u_drain.drn_data`` at -120.4 ps on pd-top-7's
+       clock tree
+     - ``gse_drain``
+   * - the core's cycle counter cleared only by START
+     - ``reset_core`` failed: ``CYCLES`` read 0 after a reset in the cycle
+       after done (review C15)
+     - ``gse_sweep``
+   * - ready and valid ports gated by reset synchronizers of their own; the
+       synchronizers' flops kept in synthesis
+     - ``u_reset_core.second`` to ``ld_ready`` at -220.0 ps on pd-top-7's
+       global route; synthesis then merged the three synchronizers
+       (pd-top-11's placement stopped on the missing instance)
+     - ``pingo_gse``, ``reset_sync``
+   * - assertions that the copies agree
+     - review C3
+     - ``gse_output_fifo``, ``gse_scatter``

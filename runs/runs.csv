@@ -50,3 +50,14 @@ pd-top-6,5beb996,pingo_gse,clock tree,-59.5,-26934,0,-,-,61531 cells,top_fourth_
 pd-top-6,5beb996,pingo_gse,global route (taps balanced; design repair only),-291.5,-215628,-67.5,82,-,62304 cells,top_fourth_route
 pd-top-6,26de216,pingo_gse,detailed route (twenty iterations; no ECO),-438.8,-504708,-130.6,-,4,62304 cells,top_fourth_route
 pd-top-6,26de216,pingo_gse,sign-off (SIGNOFF OPEN; 23 passed),-414.9,-494800,-80.2,-,4863,62304 cells,top_fourth_route
+pd-top-7,a2c2f0c,pingo_gse,placement (RTL of 908f617),-75.4,-2349,-7.5,-,-,57340 cells,top_closure_1
+pd-top-7,a2c2f0c,pingo_gse,clock tree,-120.4,-77051,0,-,-,71330 cells,top_closure_1
+pd-top-7,2c0912c,pingo_gse,global route (taps balanced; design repair only),-218.5,-185886,-58.0,94,-,72132 cells,top_closure_1
+trial-L,a2c2f0c,pingo_gse,placement (pd-top-7 netlist; lane regions),-82.2,-12066,0,-,-,60190 cells,top_closure_1
+pd-top-8,de0fc49,pingo_gse,placement (lane regions set after the first placement),-73.1,-17328,-2.2,-,-,61306 cells,top_closure_1
+pd-top-8,de0fc49,pingo_gse,clock tree,-39.3,-18591,0,-,-,73006 cells,top_closure_1
+pd-top-8,de0fc49,pingo_gse,global route (stopped on overflow; no repair),-445.8,-292993,-30.9,10183,-,73006 cells,top_closure_1
+pd-top-9,8ed3b9a,pingo_gse,placement (lane regions; control copies outside),-191.7,-133209,0,-,-,62760 cells,top_closure_1
+pd-top-9,8ed3b9a,pingo_gse,clock tree,-265.2,-248709,0,-,-,74563 cells,top_closure_1
+pd-top-10,3390f8b,pingo_gse,placement (no regions),-88.9,-370,0,-,-,59970 cells,top_closure_1
+pd-top-10,3390f8b,pingo_gse,clock tree,-160.7,-96106,0,-,-,75583 cells,top_closure_1

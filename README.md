@@ -17,31 +17,41 @@ and the runs that cover them are in [doc/design_review.rst](doc/design_review.rs
 
 ## Status
 
-**`pingo_slice` is signed off; `pingo_gse` is not.** Both levels were last built by `make signoff` in a fresh
-clone (run pd-top-6: clone of commit 378ffc5, make signoff from 5beb996, its detailed route run again at 26de216
-with the ECO stage skipped; see runs/Top fourth route). The rebuilt slice is the layout of run signoff-slice-4, and
-its whole sign-off run, both modes at every corner, ends in `SIGNOFF PASS pingo_slice: 27 passed` with the figures
-recorded in commit 774161a. The top is routed with 4 router violations left (two M6 shorts of one net over
-`u_slice_1`) and has a GDS with the slices merged. Its whole sign-off run, both modes at every corner, ends in
-`SIGNOFF OPEN pingo_gse (not signed off): 23 passed; open: routing, drc, lvs, slack, clocks, electrical`, each open
-check on a row of `signoff/pending`. The own scripts ran after them: flat timing fails with the sign-off run's
-misses, and the scan shift, four-state, floorplan, Vt and withdrawn-macro checks pass. The RTL is frozen at commit adfa272, with two later changes that reports asked
-for (see the plan, RTL freeze). Figures below name their run and commit.
+**`pingo_slice` is signed off; `pingo_gse` is not.** The last run of the sign-off command on the top is run
+pd-top-6 (a fresh clone built by `make signoff`: clone of 378ffc5, make signoff from 5beb996, detailed route at
+26de216 with the ECO stage skipped; see runs/Top fourth route). The slice rebuilt there is the layout of run
+signoff-slice-4, and its whole sign-off run, both modes at every corner, ends in `SIGNOFF PASS pingo_slice: 27
+passed`. The top's ends in `SIGNOFF OPEN pingo_gse (not signed off): 23 passed; open: routing, drc, lvs, slack,
+clocks, electrical`, each open check on a row of `signoff/pending`, and flat timing fails with the same misses; the
+scan shift, four-state, floorplan, Vt and withdrawn-macro checks pass.
+
+Since pd-top-6 the RTL and the top's flow have changed against the causes that its reports named (runs/Top
+closure, first round): the core reset reaches its loads through 39 distribution flops, the FIFO control and
+`sca_ready` are copied per lane with the ready inputs as the final select, the ready and valid ports have reset
+synchronizers of their own, the H-tree runs `BUFx16f` at 100 um, clock clusters are 12 sinks within 20 um, every
+clock tree below the taps is balanced to the latest after the clock tree and again after global route, and the
+clock step repairs hold with a 15 ps margin. These were judged at placement, clock tree and global route in runs
+pd-top-7 to pd-top-11; none of them was routed in detail, because none came near closing at global route. The plan's
+changes were reviewed first (review C1 to C15). Lane regions were tried and taken out (pd-top-8's global route
+overflowed by 10,183 edges). `make signoff` builds both levels at 12 threads, pinned (`SIGNOFF_THREADS`).
 
 | target | value | measured | run, commit |
 |---|---|---|---|
 | clock, slice | 1.0 GHz at SS | setup +12.3 ps (func SS), hold +2.4 ps (func and shift FF), both modes and all corners met | signoff-slice-4, 35c05bf |
 | clock, top | 1.0 GHz at SS | routed, no ECO: setup -414.9 ps (3,725 endpoints), output setup -372.7 ps, hold -72.1 ps at SS and -80.2 ps at FF in sign-off; flat timing setup -423.7 ps, hold -116.4 ps at SS, -109.8 ps at FF (open) | pd-top-6, 26de216 |
-| sustained rate, benchmark mesh | at least 0.8 elements/cycle | 0.9764 at depth 8 (0.9764 at 4, 0.7374 at 2 with `make bench-depth`) | signoff bench, 774161a |
-| gather latency | at most 8 cycles | 7 | signoff bench, 774161a |
+| clock, top, this round | 1.0 GHz at SS | global route only: setup -218.5 ps, hold -14.0 ps at SS and -58.0 ps at FF (pd-top-7); see runs/Top closure, first round for pd-top-10 and pd-top-11 (open) | pd-top-7, 2c0912c |
+| clock insertion, top | planned 0.60 ns mean register arrival at SS (the plan, Clocking) | 0.65 ns after the clock tree, 0.84 ns after global route (pd-top-7); about 1.0 to 1.16 ns routed in pd-top-6 | pd-top-7, 2c0912c; pd-top-6 |
+| port skew, top | 50 ps | 90.9 ps at SS in sign-off (pd-top-6); north port registers within 29 to 38 ps of each other after the clock tree, 146 to 162 ps after global route (pd-top-7, pd-top-10) (open) | pd-top-6; runs/Top closure, first round |
+| sustained rate, benchmark mesh | at least 0.8 elements/cycle | 0.9764 at depth 8 (0.9764 at 4, 0.7374 at 2 with `make bench-depth`) | signoff bench, 774161a; `make bench` at this commit gives the same |
+| gather latency | at most 8 cycles | 7 | signoff bench, 774161a; `make bench` at this commit gives the same |
 | slice size | about 23,000 cells | 13,430 at synthesis, 20,997 routed | signoff-slice-4, 35c05bf |
-| top size | about 18,000 cells (36,000 in the limits) | 37,747 at synthesis (sign-off count), 62,304 routed (open, review P1) | pd-top-6, 26de216 |
+| top size | about 18,000 cells (36,000 in the limits, held to 1.5 times at synthesis) | 41,647 at synthesis with this round's RTL; 37,747 at synthesis and 62,304 routed in pd-top-6 (open, review P1) | synthesis of 3f3e87e; pd-top-6 |
 | SLVT share | at most 28% of cells | slice 2.9% routed; top with its eight slices 2.2% of 237,040 cells at the clock tree (`check_vt`) | pd-slice-2 and pd-top-3 |
 | slice starting utilization | 54% | 53.7% | floorplan of pd-slice-2 |
 | plain channels | at most 12 um | 8 um (slice macro channels), 4.32 um (between slices) | floorplans of pd-slice-2 and pd-top-3 |
-| die | | slice 136.08 x 90.18 um, top 561.60 x 260.82 um (146,477 um2) | floorplans of pd-slice-2 and pd-top-3 |
+| die | at most 146,480 um2 (outline at RTL freeze) | slice 136.08 x 90.18 um, top 561.60 x 260.82 um (146,477 um2) | floorplans of pd-slice-2 and pd-top-3 |
 | static IR drop | 0.5% slice, 2.5% top | slice 0.341% VDD, 0.432% VSS; top 1.70% VDD, 1.35% VSS (both estimates: typical-only macro views) | signoff-slice-4, 35c05bf; pd-top-6, 26de216 |
-| withdrawn macro | 0 instances | 0 in the four netlists under build/ (both synthesized netlists and the routed slice's two) | `check-withdrawn`, 774161a |
+| withdrawn macro | 0 instances | 0 in the four netlists under build/ (both synthesized netlists and the routed slice's two), and in the four hand-off netlists of pd-top-6 (`make views`) | `check-withdrawn`, 774161a; `views-check` on pd-top-6 |
 | DRC, LVS | no error beyond a stock block's | slice: pass; top: 4,863 M4.W.3 markers, all on the slices' SRAMs (listed as a fault of the sign-off command), and 1 short (open) | signoff-slice-4; pd-top-6 |
 | coverage | 90% of lines and branches | slice 100% and 100%; top 100% (565 lines) and 100% (263 branches), one exclusion | signoff-slice-4; CI in a clean clone |
 
@@ -49,20 +59,26 @@ Figures that rest on the SRAMs' typical-only views (SRAM timing, macro power, IR
 
 Open items:
 
-- The top's timing (pd-top-6): setup -414.9 ps at SS from the core reset synchronizer, one flop whose output
-  reaches the synchronous resets and clock gate enables of every `clk` unit of the top, to the scatter lanes' clock gates; the
-  drain's and output FIFO's own paths to -316 ps; `gat_ready` into the output FIFO's head registers -195 ps, which
-  `gat_ready` must reach in all eight lanes across 449 um of the north edge (runs/Top fourth route); output setup
-  -372.7 ps (head data to `gat_data`); hold -80.2 ps at FF on the scatter inputs.
-- The ECO stage repairs on the routed layout's extracted parasitics (trial K4: hold met at SS and FF, setup -395.1
-  to -367.2 ps, slew repaired on pd-top-5), but its detailed route stops with DRT-1231, so `make` skips it unless
-  `ECO_SKIP=0`.
-- Clocks and electrical: port skew 90.9 ps against 50; clock slew 309.1 ps at TT against 60 on 1,759 clock pins;
-  194 pins over the slew limit at SS with no repair after routing.
-- Two M6 shorts of one net where it crosses `u_slice_1` (router violations, one LVS short).
+- The top's timing. Sign-off figures are still pd-top-6's. This round's global routes leave, in order: the north
+  port registers' clocks spread again by global route (146 to 162 ps, the taps up to 90 ps apart, latest at the
+  spine's middle); the ready inputs `sca_valid` and `gat_ready` to their final selects across the die; the
+  scatter broadcast's handshake (`sc_ready` of all eight slices to every lane's clock gates, -39.3 ps at
+  pd-top-8's clock tree); the gather data outputs from head registers far from their pins; and 5% OCV on about
+  0.65 to 0.84 ns of insertion on every port path, which gets no reconvergence credit.
+- The ECO stage (trial K6 on pd-top-6: setup -414.9 to -128.4 ps by repair, then about 6,400 hold buffers, an
+  overflowing global route and DRT-1231) stays skipped unless `ECO_SKIP=0`; hold is to be met ahead of routing.
+- Clocks and electrical (pd-top-6): port skew 90.9 ps against 50; clock slew 309.1 ps at TT against 60 on 1,759
+  clock pins (clusters are now 12 sinks within 20 um, not yet routed); 194 pins over the slew limit at SS.
+- Router violations and the LVS short (pd-top-6): two M6 shorts of one net over `u_slice_1`. The global route puts
+  horizontal jogs of north-pin nets over the upper slices, where no horizontal layer has room (capacity 0 in the
+  congestion report of pd-top-7), and the detailed router ends them on M6.
 - drc at the top: 4,863 M4.W.3 markers lie on the SRAMs inside the slices, whose metal the command leaves out at
   the top (a `tool:` row in `signoff/pending`); `scripts/check_nested_macros.py` stands in and finds all of them
   inside the slices' macros.
+- Hand-off views: `make views` builds and checks every view; on pd-top-6's layout 14 of 15 checks pass, and the
+  top abstract's check failed because VSS had no M9 pin shape. The power grid now makes every M9 strap a pin
+  (flow/pingo_gse/power.tcl), which no routed top has yet. Release 1.0 is not marked, because the top is not
+  closed.
 
 ## Building and testing
 
@@ -74,10 +90,11 @@ Debian's `rumur`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, mutation and coverage checks at both levels, the slice flow through placement with its own checks, `signoff --early` on both levels, the floorplan, Vt, withdrawn-macro and four-state checks, the FP32 unit test, the rate model and every own check on its cases |
-| `make signoff` | outside CI: both levels to GDS from a clean checkout (`signoff-build`), `signoff run --record` on the slice and the top, then the own scripts (`signoff-own`); the top's ECO stage is skipped unless `ECO_SKIP=0` |
+| `make signoff` | outside CI: both levels to GDS from a clean checkout at 12 threads (`signoff-build`), `signoff run --record` on the slice and the top, then the own scripts (`signoff-own`); the top's ECO stage is skipped unless `ECO_SKIP=0` |
 | `make kit` | the run-time copy of the ASAP7 platform under `build/kit`, without `fakeram_256x128` |
 | `make slice-final slice-abstract` | the slice to GDS and its abstract, one Liberty file a corner, each in a session of its own |
 | `make top-cts`, `make top-route`, `make top-final` | the top through its clock tree, routing and GDS with the slices merged |
+| `make views` | the hand-off views of both levels from their routed databases into `build/views`, each checked in a fresh tool session (`views-check`); `make north-pins-check` compares `doc/north_pins.csv` with the routed top |
 | `make power-sources` | the IR source points of both levels, from their floorplans, into `signoff/*.power.toml` |
 | `make flat-timing` | flat timing of both routed netlists in OpenSTA, each slice copy's SPEF by `read_spef -path`, SS and FF in both modes |
 | `make scan-shift` | a shift through every scan chain of the routed netlists in Icarus |
