@@ -85,7 +85,7 @@ $(TOP)/$(1).odb: $(HASH_DIR)/top-$(1).sha256
 	$(TOP_OPENROAD) flow/pingo_gse/$(2).tcl > $(TOP_LOGS)/$(1).log 2>&1 || { tail -30 $(TOP_LOGS)/$(1).log; exit 1; }
 endef
 
-$(eval $(call top_stage,place,place,$(TOP)/floorplan.odb,flow/pingo_gse/lanes.tcl))
+$(eval $(call top_stage,place,place,$(TOP)/floorplan.odb,))
 $(eval $(call top_stage,cts,clock,$(TOP)/place.odb,))
 $(eval $(call top_stage,global_route,route,$(TOP)/cts.odb,flow/pingo_gse/clock_balance.tcl))
 $(eval $(call top_stage,route,detail,$(TOP)/global_route.odb,))

@@ -153,8 +153,6 @@ global_placement -timing_driven -density $place_density
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
-source flow/pingo_gse/lanes.tcl
-lane_fanout_buffers gat_ready
 # The clock nets are left whole for the clock tree stage, which would otherwise inherit repair's wire buffers.
 set clock_nets [get_nets {clk pclk}]
 set_dont_touch $clock_nets
