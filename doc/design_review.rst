@@ -411,7 +411,8 @@ requirements and the changed plan alone, and gave cases C1 to C14.
        the path. The margin is still small and is read from each stage's
        report.
      - timing of ``gat_ready`` after the clock tree and global route
-     - open, measured in the runs
+     - open: -128.1 ps at pd-top-10's clock tree, through a chain of 14
+       repair buffers, and -151.6 ps at pd-top-11's
    * - C8
      - Port skew is not only the skew between the lanes' taps. A column's
        gated and ungated trees may differ by a buffer, and the taps are
@@ -421,7 +422,9 @@ requirements and the changed plan alone, and gave cases C1 to C14.
        and latest arrival are reported at each stage, and balancing them as
        one group is left for the next run if the report needs it.
      - port register arrivals in each stage report, sign-off port skew
-     - open, measured in the runs
+     - open: within 29 to 38 ps after the clock tree (pd-top-8,
+       pd-top-10), 146 to 162 ps after global route (pd-top-7, pd-top-10);
+       the trees are now balanced again after global route
    * - C9
      - The drain reads the head at the east end, so 96 to 672 wires from
        the lane regions cross the spine west of lane 7's region, which the
@@ -468,7 +471,8 @@ requirements and the changed plan alone, and gave cases C1 to C14.
      - The clock step and the routed top report the worst clock pin slew
        at TT, and the bound is set from those figures.
      - clock pin slew after the clock step and routing
-     - open, measured in the runs
+     - open: the worst register clock pin had 144.9 ps at SS after
+       pd-top-11's clock tree; TT is measured only by sign-off
    * - C15
      - Found by the check for C2. When ``rst_n`` falls in the cycle after
        done is set, a ``pclk`` edge can still see done, and ``CYCLES`` is

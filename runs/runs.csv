@@ -61,3 +61,5 @@ pd-top-9,8ed3b9a,pingo_gse,placement (lane regions; control copies outside),-191
 pd-top-9,8ed3b9a,pingo_gse,clock tree,-265.2,-248709,0,-,-,74563 cells,top_closure_1
 pd-top-10,3390f8b,pingo_gse,placement (no regions),-88.9,-370,0,-,-,59970 cells,top_closure_1
 pd-top-10,3390f8b,pingo_gse,clock tree,-160.7,-96106,0,-,-,75583 cells,top_closure_1
+pd-top-11,8fb1285,pingo_gse,placement (gat_ready buffered per lane),-79.2,-54215,0,-,-,59978 cells,top_closure_1
+pd-top-11,46aa927,pingo_gse,clock tree,-151.6,-121565,0,-,-,75844 cells,top_closure_1

@@ -41,8 +41,10 @@ of all taps                                with them four; the drain's registers
                                            that the port budgets count from (pd-top-7's clock tree)
 functional hold margin 15 ps at the        pd-top-6 lost 50 to 70 ps of hold from the clock step to the routed top
 clock step
-``gat_ready`` buffered per lane before     repair built its tree to about 950 loads nine buffers deep to lane 0
-repair                                     (pd-top-9's placement: -191.7 ps)
+ready and valid ports gated by reset      ``u_reset_core.second`` reached ``ld_ready`` at the east end through
+synchronizers of their own                 250 um (pd-top-7's global route: -220.0 ps)
+trees below the taps balanced again        the north port registers, within 38 ps of each other after the clock
+after global route                         tree, spread over 162 ps after global route (pd-top-10)
 =========================================  =========================================================================
 
 Runs
@@ -83,8 +85,33 @@ inside the regions, ``sca_valid`` reached a copy 250 um away at -260.6 ps; with 
 the head registers of lane 0 through nine buffers at -191.7 ps, and the clock tree came to -265.2 ps. It was stopped
 there, and the lane regions were taken out.
 
-``pd-top-10`` (``3390f8b``) is pd-top-7's placement without regions with every other change of this round. Its
-figures follow below.
+``pd-top-10`` (``3390f8b``) went back to placement without regions with every other change of this round. Its
+placement had the fewest failing endpoints of the round (-88.9 ps, TNS -370 ps, all on ``sca_valid`` and
+``rec_valid``), and its clock tree held the north port registers within 38 ps of each other. At the clock tree,
+``sca_valid`` reached a ``sca_ready`` copy through five gate levels (-160.7 ps) and ``gat_ready`` reached the head
+registers of lane 3 through 14 buffers that repair had strung in a chain (-128.1 ps). Every input path also loses
+about 84 ps to OCV alone: its capture register is clocked at 0.95 of about 0.65 ns and the reference register at
+1.05 of it. Global route then spread the taps of the H-tree over 90 ps (latest at the spine's middle) and the port
+registers over 162 ps, before the taps were balanced again::
+
+    place: ss setup wns -88.9 tns -370.4 ps
+    cts: ss setup wns -160.7 tns -96106.0 ps
+    cts: north port registers clocked from 687.2 to 724.9 ps at SS
+    route: global route overflow 97
+    global_route_unrepaired: ss setup wns -576.3 tns -289416.8 ps
+    global_route_unrepaired: north port registers clocked from 842.4 to 1004.7 ps at SS
+
+The worst unrepaired path is ``sca_valid`` to a ``sca_ready`` copy, whose last wire had 546 ps of slew before
+design repair. ``pd-top-11`` (``8fb1285``, global route stage from ``46aa927``) has ``sca_valid`` as the final select
+of each copy, the port reset synchronizers, the trees balanced again after global route, and ``gat_ready`` buffered
+once for each lane's loads. The ``sca_valid`` paths left the worst ten, but the lane buffers made ``gat_ready``
+worse (placement -79.2 ps with TNS -54,215 ps, clock tree -151.6 ps) and were taken out again. Its clock step left
+the worst register clock pin at 144.9 ps of slew at SS (``u_drain.drn_index[7]``)::
+
+    place: ss setup wns -79.2 tns -54214.9 ps
+    cts: ss setup wns -151.6 tns -121565.1 ps
+    cts: north port registers clocked from 645.5 to 743.4 ps at SS
+    cts: worst clock pin slew 144.9 ps at SS (u_drain.drn_index[7]/CLK)
 
 The ECO stage on pd-top-6 (trial K6)
 ------------------------------------
