@@ -21,3 +21,4 @@ Records
 - `Top second route: clock H-tree, first routed top and its sign-off <top_second_route.rst>`_
 - `Top third route: RTL retiming flops, one-hot drain select, clock balance on routed wires <top_third_route.rst>`_
 - `Top fourth route: a clean rebuild by make signoff, and an ECO stage on extracted parasitics <top_fourth_route.rst>`_
+- `Top closure, first round: reset distribution, lane copies, a faster H-tree, and lane regions tried <top_closure_1.rst>`_
