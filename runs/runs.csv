@@ -63,3 +63,4 @@ pd-top-10,3390f8b,pingo_gse,placement (no regions),-88.9,-370,0,-,-,59970 cells,
 pd-top-10,3390f8b,pingo_gse,clock tree,-160.7,-96106,0,-,-,75583 cells,top_closure_1
 pd-top-11,8fb1285,pingo_gse,placement (gat_ready buffered per lane),-79.2,-54215,0,-,-,59978 cells,top_closure_1
 pd-top-11,46aa927,pingo_gse,clock tree,-151.6,-121565,0,-,-,75844 cells,top_closure_1
+pd-top-10,3390f8b,pingo_gse,global route (taps balanced; design repair only),-441.5,-203586,-49.9,97,-,76451 cells,top_closure_1

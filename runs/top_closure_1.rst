@@ -100,9 +100,16 @@ registers over 162 ps, before the taps were balanced again::
     route: global route overflow 97
     global_route_unrepaired: ss setup wns -576.3 tns -289416.8 ps
     global_route_unrepaired: north port registers clocked from 842.4 to 1004.7 ps at SS
+    global_route: ss setup wns -441.5 tns -203586.4 ps
+    global_route: ss hold wns -36.3 tns -731.3 ps
+    global_route: ff hold wns -49.9 tns -11742.8 ps
+    global_route: clk mean register arrival 885.6 ps at SS
+    global_route: north port registers clocked from 911.1 to 981.7 ps at SS
 
-The worst unrepaired path is ``sca_valid`` to a ``sca_ready`` copy, whose last wire had 546 ps of slew before
-design repair. ``pd-top-11`` (``8fb1285``, global route stage from ``46aa927``) has ``sca_valid`` as the final select
+The worst path after repair is still ``sca_valid`` to a ``sca_ready`` copy (-441.5 ps, five gate levels and 600 ps
+of buffered wire), then ``rec_valid`` into the record window (-225.7 ps) and the slices' outputs into the top
+(-217.2 ps from ``u_slice_0``). Balancing the taps on the routed wires brought the port registers back within
+71 ps, at 0.89 ns of mean register arrival. ``pd-top-11`` (``8fb1285``, global route stage from ``46aa927``) has ``sca_valid`` as the final select
 of each copy, the port reset synchronizers, the trees balanced again after global route, and ``gat_ready`` buffered
 once for each lane's loads. The ``sca_valid`` paths left the worst ten, but the lane buffers made ``gat_ready``
 worse (placement -79.2 ps with TNS -54,215 ps, clock tree -151.6 ps) and were taken out again. Its clock step left
