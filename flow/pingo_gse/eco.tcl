@@ -123,7 +123,7 @@ dict for {name items} $after {
 puts "eco: $rerouted nets to route again"
 
 # The global router takes every other net's route back from its guides and routes the changed ones.
-set_routing_layers -signal M2-M8 -clock M4-M8
+set_routing_layers -signal M2-M8 -clock M5-M8
 set_global_routing_layer_adjustment M2-M7 0.15
 set_global_routing_layer_adjustment M8 1.0
 global_route -congestion_iterations 10 -allow_congestion -critical_nets_percentage 0 -verbose \

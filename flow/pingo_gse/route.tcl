@@ -23,8 +23,8 @@ set_global_routing_layer_adjustment M2-M7 0.15
 # The global router blocks the top routing layer over a macro whose obstructions reach the layer below it, so with
 # M7 on top it found no M7 over the slices (overflow 211,015, all over the upper slice row). It is given M8 with no
 # capacity, which leaves M7 open over the slices, and the range goes back to M7 ahead of detailed routing.
-# Clock nets keep to M4 and above here too, as top_routing_layers says.
-set_routing_layers -signal M2-M8 -clock M4-M8
+# Clock nets keep to M5 and above here too, as top_routing_layers says.
+set_routing_layers -signal M2-M8 -clock M5-M8
 set_global_routing_layer_adjustment M8 1.0
 
 # global route and its overflow

@@ -50,12 +50,13 @@ proc top_scan_enable_pins {} {
     return [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "direction == input && name == SE"]
 }
 
-# Clock nets keep to M4 and above, whose resistance (12 to 20 ohm/um) is close to the M5 wire that the clock stage
-# builds the tree against. On M2 and M3 (36 to 46 ohm/um) the global route of run pd-top-3b put the gated and the
-# ungated trees 260 ps apart at SS; with M4 to M7 the same clock tree gave -221 ns of setup TNS against -375 ns, and
-# hold of -130 ps against -224 ps at SS.
+# Clock nets keep to M5 and above, whose resistance (12 to 19 ohm/um) is close to the M5 wire that the clock stage
+# builds the tree against, and whose horizontal layer, M6, is less crowded in the spine than M4. On M2 and M3 (36 to
+# 46 ohm/um) the global route of run pd-top-3b put the gated and the ungated trees 260 ps apart at SS. On the same
+# clock tree of pd-top-11, M5 to M7 left the H-tree's taps 74 ps apart after global route against 96 ps with M4 to
+# M7, and setup at -308.8 ps against -442.9 ps before repair (trial R).
 proc top_routing_layers {} {
-    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_routing_layers -signal M2-M7 -clock M5-M7
     set_global_routing_layer_adjustment M2-M7 0.25
 }
 
