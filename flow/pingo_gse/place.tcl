@@ -45,6 +45,12 @@ foreach bterm [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b ge
 }
 puts "place: [llength $held] port buffers under the north pins"
 
+# The north strip's rows are kept for the port buffers. The global placer had put registers there, 125 um from the
+# clock tree in the spine, and a leaf net that reached them had 363 ps of clock slew at SS after pd-top-11's global
+# route (u_drain.drn_index[7]). A soft blockage keeps the global placer out and leaves legalizing free.
+set strip_bottom [expr {[$die yMax] - round($floorplan_strip_height * $dbu)}]
+[odb::dbBlockage_create $block [$die xMin] $strip_bottom [$die xMax] [$die yMax]] setSoft
+
 # tie cells
 # Synthesis leaves one tie cell of each kind for the whole top. Its net reached every slice's slice_id pins and the
 # reset synchronizers' SETN pins across the die, 2.37 ns of slew in run pd-top-5's sign-off, so each load gets a
