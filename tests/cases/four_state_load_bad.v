@@ -4,7 +4,7 @@ module gse_load (
     input [10:0] ld_index,
     input [127:0] ld_data,
     input ld_valid,
-    output ld_ready,
+    output ld_ready_q,
     input load_open_next,
     output reg bc_valid,
     output reg [10:0] bc_index,
@@ -16,7 +16,7 @@ reg port_valid;
 reg [10:0] port_index;
 reg [127:0] port_data;
 
-assign ld_ready = ready_q & rst_n;
+assign ld_ready_q = ready_q;
 
 always @(posedge clk) begin
     // ready_q is left out of the reset
