@@ -54,7 +54,8 @@ proc top_scan_enable_pins {} {
 # builds the tree against, and whose horizontal layer, M6, is less crowded in the spine than M4. On M2 and M3 (36 to
 # 46 ohm/um) the global route of run pd-top-3b put the gated and the ungated trees 260 ps apart at SS. On the same
 # clock tree of pd-top-11, M5 to M7 left the H-tree's taps 74 ps apart after global route against 96 ps with M4 to
-# M7, and setup at -308.8 ps against -442.9 ps before repair (trial R).
+# M7, and setup at -308.8 ps against -442.9 ps before repair, but -323.5 ps against -280.8 ps after it (trial R), so
+# the choice is judged again on the next global route.
 proc top_routing_layers {} {
     set_routing_layers -signal M2-M7 -clock M5-M7
     set_global_routing_layer_adjustment M2-M7 0.25
