@@ -119,6 +119,36 @@ the worst register clock pin at 144.9 ps of slew at SS (``u_drain.drn_index[7]``
     cts: ss setup wns -151.6 tns -121565.1 ps
     cts: north port registers clocked from 645.5 to 743.4 ps at SS
     cts: worst clock pin slew 144.9 ps at SS (u_drain.drn_index[7]/CLK)
+    global_route_unrepaired: ss setup wns -442.9 tns -322452.8 ps
+    global_route_unrepaired: north port registers clocked from 741.0 to 908.0 ps at SS
+    global_route: ss setup wns -280.8 tns -238839.7 ps
+    global_route: ss hold wns -71.1 tns -8140.5 ps
+    global_route: ff hold wns -73.6 tns -15653.6 ps
+    global_route: clk mean register arrival 862.0 ps at SS
+    global_route: north port registers clocked from 890.3 to 997.1 ps at SS
+    global_route: worst clock pin slew 363.5 ps at SS (u_drain.drn_index[7]/CLK)
+
+The ``sca_valid`` and reset paths left the worst list at global route, and the trees below the taps were balanced
+again there (one to three buffers ahead of 26 roots). The worst path is now the scatter broadcast's handshake: a
+slice's ``sc_ready`` (464 ps from its clock pin, the slice's insertion included) runs to the AND of all eight slices
+near the centre and from there to every lane's skid and broadcast clock gates, two crossings of the spine in one
+cycle (-280.8 ps from ``u_slice_0`` to a gate of lane 3). The clock pin at 363.5 ps of slew belongs to a register
+that the global placer had put in the north strip, 125 um above its clock leaf in the spine.
+
+Trial R routed pd-top-11's clock tree again with the clock nets on M5 to M7 in place of M4 to M7. Before repair it
+was better (taps within 74 ps against 96 ps, setup -308.8 ps against -442.9 ps); after repair it was worse (-323.5 ps
+against -280.8 ps, TNS -257,512 against -238,840 ps, FF hold -79.4 against -73.6 ps). The flow took M5 to M7 in
+``7642af1`` on the first figures, and the choice is to be judged again on pd-top-12's global route.
+
+``pd-top-12`` (``c6f5f48``) adds a soft placement blockage over the north strip, so that the global placer leaves its
+rows to the port buffers. Its placement and clock tree are the best of the round without regions, and the worst
+register clock pin fell from 144.9 to 58.7 ps at SS::
+
+    place: ss setup wns -14.9 tns -452.5 ps
+    cts: ss setup wns -84.5 tns -50955.7 ps
+    cts: clk mean register arrival 651.9 ps at SS
+    cts: north port registers clocked from 659.0 to 725.0 ps at SS
+    cts: worst clock pin slew 58.7 ps at SS (u_output_fifo.g_entry[2].g_lane[1].value[1]/CLK)
 
 The ECO stage on pd-top-6 (trial K6)
 ------------------------------------
