@@ -753,10 +753,13 @@ lengthened or shortened by the measured delay per buffer until every slice
 is within 15 ps of the top's mean register arrival.
 
 The tree is balanced on estimated wires, and the global route lengthens
-those in the crowded middle of the spine most. After the global route the
-taps' chains are therefore lengthened to the latest tap's arrival on the
-routed wires, and the slices' chains to the new mean register arrival, by
-whole buffers. Flat timing across both levels checks the final balance.
+those in the crowded middle of the spine most (the taps 74 to 96 ps apart
+and the north port registers over 107 to 162 ps on this round's global
+routes). After the global route the taps' chains are therefore lengthened
+to the latest tap's arrival on the routed wires, then every tree below a
+tap to the latest tree's mean register arrival, and the slices' chains to
+the new mean register arrival, all by whole buffers. Clock nets are routed
+on M5 to M7. Flat timing across both levels checks the final balance.
 
 Inside the slice, the SRAM clock pins are clocked 100 ps ahead of the mean
 register arrival at SS, within 30 ps. Without that offset the 50 ps input

@@ -65,6 +65,6 @@ pd-top-11,8fb1285,pingo_gse,placement (gat_ready buffered per lane),-79.2,-54215
 pd-top-11,46aa927,pingo_gse,clock tree,-151.6,-121565,0,-,-,75844 cells,top_closure_1
 pd-top-10,3390f8b,pingo_gse,global route (taps balanced; design repair only),-441.5,-203586,-49.9,97,-,76451 cells,top_closure_1
 pd-top-11,46aa927,pingo_gse,global route (taps and trees balanced; design repair only),-280.8,-238840,-73.6,191,-,76847 cells,top_closure_1
-trial-R,46aa927,pingo_gse,global route of pd-top-11's clock tree with clock nets on M5 to M7,-323.5,-257512,-79.4,200,-,76837 cells,top_closure_1
+trial-R,7642af1,pingo_gse,global route of pd-top-11's clock tree with clock nets on M5 to M7,-323.5,-257512,-79.4,200,-,76837 cells,top_closure_1
 pd-top-12,c6f5f48,pingo_gse,placement (north strip kept free),-14.9,-453,-0.3,-,-,60028 cells,top_closure_1
 pd-top-12,c6f5f48,pingo_gse,clock tree,-84.5,-50956,0,-,-,75054 cells,top_closure_1
