@@ -131,7 +131,10 @@ entries, which leaves one spare. The top holds:
   beat per cycle (the interface specification, Scatter). The ``sca_ready``
   register has a copy for each lane, with the same reset and next state,
   which loads that lane's 107 port register bits, so that no single
-  register loads all 856 across the die.
+  register loads all 856 across the die. Each lane also keeps a copy of the
+  eight slice valid bits and forms its own broadcast handshake from the
+  slices' ``sc_ready`` pins, so that the handshake crosses the spine once,
+  from a slice to the lane, in its cycle.
 * The load port register and load broadcast register.
 * The drain sequencer, which issues reads of local addresses 0 to 255
   through the return path, and the serializer, which sends one node per
@@ -1116,3 +1119,9 @@ Changes after the freeze, each with the report that asked for it:
    * - assertions that the copies agree
      - review C3
      - ``gse_output_fifo``, ``gse_scatter``
+   * - a copy of the slice valid bits in each scatter lane, which forms the
+       lane's broadcast handshake
+     - ``u_slice_0`` (``sc_ready``) to a skid clock gate of lane 3 at
+       -280.8 ps on pd-top-11's global route, through the AND of all slices
+       at the centre
+     - ``gse_scatter``

@@ -98,6 +98,10 @@ always @(posedge clk) begin
 end
 
 // skid and broadcast registers, one clock gate per lane
+// Each lane keeps its own copy of the slices' valid bits, so that it forms its broadcast handshake from the slices'
+// sc_ready pins directly. From one shared AND of the eight pins near the centre, the handshake crossed the spine twice
+// in a cycle to reach the lanes' clock gates (-280.8 ps from u_slice_0 on pd-top-11's global route). Every copy has
+// the same reset and next state as sc_valid, so they always agree.
 genvar p;
 generate
     for (p = 0; p < 8; p = p + 1) begin : g_lane
@@ -105,17 +109,33 @@ generate
         wire broadcast_clock;
         reg [106:0] skid;
         reg [106:0] beat;
+        (* keep *) reg [7:0] slice_valid;
+        wire lane_free = &(~slice_valid | sc_ready);
+        wire lane_broadcast = lane_free & (skid_valid | port_valid);
+        wire lane_skid = port_valid & (lane_free ? skid_valid : ~skid_valid);
+
+        always @(posedge clk) begin
+            if (!rst_n)
+                slice_valid <= 8'd0;
+            else
+                slice_valid <= lane_broadcast ? 8'hff : slice_valid & ~sc_ready;
+        end
+
+        always @(posedge clk) begin
+            if (rst_n)
+                assert (slice_valid == sc_valid);
+        end
 
         clock_gate u_gate_skid (
             .clk(clk),
-            .enable(skid_load | ~lane_rst_n[p]),
+            .enable(lane_skid | ~lane_rst_n[p]),
             .test_enable(scan_en),
             .gclk(skid_clock)
         );
 
         clock_gate u_gate_broadcast (
             .clk(clk),
-            .enable(broadcast_load | ~lane_rst_n[p]),
+            .enable(lane_broadcast | ~lane_rst_n[p]),
             .test_enable(scan_en),
             .gclk(broadcast_clock)
         );

@@ -6,7 +6,8 @@ import sys
 import netlist
 
 # registers that the plan keeps apart in synthesis: the core reset's distribution flops, the output FIFO's nine
-# control copies, the eight sca_ready copies and the three synchronizers of rst_n in the clk domain
+# control copies, the eight sca_ready copies, the scatter lanes' copies of the slice valid bits and the three
+# synchronizers of rst_n in the clk domain
 EXPECTED = {"distribution flops": [f"slice_rst_n[{index}]" for index in range(8)]}
 EXPECTED["distribution flops"] += [f"{vector}[{index}]" for vector in ("return_rst_n", "fifo_rst_n", "scatter_rst_n")
                                    for index in range(8)]
@@ -18,6 +19,7 @@ EXPECTED["FIFO control copies"] = [f"u_output_fifo.g_control[{copy}].{register}"
                                    for register in ("write_slot_q", "read_slot_q", "stored_q", "gather_valid_q",
                                                     "drain_valid_q")]
 EXPECTED["sca_ready copies"] = [f"u_scatter.lane_ready_q[{lane}]" for lane in range(8)]
+EXPECTED["scatter lane valid copies"] = [f"u_scatter.g_lane[{lane}].slice_valid" for lane in range(8)]
 EXPECTED["core reset synchronizers"] = [f"u_reset_{name}.{stage}" for name in ("core", "port_centre", "port_east")
                                         for stage in ("first", "second")]
 
