@@ -68,3 +68,4 @@ pd-top-11,46aa927,pingo_gse,global route (taps and trees balanced; design repair
 trial-R,7642af1,pingo_gse,global route of pd-top-11's clock tree with clock nets on M5 to M7,-323.5,-257512,-79.4,200,-,76837 cells,top_closure_1
 pd-top-12,c6f5f48,pingo_gse,placement (north strip kept free),-14.9,-453,-0.3,-,-,60028 cells,top_closure_1
 pd-top-12,c6f5f48,pingo_gse,clock tree,-84.5,-50956,0,-,-,75054 cells,top_closure_1
+pd-top-12,c6f5f48,pingo_gse,global route (taps and trees balanced; clock nets on M5 to M7; design repair only),-261.0,-203210,-46.0,326,-,76019 cells,top_closure_1

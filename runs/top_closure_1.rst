@@ -149,6 +149,69 @@ register clock pin fell from 144.9 to 58.7 ps at SS::
     cts: clk mean register arrival 651.9 ps at SS
     cts: north port registers clocked from 659.0 to 725.0 ps at SS
     cts: worst clock pin slew 58.7 ps at SS (u_output_fifo.g_entry[2].g_lane[1].value[1]/CLK)
+    route: global route overflow 326
+    global_route_unrepaired: ss setup wns -337.5 tns -257731.8 ps
+    global_route: ss setup wns -261.0 tns -203209.9 ps
+    global_route: ss hold wns -41.0 tns -1263.0 ps
+    global_route: ff hold wns -46.0 tns -8772.7 ps
+    global_route: clk mean register arrival 843.8 ps at SS
+    global_route: north port registers clocked from 864.1 to 928.4 ps at SS
+    global_route: worst clock pin slew 77.1 ps at SS (u_return.g_input[5].value[9]/CLK)
+
+pd-top-12's global route is the round's best on hold (-41.0 ps at SS, -46.0 ps at FF), on port register spread
+(64 ps) and on clock pin slew, and second on setup. Its worst paths are the scatter broadcast's handshake from
+``u_slice_0`` (-261.0 ps), ``rec_data`` into the record window (-237.3 ps) and ``gat_ready`` (-218.5 ps). Its
+overflow rose to 326 edges, below the stage's limit of 500 but not zero.
+
+.. image:: pictures/pingo_gse_place_12.png
+   :width: 100%
+
+pd-top-12's placement: the spine's logic is drawn to the middle, and the north strip holds only the port buffers.
+
+.. image:: pictures/pingo_gse_place_8.png
+   :width: 100%
+
+pd-top-8's placement with lane regions: the eight lanes stand under their pins, and the rest of the logic is packed
+between lanes 3 and 4 and in the strips.
+
+.. image:: pictures/pingo_gse_congestion_8.png
+   :width: 100%
+
+pd-top-8's global route congestion (horizontal 9,337, vertical 665 overflow), almost all at x = 200 to 300 um.
+
+Summary
+-------
+
+==============  ================  ==========  =============  ============  ==========  ==================
+run             stage             setup (ps)  hold SS / FF   overflow      port regs   worst clock pin
+                                                             (edges)       spread (ps) slew at SS (ps)
+==============  ================  ==========  =============  ============  ==========  ==================
+pd-top-6        global route      -291.5      -62.2 / -67.5  82            -           -
+pd-top-7        global route      -218.5      -14.0 / -58.0  94            146         -
+pd-top-8        global route      -445.8      -8.6 / -30.9   10,183        117         -
+                (unrepaired)
+pd-top-10       global route      -441.5      -36.3 / -49.9  97            71          -
+pd-top-11       global route      -280.8      -71.1 / -73.6  191           107         363.5
+trial R         global route      -323.5      -57.1 / -79.4  200           125         365.3
+pd-top-12       global route      -261.0      -41.0 / -46.0  326           64          77.1
+==============  ================  ==========  =============  ============  ==========  ==================
+
+The RTL of pd-top-7 and pd-top-10 to pd-top-12 differs (see Changes), so the rows compare flows and RTL together.
+None of these global routes came within the rule for starting a detailed route (setup within about 20 ps, hold
+repaired, no overflow), so none was routed in detail.
+
+Next
+----
+
+- The scatter broadcast handshake: each lane now keeps its own copy of the slice valid bits and forms its handshake
+  from the slices' ``sc_ready`` pins (``64596bb``), which no layout has yet.
+- ``gat_ready`` and ``rec_valid``/``rec_data``: the gather head as two registers with a select per lane, so that no
+  data register depends on ``gat_ready`` in its cycle. The proposal was reviewed from the requirements and the plan
+  alone; its two serious findings (drain entries must keep their own valid bits, and the select copies need a fixed
+  place between the centre pins and their lanes, shown by placement before the RTL lands) are to be taken in first.
+- The clock spread after global route and the clock layers (trial R), and the OCV share of every port path at about
+  0.84 ns of insertion after global route.
+- The ECO stage on a routed top whose hold was repaired ahead of routing.
 
 The ECO stage on pd-top-6 (trial K6)
 ------------------------------------
@@ -164,6 +227,10 @@ by default: hold must be met ahead of routing, so that the routed ECO makes smal
 Not run or not checked
 ----------------------
 
-- Trial L and pd-top-8 and pd-top-9 were not routed in detail, and their global routes (where made) were not
-  repaired after the overflow.
-- The lane regions' area and density figures of the plan were measured only on pd-top-8's synthesis.
+- No run of this round was routed in detail, and the sign-off command was not run on any of them: every sign-off
+  figure in the README is still pd-top-6's.
+- pd-top-8's global route was not repaired after its overflow, and pd-top-9 stopped at its clock tree.
+- The lane regions' area and density figures were measured only on pd-top-8's synthesis.
+- The clock pin slews are the flow timer's at SS; the 60 ps limit is at TT, which only sign-off measures.
+- The last RTL change (the scatter lanes' copies of the slice valid bits) passed the bench, the four-state check,
+  ``check_copies`` and CI, but no layout.

@@ -30,8 +30,10 @@ closure, first round): the core reset reaches its loads through 39 distribution 
 `sca_ready` are copied per lane with the ready inputs as the final select, the ready and valid ports have reset
 synchronizers of their own, the H-tree runs `BUFx16f` at 100 um, clock clusters are 12 sinks within 20 um, every
 clock tree below the taps is balanced to the latest after the clock tree and again after global route, and the
-clock step repairs hold with a 15 ps margin. These were judged at placement, clock tree and global route in runs
-pd-top-7 to pd-top-11; none of them was routed in detail, because none came near closing at global route. The plan's
+clock step repairs hold with a 15 ps margin, and the global placer keeps out of the north strip. These were judged at
+placement, clock tree and global route in runs pd-top-7 to pd-top-12; none of them was routed in detail, because
+none came near closing at global route. The last RTL change (the scatter lanes' own copies of the slice valid bits,
+64596bb) has passed the bench and CI but is in no layout yet. The plan's
 changes were reviewed first (review C1 to C15). Lane regions were tried and taken out (pd-top-8's global route
 overflowed by 10,183 edges). `make signoff` builds both levels at 12 threads, pinned (`SIGNOFF_THREADS`).
 
@@ -39,13 +41,14 @@ overflowed by 10,183 edges). `make signoff` builds both levels at 12 threads, pi
 |---|---|---|---|
 | clock, slice | 1.0 GHz at SS | setup +12.3 ps (func SS), hold +2.4 ps (func and shift FF), both modes and all corners met | signoff-slice-4, 35c05bf |
 | clock, top | 1.0 GHz at SS | routed, no ECO: setup -414.9 ps (3,725 endpoints), output setup -372.7 ps, hold -72.1 ps at SS and -80.2 ps at FF in sign-off; flat timing setup -423.7 ps, hold -116.4 ps at SS, -109.8 ps at FF (open) | pd-top-6, 26de216 |
-| clock, top, this round | 1.0 GHz at SS | global route only: setup -218.5 ps, hold -14.0 ps at SS and -58.0 ps at FF (pd-top-7); see runs/Top closure, first round for pd-top-10 and pd-top-11 (open) | pd-top-7, 2c0912c |
-| clock insertion, top | planned 0.60 ns mean register arrival at SS (the plan, Clocking) | 0.65 ns after the clock tree, 0.84 ns after global route (pd-top-7); about 1.0 to 1.16 ns routed in pd-top-6 | pd-top-7, 2c0912c; pd-top-6 |
-| port skew, top | 50 ps | 90.9 ps at SS in sign-off (pd-top-6); north port registers within 29 to 38 ps of each other after the clock tree, 146 to 162 ps after global route (pd-top-7, pd-top-10) (open) | pd-top-6; runs/Top closure, first round |
+| clock, top, this round | 1.0 GHz at SS | global route only, flow timer: setup -261.0 ps, hold -41.0 ps at SS and -46.0 ps at FF, overflow 326 (open) | pd-top-12, c6f5f48 |
+| clock insertion, top | planned 0.60 ns mean register arrival at SS (the plan, Clocking) | 0.65 ns after the clock tree, 0.84 ns after global route; about 1.0 to 1.16 ns routed in pd-top-6 | pd-top-12, c6f5f48; pd-top-6 |
+| port skew, top | 50 ps | 90.9 ps at SS in sign-off (pd-top-6); north port registers clocked within 66 ps of each other after the clock tree and 64 ps after global route (open) | pd-top-6; pd-top-12, c6f5f48 |
+| clock slew, top | 60 ps at TT | 309.1 ps in sign-off (pd-top-6); worst register clock pin 77.1 ps at SS after global route (TT only in sign-off) (open) | pd-top-6; pd-top-12, c6f5f48 |
 | sustained rate, benchmark mesh | at least 0.8 elements/cycle | 0.9764 at depth 8 (0.9764 at 4, 0.7374 at 2 with `make bench-depth`) | signoff bench, 774161a; `make bench` at this commit gives the same |
 | gather latency | at most 8 cycles | 7 | signoff bench, 774161a; `make bench` at this commit gives the same |
 | slice size | about 23,000 cells | 13,430 at synthesis, 20,997 routed | signoff-slice-4, 35c05bf |
-| top size | about 18,000 cells (36,000 in the limits, held to 1.5 times at synthesis) | 41,647 at synthesis with this round's RTL; 37,747 at synthesis and 62,304 routed in pd-top-6 (open, review P1) | synthesis of 3f3e87e; pd-top-6 |
+| top size | about 18,000 cells (36,000 in the limits, held to 1.5 times at synthesis) | 42,890 at synthesis with this round's RTL, 76,019 at global route (pd-top-12); 37,747 at synthesis and 62,304 routed in pd-top-6 (open, review P1) | synthesis of 64596bb; pd-top-12; pd-top-6 |
 | SLVT share | at most 28% of cells | slice 2.9% routed; top with its eight slices 2.2% of 237,040 cells at the clock tree (`check_vt`) | pd-slice-2 and pd-top-3 |
 | slice starting utilization | 54% | 53.7% | floorplan of pd-slice-2 |
 | plain channels | at most 12 um | 8 um (slice macro channels), 4.32 um (between slices) | floorplans of pd-slice-2 and pd-top-3 |
@@ -59,12 +62,13 @@ Figures that rest on the SRAMs' typical-only views (SRAM timing, macro power, IR
 
 Open items:
 
-- The top's timing. Sign-off figures are still pd-top-6's. This round's global routes leave, in order: the north
-  port registers' clocks spread again by global route (146 to 162 ps, the taps up to 90 ps apart, latest at the
-  spine's middle); the ready inputs `sca_valid` and `gat_ready` to their final selects across the die; the
-  scatter broadcast's handshake (`sc_ready` of all eight slices to every lane's clock gates, -39.3 ps at
-  pd-top-8's clock tree); the gather data outputs from head registers far from their pins; and 5% OCV on about
-  0.65 to 0.84 ns of insertion on every port path, which gets no reconvergence credit.
+- The top's timing. Sign-off figures are still pd-top-6's. pd-top-12's global route leaves, in order: the scatter
+  broadcast's handshake (`sc_ready` of all eight slices to every lane's clock gates, -261.0 ps; the lanes' own
+  copies of the slice valid bits are in the RTL but not yet placed); `rec_data` into the record window (-237.3 ps);
+  `gat_ready` to the head's final selects across the die (-218.5 ps; a two-register head with a select per lane was
+  reviewed and is the next change); and 5% OCV on about 0.84 ns of insertion on every port path, which gets no
+  reconvergence credit. Global route still moves the H-tree's taps 74 to 96 ps apart, which the flow balances by
+  buffers afterwards.
 - The ECO stage (trial K6 on pd-top-6: setup -414.9 to -128.4 ps by repair, then about 6,400 hold buffers, an
   overflowing global route and DRT-1231) stays skipped unless `ECO_SKIP=0`; hold is to be met ahead of routing.
 - Clocks and electrical (pd-top-6): port skew 90.9 ps against 50; clock slew 309.1 ps at TT against 60 on 1,759
