@@ -422,9 +422,10 @@ requirements and the changed plan alone, and gave cases C1 to C14.
        and latest arrival are reported at each stage, and balancing them as
        one group is left for the next run if the report needs it.
      - port register arrivals in each stage report, sign-off port skew
-     - open: within 29 to 38 ps after the clock tree (pd-top-8,
-       pd-top-10), 146 to 162 ps after global route (pd-top-7, pd-top-10);
-       the trees are now balanced again after global route
+     - open: within 29 to 66 ps after the clock tree (pd-top-8, pd-top-10,
+       pd-top-12), 146 to 162 ps after global route before the trees were
+       balanced again there (pd-top-7, pd-top-10), 64 ps after it
+       (pd-top-12)
    * - C9
      - The drain reads the head at the east end, so 96 to 672 wires from
        the lane regions cross the spine west of lane 7's region, which the
@@ -472,7 +473,9 @@ requirements and the changed plan alone, and gave cases C1 to C14.
        at TT, and the bound is set from those figures.
      - clock pin slew after the clock step and routing
      - open: the worst register clock pin had 144.9 ps at SS after
-       pd-top-11's clock tree; TT is measured only by sign-off
+       pd-top-11's clock tree, from registers in the north strip; with the
+       strip kept free, 58.7 ps after pd-top-12's clock tree and 77.1 ps
+       after its global route; TT is measured only by sign-off
    * - C15
      - Found by the check for C2. When ``rst_n`` falls in the cycle after
        done is set, a ``pclk`` edge can still see done, and ``CYCLES`` is
