@@ -133,7 +133,8 @@ entries, which leaves one spare. The top holds:
   which loads that lane's 107 port register bits, so that no single
   register loads all 856 across the die. Each lane also keeps a copy of the
   eight slice valid bits and forms its own broadcast handshake from the
-  slices' ``sc_ready`` pins, so that the handshake crosses the spine once,
+  slices' ``sc_ready`` pins, and the lane's ``sca_ready`` copy is formed
+  from that handshake too, so that the handshake crosses the spine once,
   from a slice to the lane, in its cycle.
 * The load port register and load broadcast register.
 * The drain sequencer, which issues reads of local addresses 0 to 255
@@ -1123,5 +1124,6 @@ Changes after the freeze, each with the report that asked for it:
        lane's broadcast handshake
      - ``u_slice_0`` (``sc_ready``) to a skid clock gate of lane 3 at
        -280.8 ps on pd-top-11's global route, through the AND of all slices
-       at the centre
+       at the centre; with only the gates moved, ``u_slice_0`` to the
+       ``sca_ready`` copy of lane 7 at -171.5 ps on pd-top-13's placement
      - ``gse_scatter``

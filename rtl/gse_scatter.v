@@ -43,26 +43,12 @@ wire skid_next = skid_load | (skid_valid & ~broadcast_free);
 (* keep *) wire ready_if_not = stream_open_next & (remaining != 24'd0) & ~skid_next;
 (* keep *) wire [23:0] remaining_if_taken = remaining - 24'd1;
 (* keep *) wire [23:0] remaining_if_not = count_load ? count : remaining;
-(* keep *) wire ready_if_valid = ready_q ? ready_if_taken : ready_if_not;
 
-// ready, one copy for each lane's port register
+// ready, one copy for each lane's port register, formed in the lane below
 // A single ready register loaded the 856 port registers across the die. Every copy has the same reset and next
 // state as ready_q, so they always agree.
 reg [7:0] lane_ready_q;
 integer l;
-genvar c;
-
-generate
-    for (c = 0; c < 8; c = c + 1) begin : g_ready
-        (* keep *)
-        always @(posedge clk) begin
-            if (!rst_n)
-                lane_ready_q[c] <= 1'b0;
-            else
-                lane_ready_q[c] <= sca_valid ? ready_if_valid : ready_if_not;
-        end
-    end
-endgenerate
 
 always @(posedge clk) begin
     if (rst_n)
@@ -113,6 +99,21 @@ generate
         wire lane_free = &(~slice_valid | sc_ready);
         wire lane_broadcast = lane_free & (skid_valid | port_valid);
         wire lane_skid = port_valid & (lane_free ? skid_valid : ~skid_valid);
+        wire lane_skid_next = lane_skid | (skid_valid & ~lane_free);
+
+        // The lane's ready copy is formed from the lane's own handshake too, since the shared one reached the
+        // copies across the die (-171.5 ps from u_slice_0 to lane_ready_q[7] on pd-top-13's placement).
+        (* keep *) wire lane_ready_if_taken = stream_open_next & (remaining != 24'd1) & ~lane_skid_next;
+        (* keep *) wire lane_ready_if_not = stream_open_next & (remaining != 24'd0) & ~lane_skid_next;
+        (* keep *) wire lane_ready_if_valid = lane_ready_q[p] ? lane_ready_if_taken : lane_ready_if_not;
+
+        (* keep *)
+        always @(posedge clk) begin
+            if (!rst_n)
+                lane_ready_q[p] <= 1'b0;
+            else
+                lane_ready_q[p] <= sca_valid ? lane_ready_if_valid : lane_ready_if_not;
+        end
 
         always @(posedge clk) begin
             if (!rst_n)
