@@ -69,3 +69,5 @@ trial-R,7642af1,pingo_gse,global route of pd-top-11's clock tree with clock nets
 pd-top-12,c6f5f48,pingo_gse,placement (north strip kept free),-14.9,-453,-0.3,-,-,60028 cells,top_closure_1
 pd-top-12,c6f5f48,pingo_gse,clock tree,-84.5,-50956,0,-,-,75054 cells,top_closure_1
 pd-top-12,c6f5f48,pingo_gse,global route (taps and trees balanced; clock nets on M5 to M7; design repair only),-261.0,-203210,-46.0,326,-,76019 cells,top_closure_1
+pd-top-13,d9a4526,pingo_gse,placement (scatter lanes' own valid bits),-171.5,-907,0,-,-,60460 cells,top_closure_1
+pd-top-13,d9a4526,pingo_gse,clock tree,-163.3,-107110,0,-,-,76141 cells,top_closure_1

@@ -179,6 +179,17 @@ between lanes 3 and 4 and in the strips.
 
 pd-top-8's global route congestion (horizontal 9,337, vertical 665 overflow), almost all at x = 200 to 300 um.
 
+``pd-top-13`` (``d9a4526``, at 12 threads) took the scatter lanes' own copies of the slice valid bits. The lanes'
+clock gates left the worst list, but the shared handshake still reached the lanes' ``sca_ready`` copies across the
+die (-171.5 ps from ``u_slice_0`` to the copy of lane 7 at placement), which ``7c23fa8`` changes in the RTL after
+this run::
+
+    place: ss setup wns -171.5 tns -906.5 ps
+    cts: ss setup wns -163.3 tns -107110.3 ps
+    cts: clk mean register arrival 631.4 ps at SS
+    cts: north port registers clocked from 663.6 to 703.0 ps at SS
+    cts: worst clock pin slew 62.0 ps at SS (u_output_fifo.g_entry[5].g_lane[1].value[15]/CLK)
+
 Summary
 -------
 
@@ -203,8 +214,9 @@ repaired, no overflow), so none was routed in detail.
 Next
 ----
 
-- The scatter broadcast handshake: each lane now keeps its own copy of the slice valid bits and forms its handshake
-  from the slices' ``sc_ready`` pins (``64596bb``), which no layout has yet.
+- The scatter broadcast handshake: each lane keeps its own copy of the slice valid bits and forms its gates and,
+  since ``7c23fa8``, its ``sca_ready`` copy from the slices' ``sc_ready`` pins; that last change is in no layout
+  yet.
 - ``gat_ready`` and ``rec_valid``/``rec_data``: the gather head as two registers with a select per lane, so that no
   data register depends on ``gat_ready`` in its cycle. The proposal was reviewed from the requirements and the plan
   alone; its two serious findings (drain entries must keep their own valid bits, and the select copies need a fixed

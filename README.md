@@ -32,8 +32,9 @@ synchronizers of their own, the H-tree runs `BUFx16f` at 100 um, clock clusters 
 clock tree below the taps is balanced to the latest after the clock tree and again after global route, and the
 clock step repairs hold with a 15 ps margin, and the global placer keeps out of the north strip. These were judged at
 placement, clock tree and global route in runs pd-top-7 to pd-top-12; none of them was routed in detail, because
-none came near closing at global route. The last RTL change (the scatter lanes' own copies of the slice valid bits,
-64596bb) has passed the bench and CI but is in no layout yet. The plan's
+none came near closing at global route. The last two RTL changes (the scatter lanes' own copies of the slice valid
+bits, 64596bb, placed in pd-top-13, and each lane's ready copy formed from them, 7c23fa8) have passed the bench; the
+second is in no layout yet. The plan's
 changes were reviewed first (review C1 to C15). Lane regions were tried and taken out (pd-top-8's global route
 overflowed by 10,183 edges). `make signoff` builds both levels at 12 threads, pinned (`SIGNOFF_THREADS`).
 
