@@ -244,5 +244,5 @@ Not run or not checked
 - pd-top-8's global route was not repaired after its overflow, and pd-top-9 stopped at its clock tree.
 - The lane regions' area and density figures were measured only on pd-top-8's synthesis.
 - The clock pin slews are the flow timer's at SS; the 60 ps limit is at TT, which only sign-off measures.
-- The last RTL change (the scatter lanes' copies of the slice valid bits) passed the bench, the four-state check,
-  ``check_copies`` and CI, but no layout.
+- The last RTL change (``7c23fa8``, each lane's ``sca_ready`` copy from its own handshake) passed the bench, the
+  four-state check and ``check_copies``, but is in no layout.
