@@ -71,3 +71,4 @@ pd-top-12,c6f5f48,pingo_gse,clock tree,-84.5,-50956,0,-,-,75054 cells,top_closur
 pd-top-12,c6f5f48,pingo_gse,global route (taps and trees balanced; clock nets on M5 to M7; design repair only),-261.0,-203210,-46.0,326,-,76019 cells,top_closure_1
 pd-top-13,d9a4526,pingo_gse,placement (scatter lanes' own valid bits),-171.5,-907,0,-,-,60460 cells,top_closure_1
 pd-top-13,d9a4526,pingo_gse,clock tree,-163.3,-107110,0,-,-,76141 cells,top_closure_1
+pd-top-13,d9a4526,pingo_gse,global route (taps and trees balanced; clock nets on M5 to M7; design repair only),-492.8,-194177,-48.9,321,-,77221 cells,top_closure_1

@@ -189,6 +189,18 @@ this run::
     cts: clk mean register arrival 631.4 ps at SS
     cts: north port registers clocked from 663.6 to 703.0 ps at SS
     cts: worst clock pin slew 62.0 ps at SS (u_output_fifo.g_entry[5].g_lane[1].value[15]/CLK)
+    route: global route overflow 321
+    global_route: ss setup wns -492.8 tns -194177.0 ps
+    global_route: ss hold wns -38.8 tns -3085.7 ps
+    global_route: ff hold wns -48.9 tns -7352.7 ps
+    global_route: clk mean register arrival 834.9 ps at SS
+    global_route: north port registers clocked from 861.6 to 917.4 ps at SS
+
+At its global route the worst path is ``sca_valid`` to the lanes' ``sca_ready`` copies again (-492.8 ps), then
+``gat_ready`` (-316.7 ps): with the copies' next state formed in their lanes, the placer drew them further from the
+centre pin. Its TNS is the round's lowest and the port registers stay within 56 ps, but the ready inputs that
+select registers in every lane across the die remain the top's worst paths, which the two-register head (for
+``gat_ready``) and a like change for ``sca_valid`` are to address.
 
 Summary
 -------
@@ -205,6 +217,7 @@ pd-top-10       global route      -441.5      -36.3 / -49.9  97            71   
 pd-top-11       global route      -280.8      -71.1 / -73.6  191           107         363.5
 trial R         global route      -323.5      -57.1 / -79.4  200           125         365.3
 pd-top-12       global route      -261.0      -41.0 / -46.0  326           64          77.1
+pd-top-13       global route      -492.8      -38.8 / -48.9  321           56          72.1
 ==============  ================  ==========  =============  ============  ==========  ==================
 
 The RTL of pd-top-7 and pd-top-10 to pd-top-12 differs (see Changes), so the rows compare flows and RTL together.
