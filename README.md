@@ -31,7 +31,7 @@ closure, first round): the core reset reaches its loads through 39 distribution 
 synchronizers of their own, the H-tree runs `BUFx16f` at 100 um, clock clusters are 12 sinks within 20 um, every
 clock tree below the taps is balanced to the latest after the clock tree and again after global route, and the
 clock step repairs hold with a 15 ps margin, and the global placer keeps out of the north strip. These were judged at
-placement, clock tree and global route in runs pd-top-7 to pd-top-12; none of them was routed in detail, because
+placement, clock tree and global route in runs pd-top-7 to pd-top-13; none of them was routed in detail, because
 none came near closing at global route. The last two RTL changes (the scatter lanes' own copies of the slice valid
 bits, 64596bb, placed in pd-top-13, and each lane's ready copy formed from them, 7c23fa8) have passed the bench; the
 second is in no layout yet. The plan's
@@ -67,7 +67,8 @@ Open items:
   broadcast's handshake (`sc_ready` of all eight slices to every lane's clock gates, -261.0 ps; the lanes' own
   copies of the slice valid bits are in the RTL but not yet placed); `rec_data` into the record window (-237.3 ps);
   `gat_ready` to the head's final selects across the die (-218.5 ps; a two-register head with a select per lane was
-  reviewed and is the next change); and 5% OCV on about 0.84 ns of insertion on every port path, which gets no
+  reviewed and is the next change); `sca_valid` to the lanes' `sca_ready` copies, which pd-top-13 drew further
+  from the centre pin (-492.8 ps there); and 5% OCV on about 0.84 ns of insertion on every port path, which gets no
   reconvergence credit. Global route still moves the H-tree's taps 74 to 96 ps apart, which the flow balances by
   buffers afterwards.
 - The ECO stage (trial K6 on pd-top-6: setup -414.9 to -128.4 ps by repair, then about 6,400 hold buffers, an
