@@ -151,7 +151,13 @@ entries, which leaves one spare. The top holds:
 * The load port register and load broadcast register.
 * The drain sequencer, which issues reads of local addresses 0 to 255
   through the return path, and the serializer, which sends one node per
-  cycle.
+  cycle. The drain's pop moves the whole shown head (768 bits) into a drain
+  buffer, and the serializer reads the buffer, one lane a cycle by a one-hot
+  select, so that no path runs from a lane's select through its head
+  multiplexers across the spine to the drain's registers. The next head moves
+  in at the edge that takes the buffer's eighth node, so the drain keeps one
+  node a cycle; its first node leaves one cycle later than without the
+  buffer.
 * The sweep controller (CLEAR, IDLE, SWAP, SWEEP, DRAIN, timed as in the
   interface specification, Sweep) and the ``CYCLES`` counter.
 * The APB register file in the ``pclk`` domain and the crossings. START
@@ -1119,6 +1125,13 @@ Changes after the freeze, each with the report that asked for it:
        placement; ``sca_valid`` to a copy through five gate levels at
        -160.7 ps on pd-top-10's clock tree
      - ``gse_scatter``
+   * - the drain reads a buffer that takes the whole head at the drain's pop,
+       not the head itself
+     - worst setup path of run pd-top-22's sign-off at func SS, -225.5 ps
+       from lane 3's select through its head multiplexers to
+       ``u_drain.drn_data``; the ten worst paths all end at the drain's output
+       and spare registers
+     - ``gse_drain``
    * - the drain's output register formed for ``drn_ready`` high and low
      - ``drn_ready`` to ``u_drain.drn_data`` at -120.4 ps on pd-top-7's
        clock tree

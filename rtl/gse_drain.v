@@ -42,12 +42,20 @@ always @(posedge clk) begin
         dr_addr <= read_count[7:0];
 end
 
+// drain buffer
+// The whole head moves into a buffer of its own at the drain's pop, and the serializer reads the buffer, so that no
+// path crosses the spine from a lane's select through its head multiplexers to the drain's registers at the east
+// end (lane 3's select to u_drain.drn_data at -225.5 ps in run pd-top-22's sign-off). Each lane's part of the buffer
+// loads from its own head, and the read of the buffer starts at a register. The next head moves in at the edge that
+// takes the buffer's eighth node, so the drain still sends one node a cycle.
+reg [767:0] buffer;
+reg buffer_valid;
+
 // serializer, node 8a+s for s = 0 to 7
 // drn_ready comes late in the cycle, so it only holds the output register, moves the spare node and counts the
-// index. Nodes leave the head on registered state alone: a node taken while the output waits goes to the spare
-// register, and the head is not read again until the spare is empty. The head pops at the edge that takes its
-// eighth node.
-// The node select is one-hot, so that each of its bits gates 96 head bits in a single AND-OR level. As a binary
+// index. Nodes leave the buffer on registered state alone: a node taken while the output waits goes to the spare
+// register, and the buffer is not read again until the spare is empty.
+// The node select is one-hot, so that each of its bits gates 96 buffer bits in a single AND-OR level. As a binary
 // count its low bit reached 384 mux inputs through three mux levels, the worst setup path of run pd-top-4 (-531.5 ps
 // at SS, u_drain.lane[0] to u_drain.drn_data[14]).
 reg [7:0] lane;
@@ -59,27 +67,35 @@ integer node;
 always @(*) begin
     lane_value = 96'd0;
     for (node = 0; node < 8; node = node + 1)
-        lane_value = lane_value | ({96{lane[node]}} & head_data[96*node +: 96]);
+        lane_value = lane_value | ({96{lane[node]}} & buffer[96*node +: 96]);
 end
 
-wire take = head_valid & ~spare_valid;
+wire take = buffer_valid & ~spare_valid;
+wire last = take & lane[7];
 wire output_free = ~drn_valid_q | drn_ready;
 
-assign drain_pop = take & lane[7];
-assign drain_busy = drn_valid_q | spare_valid;
+assign drain_pop = head_valid & (~buffer_valid | last);
+assign drain_busy = drn_valid_q | spare_valid | buffer_valid;
 
 always @(posedge clk) begin
     if (!rst_n) begin
+        buffer_valid <= 1'b0;
         lane <= 8'd1;
         spare_valid <= 1'b0;
         drn_valid_q <= 1'b0;
     end else begin
+        buffer_valid <= drain_pop | (buffer_valid & ~last);
         if (take)
             lane <= {lane[6:0], lane[7]};
         spare_valid <= ~output_free & (spare_valid | take);
         if (output_free)
             drn_valid_q <= spare_valid | take;
     end
+end
+
+always @(posedge clk) begin
+    if (drain_pop)
+        buffer <= head_data;
 end
 
 // output data for drn_ready high and for drn_ready low, and the count, kept apart from the pin's cone in synthesis
