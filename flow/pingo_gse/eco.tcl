@@ -78,11 +78,17 @@ if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 50 
     puts "eco: setup repair stopped: $message"
 }
 top_report eco_setup
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 15} message]} {
+# The flow's timer read hold at FF 9.8 ps better than the sign-off run on pd-top-22 (-10.8 against -20.6 ps), so
+# the margin is 15 ps.
+if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 15} message]} {
     puts "eco: functional hold repair stopped: $message"
 }
+# The scan_en tree is constant in the functional mode, so its slew is repaired under the shift constraints.
 top_read_sdc shift
 set_propagated_clock [all_clocks]
+if {[catch {repair_design} message]} {
+    puts "eco: shift design repair stopped: $message"
+}
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 15} message]} {
     puts "eco: shift hold repair stopped: $message"
 }

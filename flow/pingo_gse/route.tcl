@@ -100,6 +100,16 @@ proc route_legalize {args} {
 if {[catch {repair_design} message]} {
     puts "route: design repair stopped: $message"
 }
+# The functional mode holds scan_en constant, so its tree's slew is repaired under the shift constraints, where only
+# the scan flops' own SE pins are held: pd-top-22's sign-off found 120 pins over the slew limit at SS on that tree
+# (the SE pins of lane 3's clock gate copies at 487 ps), which the clock stage had repaired on placement estimates.
+top_read_sdc shift
+set_propagated_clock [all_clocks]
+if {[catch {repair_design} message]} {
+    puts "route: shift design repair stopped: $message"
+}
+top_read_sdc
+set_propagated_clock [all_clocks]
 route_legalize
 
 # timing repair on the global route
