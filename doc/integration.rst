@@ -228,10 +228,10 @@ between the groups and at both ends. Lane *p*'s group holds its 96 bits of
 ``gat_data``, its ``gat_index`` field, its ``sca_index`` field and its 96
 bits of ``sca_data``, in that order. The centre group holds ``rec_data``,
 ``rec_valid``, ``rec_ready``, ``gat_color``, ``gat_tag``, ``gat_valid``,
-``gat_ready``, ``drn_ready``, ``sca_valid`` and ``sca_ready``. ``drn_ready``
-sits at the centre because it pops the same output FIFO as ``gat_ready``. The
-load group holds ``ld_index``, ``ld_data``, ``ld_valid`` and ``ld_ready``,
-and the drain group ``drn_index``, ``drn_data`` and ``drn_valid``. Every bus
+``gat_ready``, ``sca_valid`` and ``sca_ready``. The load group holds
+``ld_index``, ``ld_data``, ``ld_valid`` and ``ld_ready``, and the drain group
+``drn_index``, ``drn_data``, ``drn_valid`` and ``drn_ready``, which reaches
+only the drain's output stage at the east end. Every bus
 runs from bit 0 up. Every pin is on M7 at the north edge, on every third
 track within its group.
 

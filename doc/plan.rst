@@ -659,9 +659,10 @@ lanes 4 to 7, the load stream and the drain stream, with equal gaps between
 the groups and at both ends. Lane *p*'s group holds its 96 bits of
 ``gat_data``, its ``gat_index`` and ``sca_index`` fields and its 96 bits of
 ``sca_data`` (214 pins). The centre group holds the record stream, the
-gather color, tag and handshake, the scatter handshake and ``drn_ready``
-(175 pins). ``drn_ready`` sits beside ``gat_ready`` because both pop the
-shared output FIFO. The floorplan writes this order, with each pin's position, to
+gather color, tag and handshake and the scatter handshake (174 pins). The
+drain group holds ``drn_index``, ``drn_data``, ``drn_valid`` and
+``drn_ready`` (109 pins): ``drn_ready`` reaches only the drain's output
+stage, which reads the drain buffer, and stands beside it. The floorplan writes this order, with each pin's position, to
 ``north_pins.csv`` for the kernel array owner. The pins run straight down on
 M7 over the upper slices into the spine. The top owns M7 over the
 partitions. The west pins run from south to north as scan and test, clocks

@@ -55,3 +55,10 @@ $(SLICE)/abstract/pingo_slice_%.lib: $(HASH_DIR)/slice-abstract.sha256
 	@mkdir -p $(@D) $(SLICE_LOGS)
 	CORNER=$* openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/pingo_slice/abstract.tcl \
 		> $(SLICE_LOGS)/abstract_$*.log 2>&1 || { tail -30 $(SLICE_LOGS)/abstract_$*.log; exit 1; }
+
+# estimate-to-route correlation on the routed slice (a measurement for the run records)
+.PHONY: slice-rc-correlation
+slice-rc-correlation: $(SLICE)/eco.odb
+	openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/pingo_slice/rc_correlation.tcl > $(SLICE)/logs/rc_correlation.log 2>&1 \
+		|| { tail -20 $(SLICE)/logs/rc_correlation.log; exit 1; }
+	@grep -v '^net \|^endpoint ' $(SLICE)/reports/rc_correlation.txt

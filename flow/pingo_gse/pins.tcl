@@ -9,20 +9,22 @@ proc bus_bits {name low high} {
 # north edge of the top, west to east, as {group bits} pairs
 # Lane p carries its own gather and scatter bits above its crossbar. The record stream and the shared handshakes
 # sit at the centre beside the scheduler, and the load and drain streams at the east end beside the serializer.
-# drn_ready joins gat_ready at the centre because both pop the shared output FIFO, whose head reaches every lane.
+# drn_ready reaches only the drain's output stage, which reads the drain buffer, so it stands with the drain stream:
+# at the centre, 264 um from the drain's output registers, it missed setup by 10.5 ps at the first placement with
+# the drain buffer (drn_ready to u_drain.drn_data[0], 157 ps in one wire buffer's net).
 proc north_pin_groups {} {
     set groups {}
     foreach lane {0 1 2 3 centre 4 5 6 7 load drain} {
         switch $lane {
             centre {
                 set bits [concat [bus_bits rec_data 0 127] rec_valid rec_ready \
-                    [bus_bits gat_color 0 7] [bus_bits gat_tag 0 31] gat_valid gat_ready drn_ready sca_valid sca_ready]
+                    [bus_bits gat_color 0 7] [bus_bits gat_tag 0 31] gat_valid gat_ready sca_valid sca_ready]
             }
             load {
                 set bits [concat [bus_bits ld_index 0 10] [bus_bits ld_data 0 127] ld_valid ld_ready]
             }
             drain {
-                set bits [concat [bus_bits drn_index 0 10] [bus_bits drn_data 0 95] drn_valid]
+                set bits [concat [bus_bits drn_index 0 10] [bus_bits drn_data 0 95] drn_valid drn_ready]
             }
             default {
                 set bits [concat [bus_bits gat_data [expr {96 * $lane}] [expr {96 * $lane + 95}]] \
