@@ -3112,6 +3112,16 @@ module pingo_gse_tb;
     finish_sweep(done_before, cycles_read);
   endtask
 
+  // The design's immediate assertions (the FIFO control copies and the sca_ready and slice valid copies agree)
+  // hold once a reset has reached every unit. From a random or all-ones power-up state, which the sign-off command's
+  // gate-level runs start from, the reset's synchronizer and distribution flops still read high at the first edges,
+  // so the assertions are switched on at the first release of rst_n, after the power-up reset below.
+  initial begin
+    $assertoff;
+    @(posedge rst_n);
+    $asserton;
+  end
+
   task automatic run_test();
     // both resets at the minimum length from power-up
     #(period_ns * 0.3);
