@@ -116,7 +116,9 @@ route_legalize
 # Detailed routing starts only with hold repaired and setup close, so the routed ECO makes small changes alone.
 # Setup repair is bounded by passes: on trial E, before the resistance-aware layers, it gained 5 ps in 20 minutes.
 top_report global_route_design
-if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 50 -max_passes 5 -skip_buffer_removal} message]} {
+# The margin covers the route's loss against the global route's estimate: 5% more wire capacitance on the slice's
+# long nets and up to 48 ps of setup at its endpoints (make slice-rc-correlation), and more on the top's longer nets.
+if {[catch {repair_timing -setup -setup_margin 40 -repair_tns 50 -max_passes 5 -skip_buffer_removal} message]} {
     puts "route: setup repair stopped: $message"
 }
 route_legalize
