@@ -23,3 +23,4 @@ Records
 - `Top fourth route: a clean rebuild by make signoff, and an ECO stage on extracted parasitics <top_fourth_route.rst>`_
 - `Top closure, first round: reset distribution, lane copies, a faster H-tree, and lane regions tried <top_closure_1.rst>`_
 - `Top closure, second round: resistance-aware layers, the two-register gather head <top_closure_2.rst>`_
+- `Top closure, third round: a drain buffer, drn_ready at the drain, scan enable slew <top_closure_3.rst>`_

@@ -96,3 +96,10 @@ pd-top-21,ecc63b2,pingo_gse,global route (resistance-aware; before repair),-21.7
 pd-top-21,ecc63b2,pingo_gse,global route (setup repair; stopped by a segmentation fault after hold repair),0.0,0,-7.0,0,-,73115 cells,top_closure_2
 pd-top-22,8b0ac0d,pingo_gse,global route (resistance-aware; trees balanced; design; setup and hold repair),0.0,0,-7.0,0,-,73951 cells,top_closure_2
 pd-top-22,8b0ac0d,pingo_gse,detailed route (20 iterations at 12 threads; extracted; no ECO),-225.5,-18093,-10.8,-,0,73951 cells,top_closure_2
+rebuild-slice,ac920d5,pingo_slice,"detailed route, then ECO (rebuild on a new machine, 12 threads)",+12.3,0,+2.4,-,-,13438 cells at synthesis,top_closure_3
+pd-top-23,af946cd,pingo_gse,placement (drain buffer; drn_ready at the centre; stopped),-10.5,-264.8,0,-,-,62550 cells,top_closure_3
+pd-top-24,49809fa,pingo_gse,placement (drn_ready with the drain),0.0,0,0,-,-,62598 cells,top_closure_3
+pd-top-24,49809fa,pingo_gse,clock tree,0.0,0,0,-,-,75183 cells,top_closure_3
+pd-top-24,49809fa,pingo_gse,"global route (before repair)",-16.3,-101.1,-8.9,0,-,75183 cells,top_closure_3
+pd-top-24,49809fa,pingo_gse,"global route (setup repair to 0 ps, hold repair)",+0.2,0,-1.8,0,-,77066 cells,top_closure_3
+pd-top-25,fecfdbc,pingo_gse,"global route (setup repair to a 40 ps margin, hold repair)",+27.5,0,-1.8,0,-,77134 cells,top_closure_3

@@ -1,0 +1,156 @@
+Top closure, third round: a drain buffer, drn_ready at the drain, scan enable slew
+=================================================================================
+
+pd-top-22 was the first top whose global route met the rule for a detailed route, and its detailed route lost
+225 ps of setup on the drain's read of the head registers, from +4.0 ps at global route to -225.5 ps in sign-off.
+This round rebuilt both levels from the committed files on a new machine, whose build folder had been lost with the
+old one, and changed the design and the flow against the causes that pd-top-22's reports named. Slack is in ps at
+SS with 5% OCV and 30 ps setup uncertainty unless a corner is named, from the flow's own timer on estimated
+parasitics (placement, clock tree), global route parasitics or the extraction of the routed layout.
+
+The rebuild
+-----------
+
+Every stage ran again from the committed files at 12 threads (``FLOW_THREADS=12``, the count that ``make signoff``
+pins). Synthesis gave 13,438 cells for the slice and 43,126 for the top at ``ac920d5``, 8 more at each level than
+the figures recorded for signoff-slice-4 and pd-top-22 (13,430 and 43,118); the tools are the installed ones and
+their versions were not compared with the old machine's. The slice's flow then reached the same figures as
+signoff-slice-4: after detailed routing -24.2 ps at SS (106 endpoints), after its ECO stage +12.3 ps of setup and
++2.4 ps of hold at FF::
+
+    before ss setup wns   -24.2 ps  tns   -831.6 ps  106 endpoints
+    before ff hold  wns    -0.2 ps  tns     -0.5 ps  2 endpoints
+    after  ss setup wns    12.3 ps  tns      0.0 ps  0 endpoints
+    after  ff hold  wns     2.4 ps  tns      0.0 ps  0 endpoints
+
+The estimate against the route on the slice
+-------------------------------------------
+
+``make slice-rc-correlation`` times the routed slice twice at SS: on parasitics estimated from a global route of
+its routed placement, and on the extraction that its ECO stage starts from. The wire capacitance of the 400 longest
+signal nets (50 to 140 um of bounding box) comes out 1.054 times the estimate in sum, and the setup slack of 2,736
+endpoints changes by -4.6 ps in the median, -48.1 ps at worst and +33.5 ps at best::
+
+    long nets: wire cap extracted / estimated = 1.054
+    endpoints 2736: slack change extracted - estimated: min -48.1 median -4.6 max 33.5
+
+The kit's layer RC, which the estimate uses, is therefore close to the extraction on the slice's wires, and a scale
+on it would not have explained a loss of 225 ps. The loss on pd-top-22 sat on one class of paths, the drain's read
+across the spine, so that read was changed rather than the estimate.
+
+The drain's read of the head
+----------------------------
+
+On pd-top-22's routed layout the ten worst setup paths ran from a lane's select through its head multiplexers,
+across the spine to the drain at the east end, through the drain's one-hot AND-OR to its output and spare registers
+(-225.5 ps from lane 3's select), with the select's copy clocked 109 ps after the drain's registers. ``9fb2936``
+gives the drain a buffer of its own: the drain's pop moves the whole shown head, 768 bits, into the buffer, and the
+serializer reads the buffer. Each lane's part of the buffer loads from its own head multiplexers, so the read across
+the spine now starts at a register, and the next head moves in at the edge that takes the buffer's eighth node, so
+the drain still sends one node a cycle; its first node leaves one cycle later. The change adds 769 flops and 2,086
+cells at synthesis (45,212 cells, 14,278 flops). ``make bench`` passed all 12 runs with the same rate (0.9764) and
+gather latency (7), and the sign-off command's lock, design, bench, mutation and coverage checks passed on it
+(``signoff run signoff/pingo_gse.toml --only lock,design,bench,mutants,coverage``, 5 of 5).
+
+Four more copies of each lane's select, each for a quarter of its 107 head multiplexers, were tried against the
+gather output paths (-125.0 ps on pd-top-22 from lane 3's select to ``gat_data[293]``). Synthesis merged them into
+the select itself, because they share its next state and reset, and the change was dropped.
+
+drn_ready at the drain
+----------------------
+
+The first placement with the drain buffer (pd-top-23, ``af946cd``) missed setup by 10.5 ps from ``drn_ready`` to
+the drain's output registers. ``drn_ready`` stood in the centre group at x = 264.7 um, the drain's output registers
+at x = 478 to 542 um beside the drain pins, and one wire buffer's net took 157 ps of the path::
+
+    400.0  400.0 v input external delay
+     32.2  433.3 v input40/Y (BUFx4_ASAP7_75t_L)
+     48.7  516.4 v wire52148/Y (BUFx16f_ASAP7_75t_R)
+    157.1  673.6 v wire52147/Y (BUFx16f_ASAP7_75t_R)
+     ...
+           951.8 ^ u_drain.drn_data[0]/D (SDFHx1_ASAP7_75t_L)
+    -10.5   slack (VIOLATED)
+
+The pin stood at the centre because it once popped the output FIFO beside ``gat_ready``; it now reaches only the
+drain's output stage. ``49809fa`` moves it into the drain group at the east end, and the run was stopped and
+started again from the floorplan as pd-top-24, whose placement met timing (0.0 ps, 62,598 cells) and whose clock
+tree met setup and hold at SS and FF (75,183 cells)::
+
+    place: ss setup wns 0.0 tns 0.0 ps
+    cts: ss setup wns 0.0 tns 0.0 ps
+    cts: ff hold wns 0.0 tns 0.0 ps
+    cts: clk mean register arrival 652.5 ps at SS
+    cts: north port registers clocked from 659.8 to 709.6 ps at SS
+    cts: worst clock pin slew 57.7 ps at SS (u_output_fifo.g_entry[5].g_lane[5].value[54]/CLK)
+
+.. image:: pictures/pingo_gse_place_24.png
+   :width: 100%
+
+pd-top-24's placement: the drain buffer's bits under their lanes along the spine, the drain's output stage at the
+east end.
+
+The scan enable tree's slew
+---------------------------
+
+pd-top-22's sign-off found 120 pins over the slew limit at SS, all SE pins on the ``scan_en`` tree (worst 487 ps at
+lane 3's broadcast clock gate copies). The functional constraints hold ``scan_en`` at 0, so design repair passes
+over that tree, and only the clock stage had repaired it under the shift constraints, on placement estimates.
+``af946cd`` repeats that repair at global route and in the ECO stage, and sets the ECO's functional hold margin to
+15 ps, after the 9.8 ps by which the flow's timer read hold at FF better than the sign-off run on pd-top-22 (-10.8
+against -20.6 ps).
+
+Global route, with and without a setup margin
+---------------------------------------------
+
+pd-top-24's clock tree database was routed twice at 12 threads: once by the global route stage as it stood
+(``49809fa``, setup repair to 0 ps) and once with setup repair to a 40 ps margin (``fecfdbc``, run pd-top-25), the
+loss that the slice's measurement and pd-top-22's gather outputs gave reason to expect. Both stages started from
+the same figures: no overflow, -16.3 ps before any repair (TNS -101.1 ps), hold -3.1 ps at SS and -8.9 ps at FF.
+The worst paths before repair were no longer on the drain's read: a lane's select to ``gat_data`` (-16.3 ps from
+lane 2's copy to ``gat_data[275]``), the scheduler's window to its issue registers (-14.5 ps) and the scatter data
+inputs' hold at FF. On lane 2's gather path the select's fan-out tree took 152 ps in three levels and the head
+multiplexer, an ``OAI21x1`` driving the wire across the upper slice row, 135.9 ps at 160.9 ps of slew::
+
+    676.6 ^ u_output_fifo.g_control[2].select_q/CLK (SDFHx1_ASAP7_75t_L)
+     93.8  770.4 ^ u_output_fifo.g_control[2].select_q/QN (SDFHx1_ASAP7_75t_L)
+     47.8  818.2 ^ place50452/Y (BUFx6f_ASAP7_75t_L)
+     42.7  860.9 v _41152_/Y (INVx8_ASAP7_75t_R)
+     62.0  922.8 v place47577/Y (BUFx10_ASAP7_75t_L)
+    135.9 1058.7 ^ _45618_/Y (OAI21x1_ASAP7_75t_L)
+     68.2 1126.9 ^ place39293/Y (BUFx3_ASAP7_75t_L)
+     71.7 1198.6 ^ output1548/Y (BUFx4_ASAP7_75t_L)
+          1200.2 ^ gat_data[275] (out)
+    -16.3   slack (VIOLATED)
+
+==========================  ======================  ======================
+global route                pd-top-24, margin 0     pd-top-25, margin 40
+==========================  ======================  ======================
+after design repair         -12.3 ps                -12.3 ps
+after setup repair          0.0 ps                  0.0 ps (+27.5 worst)
+hold at SS / FF, final      0.0 / -1.8 ps           0.0 / -1.8 ps
+cells, final                77,066                  77,134
+worst setup slack, final    +0.2 ps                 +27.5 ps
+==========================  ======================  ======================
+
+The margin cost 68 cells and no hold, and pd-top-25 was taken to detailed routing, started at 12 threads. Both
+global routes kept the clock as the clock stage left it after balancing: mean register arrival 646.5 ps at SS, the
+north port registers from 636.1 to 702.4 ps, and the worst clock pin slew 59.0 ps at SS.
+
+The slice's sign-off and the power-up reset
+-------------------------------------------
+
+The slice's sign-off run in the rebuilt tree (signoff 1.6d) passed 27 checks and failed ``gatesim`` in all 24 of its
+runs, which start the design from random and all-ones states::
+
+    fail synth/test=latency: fails from seed1, seed3, ones: %Error: gse_scatter.v:127: Assertion failed in
+        pingo_gse_tb.dut.u_scatter.g_lane[0]: 'assert' failed.
+    [1000] %Error: gse_output_fifo.v:128: Assertion failed in pingo_gse_tb.dut.u_output_fifo: 'assert' failed.
+
+Those runs put the slice's netlist under the top's RTL, whose immediate assertions check that the FIFO control
+copies and the scatter's copies agree whenever their reset reads high. At the first edges after power-up the reset's
+synchronizer and distribution flops still hold their random state, so a copy's reset can read high before the
+power-up reset has reached it, and the copies disagree. signoff-slice-4 had run before those assertions existed.
+The bench (``fd6f7dc``) switches the design's assertions on at the first release of ``rst_n``, after the power-up
+reset that every test starts with, and ``signoff run signoff/pingo_slice.toml --only gatesim`` then passed 24 of
+24. Guarding the assertions inside the RTL was tried first and dropped: any change to those files, even lines that
+synthesis never reads, changed the order of cells in the top's synthesized netlist, and with it every later stage.
