@@ -302,8 +302,36 @@ Clocks and resets
      - 1 during scan test
 
 Both resets are synchronized inside the block, so no timing is needed
-between them or against either clock. The reasons for the minimum lengths,
-and what each reset does alone, are in the interface specification, Resets.
+between them or against either clock, and they may be asserted and released
+in either order. Both clocks must run while either reset is low. Every ready
+and valid output, ``apb_pready`` and ``apb_irq`` falls as soon as its
+domain's reset falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - reset
+     - minimum low time
+     - what it does alone
+   * - ``rst_n``
+     - 40 ns (the longer of 8 ``clk`` and 4 ``pclk`` cycles)
+     - ends a sweep and closes the streams at once, clears the accumulators
+       again and leaves the core idle with done 0 and buffer select 0; the
+       gather buffers keep their contents, and the APB registers keep their
+       values
+   * - ``presetn``
+     - 40 ns (4 ``pclk`` cycles)
+     - returns ``CTRL``, ``COUNT``, ``CYCLES`` and ``STATUS.error`` to 0; a
+       sweep in progress continues and finishes
+   * - both
+     - each its own length
+     - the state after power-up: registers 0, accumulators cleared, no
+       sweep and no START pending; the accumulators are cleared before any
+       stream opens, because SRAM contents are random at power-up
+
+The reasons for the minimum lengths and the exact outcome of each reset in
+every phase are in the interface specification, Resets.
 ``rst_n`` is synchronized three times in the ``clk`` domain: once for the
 core, whose output reaches every unit and slice through a register stage,
 and once for each group of ready and valid ports (centre and east), so the

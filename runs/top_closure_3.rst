@@ -154,3 +154,10 @@ The bench (``fd6f7dc``) switches the design's assertions on at the first release
 reset that every test starts with, and ``signoff run signoff/pingo_slice.toml --only gatesim`` then passed 24 of
 24. Guarding the assertions inside the RTL was tried first and dropped: any change to those files, even lines that
 synthesis never reads, changed the order of cells in the top's synthesized netlist, and with it every later stage.
+
+The slice's whole sign-off run (signoff-slice-5, ``signoff run signoff/pingo_slice.toml -j 3 --record`` in the
+tree of ``fecfdbc``, signoff 1.6d) then ended in ``SIGNOFF PASS pingo_slice: 28 passed``, with the same figures as
+signoff-slice-4: setup +12.3 ps, hold +2.4 ps, 17,318 timed endpoints, 208,210 um of wire, 70.1 mW, cell area
+3,111 um2 and 13,430 cells in the command's own synthesis count.
+
+``make ci`` in a fresh clone of ``3139c9b`` (``.ci/run`` with an empty HOME, 3 flow threads) passed 17 of 17 steps.
