@@ -174,3 +174,12 @@ views-cases:
 	expect "2 rows of tests/cases/north_pins_swapped_bad.csv differ" $(PYTHON_EXE) scripts/check_north_pins.py \
 		--table tests/cases/north_pins_swapped_bad.csv --def build/pingo_gse/final.def; \
 	exit $$failed
+
+# worst slack of each interface at SS (setup and hold) and FF (hold), from the views, for the integration notes
+.PHONY: interface-slack
+interface-slack:
+	@for corner in ss ff; do \
+		CORNER=$$corner sta -no_init -no_splash -exit scripts/interface_slack.tcl > $(VIEWS_LOGS)/interface_slack_$$corner.log 2>&1 \
+			|| { tail -5 $(VIEWS_LOGS)/interface_slack_$$corner.log; exit 1; }; \
+		grep '^interface_slack:' $(VIEWS_LOGS)/interface_slack_$$corner.log; \
+	done

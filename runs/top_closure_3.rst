@@ -161,3 +161,48 @@ signoff-slice-4: setup +12.3 ps, hold +2.4 ps, 17,318 timed endpoints, 208,210 u
 3,111 um2 and 13,430 cells in the command's own synthesis count.
 
 ``make ci`` in a fresh clone of ``3139c9b`` (``.ci/run`` with an empty HOME, 3 flow threads) passed 17 of 17 steps.
+
+pd-top-25's detailed route
+--------------------------
+
+The detailed route ran at 12 threads from 18:46 to 20:48 (about 120 minutes, 28 GB) and reached 0 violations at
+its 19th iteration (55,877 after the first, 1,061 after the fourth). On the extracted parasitics the flow's timer
+then read::
+
+    route: ss setup wns -89.2 tns -6616.1 ps
+    route: ss hold wns 0.0 tns 0.0 ps
+    route: ff hold wns -13.7 tns -80.2 ps
+    route: clk mean register arrival 697.0 ps at SS
+    route: north port registers clocked from 692.2 to 763.2 ps at SS
+    route: worst clock pin slew 69.9 ps at SS (u_output_fifo.g_entry[0].g_lane[2].value[69]/CLK)
+
+Against pd-top-22 (-225.5 ps, TNS -18,093 ps) the route lost 117 ps from the global route's +27.5 ps instead of
+229 ps. The select-to-gather-output paths, which had lost about 117 ps in pd-top-22's route, no longer appear among
+the worst ten. All ten worst paths now run from the drain's one-hot lane select through its AND-OR to the drain's
+output register (-89.2 ps from ``u_drain.lane[2]`` to ``u_drain.drn_data[70]``)::
+
+    757.3 ^ u_drain.lane[2]/CLK (SDFHx1_ASAP7_75t_L)
+     66.6  823.9 v u_drain.lane[2]/QN (SDFHx1_ASAP7_75t_L)
+     31.5  855.4 v place50631/Y (BUFx6f_ASAP7_75t_L)
+     88.1  943.5 v place50630/Y (BUFx5_ASAP7_75t_L)
+    117.6 1061.1 v place50629/Y (BUFx3_ASAP7_75t_L)
+     68.3 1129.3 v place50628/Y (BUFx3_ASAP7_75t_SL)
+     41.3 1170.7 ^ _50402_/Y (OAI22x1_ASAP7_75t_L)
+     59.6 1230.2 ^ place45453/Y (BUFx3_ASAP7_75t_L)
+     95.3 1325.6 ^ place45452/Y (BUFx3_ASAP7_75t_L)
+    122.6 1448.2 ^ place45451/Y (BUFx3_ASAP7_75t_L)
+     97.3 1545.5 ^ _50404_/Y (OR3x1_ASAP7_75t_L)
+     ...
+          1701.6 ^ u_drain.drn_data[70]/D (SDFHx1_ASAP7_75t_L)
+          1635.9 ^ u_drain.drn_data[70]/CLK, less 30.0 uncertainty, +33.8 reconvergence, -27.3 setup
+    -89.2   slack (VIOLATED)
+
+The cause is the placement of the read's two halves. The lane select's register stands in the east half of the
+spine, its fan-out tree carries it west to the AND gates, which the placer put beside each lane's buffer bits,
+and the gated value then crosses back east to the OR tree and the output register: the spine is crossed twice in
+the cycle, 305 ps in the select's tree and 277 ps in three ``BUFx3`` wire buffers. The launch is also clocked
+121 ps after the capture (tap 10 at 757.3 ps, the drain's output register below the east tap 15 at 635.9 ps),
+about 70 ps of which is the 5% OCV on 0.7 ns of insertion. The fix for the next round is to keep the select and
+the whole AND-OR beside the drain's output stage at the east end, so that only the buffer bits cross the spine,
+once, from a register. The other misses are hold at FF on three ``sca_data`` inputs into
+``u_scatter.port_data`` (-13.7 ps), which the ECO stage's hold repair is for.
