@@ -206,3 +206,34 @@ about 70 ps of which is the 5% OCV on 0.7 ns of insertion. The fix for the next 
 the whole AND-OR beside the drain's output stage at the east end, so that only the buffer bits cross the spine,
 once, from a register. The other misses are hold at FF on three ``sca_data`` inputs into
 ``u_scatter.port_data`` (-13.7 ps), which the ECO stage's hold repair is for.
+
+The ECO stage on pd-top-25
+--------------------------
+
+The ECO stage (``ECO_SKIP=0``, ``fecfdbc``) ran on pd-top-25's routed database and extracted parasitics. Design
+repair inserted 257 buffers on 290 slew violations, setup repair resized 103 cells (97 of them to a faster Vt) and
+inserted 5 buffers, which took setup from -89.2 ps to 0.0 ps at SS on its own timer, and hold repair, at 15 ps of
+margin, found 1,058 endpoints and inserted 1,067 hold buffers, after which every corner met::
+
+    eco_start: ss setup wns -89.2 tns -6616.1 ps
+    eco_start: ff hold wns -13.7 tns -80.2 ps
+    eco_setup: ss setup wns 0.0 tns 0.0 ps
+    eco_repaired: 78469 cells
+    eco_repaired: ss setup wns 0.0 tns 0.0 ps
+    eco_repaired: ff hold wns 0.0 tns 0.0 ps
+
+Legalizing the new and resized cells moved them by up to 102.4 um, and 2,909 nets were routed again. The detailed
+route's first iteration over them ended with 33,577 violations, in about 35 minutes, and the stage was stopped in
+its second iteration at 21:41, because its remaining iterations and a sign-off run after them would not have
+ended within the session. So the ECO stage has now shown on a routed top that its repair closes the timing on its
+own timer, and that its routing of the changes does not yet converge in the time a session allows: more than a
+thousand hold buffers dropped into a spine whose rows are full make the router's first pass over the changed nets
+a near-complete route. Most of those hold buffers answer the 15 ps margin, not a miss: the routed layout had 3
+failing hold endpoints at FF.
+
+The layout that was signed off in this round is therefore pd-top-25 as routed, without the ECO (``ECO_SKIP=1``).
+
+.. image:: pictures/pingo_gse_final_25.png
+   :width: 100%
+
+pd-top-25 routed: the north pins' nets cross the upper slice row on M7 into the spine.
