@@ -228,8 +228,8 @@ its second iteration at 21:41, because its remaining iterations and a sign-off r
 ended within the session. So the ECO stage has now shown on a routed top that its repair closes the timing on its
 own timer, and that its routing of the changes does not yet converge in the time a session allows: more than a
 thousand hold buffers dropped into a spine whose rows are full make the router's first pass over the changed nets
-a near-complete route. Most of those hold buffers answer the 15 ps margin, not a miss: the routed layout had 3
-failing hold endpoints at FF.
+a near-complete route. Most of those hold buffers answer the 15 ps margin, not a miss: the routed layout missed
+hold at FF by at most 13.7 ps (TNS -80.2 ps).
 
 The layout that was signed off in this round is therefore pd-top-25 as routed, without the ECO (``ECO_SKIP=1``).
 
