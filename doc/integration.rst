@@ -341,12 +341,32 @@ APB block, and each reset also in the other domain for the START handshake.
 ``clk`` enters on the west edge at the middle of the spine and ``pclk`` next
 to it. The top's clock insertion, the mean arrival of its registers, is
 planned at 0.60 ns at SS (the plan, Clocking); the slices' registers are
-balanced to it through each slice's clock pin. Measured so far: 0.65 ns after
-the clock tree and 0.84 ns after global route (run pd-top-7), and about 1.0
-to 1.16 ns in the routed top of run pd-top-6, the last with a sign-off run.
-The TT and FF insertion of a routed top is given by its Liberty views
-(``make views``). The block needs no clock latency or skew from the chip,
+balanced to it through each slice's clock pin. On the routed top of run
+pd-top-25 the mean register arrival is 0.697 ns at SS (flow timer), and the
+block's Liberty views (``make views``) give the latest clock tree path of
+``clk`` as below. The block needs no clock latency or skew from the chip,
 since every port budget counts from its own registers' mean arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - corner
+     - latest clock tree path
+     - earliest clock tree path
+     - source
+   * - SS (0.63 V, 100 C)
+     - 0.702 ns
+     - 0.385 ns
+     - ``pingo_gse_ss.lib``, run pd-top-25
+   * - TT (0.70 V, 25 C)
+     - 0.540 ns
+     - 0.304 ns
+     - ``pingo_gse_tt.lib``, run pd-top-25
+   * - FF (0.77 V, 0 C)
+     - 0.448 ns
+     - 0.257 ns
+     - ``pingo_gse_ff.lib``, run pd-top-25
 
 Test
 ====
@@ -390,6 +410,62 @@ interface's budget. In ``shift`` every timed port, the scan ports included,
 has half of the 10 ns period. Every stream output comes from a register,
 so the north edge has no combinational path from an input to an output.
 
+The slack that closure reached at each interface is below, from
+``make interface-slack`` on the hand-off views of run pd-top-25 (plain
+OpenSTA with the handed-off netlist, SPEF and functional SDC): the worst path
+from the interface's inputs and to its outputs, inside the block. A negative
+figure is a miss of the block, not of the budget, which the integrator keeps
+whole. Figures on paths through the SRAMs are estimates. The sign-off run of
+the same layout reads the gather output at -22.2 ps and the scatter inputs'
+hold at -3.4 ps at SS and -13.8 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - interface
+     - budget
+     - setup at SS, inputs / outputs
+     - hold at SS, inputs / outputs
+     - hold at FF, inputs / outputs
+     - note
+   * - records
+     - 500 ps
+     - +3.8 / +182.5 ps
+     - +20.4 / +205.3 ps
+     - +5.8 / +113.5 ps
+     -
+   * - gather
+     - 450 ps
+     - +16.9 / -23.0 ps
+     - +30.3 / +150.5 ps
+     - +6.6 / +84.9 ps
+     - one output (``gat_tag[5]``) misses
+   * - scatter
+     - 450 ps
+     - +5.4 / +203.5 ps
+     - -2.5 / +242.3 ps
+     - -13.5 / +145.8 ps
+     - ``sca_data`` input registers miss hold
+   * - load
+     - 400 ps
+     - +177.8 / +273.4 ps
+     - +26.3 / +194.2 ps
+     - +0.9 / +104.5 ps
+     -
+   * - drain
+     - 400 ps
+     - +64.0 / +194.9 ps
+     - +99.9 / +143.0 ps
+     - +53.4 / +77.3 ps
+     -
+   * - APB
+     - 4.5 ns
+     - +4,976.8 / +5,262.6 ps
+     - +43.8 / +106.3 ps
+     - +15.7 / +51.9 ps
+     - ``pclk``
+
 Power and IR drop
 =================
 
@@ -403,6 +479,12 @@ pads to the cells, and is shared as 2.5% in the top's grid and 0.5% in the
 slice. The package and the chip grid above the pads are outside it. The IR
 power counts 3 mW per ``fakeram_256x64`` and 4 mW per
 ``fakeregfile_128x64``, 28 mW of macros per slice and 224 mW per block.
+
+Measured static drop (estimates, since the macros' power rests on the
+specification's figures and their typical views): the slice 0.341% on VDD and
+0.432% on VSS (signoff-slice-5) against its 0.5%, and the top 1.27% on VDD and
+1.35% on VSS (sign-off of run pd-top-25) against its 2.5%. The sign-off run
+counts each slice with the 70.1 mW of its own run.
 
 Memory release
 ==============
