@@ -372,15 +372,16 @@ Test
 ====
 
 All 38 scan chains come out at the west edge as ``scan_in[37:0]`` and
-``scan_out[37:0]``: slice *s* chain *c* on ``4s + c`` (chains 0 to 31, about
-1,000 flops each with their retiming flops), the top's ``clk`` flops on
-chains 32 to 36 (about 2,600 each) and its ``pclk`` flops on chain 37 (about
-100). ``scan_en`` selects shift and ``test_mode`` forces the clock gates on.
+``scan_out[37:0]``: slice *s* chain *c* on ``4s + c`` (chains 0 to 31, 1,000
+or 1,001 flops each in the slice and a retiming flop at each end at the top),
+the top's ``clk`` flops on chains 32 to 36 (2,815 to 2,821 each) and its
+``pclk`` flops on chain 37 (104). ``scan_en`` selects shift and ``test_mode`` forces the clock gates on.
 Shift runs at 100 MHz on both clocks, and every timed port then has half of
 the 10 ns period. The chains invert (the ASAP7 scan flop has only an
 inverted output), and a change of clock along a chain has a lockup latch.
-Chain lengths are given from the placed layout of run pd-top-3 and change by
-a few flops with each synthesis.
+Chain lengths are those of the routed layout of run pd-top-25
+(``check_floorplan``) and change by a few flops with each synthesis; the scan
+shift simulation passed on every chain of both levels on that layout.
 
 Sign-off
 ========

@@ -103,3 +103,7 @@ pd-top-24,49809fa,pingo_gse,clock tree,0.0,0,0,-,-,75183 cells,top_closure_3
 pd-top-24,49809fa,pingo_gse,"global route (before repair)",-16.3,-101.1,-8.9,0,-,75183 cells,top_closure_3
 pd-top-24,49809fa,pingo_gse,"global route (setup repair to 0 ps, hold repair)",+0.2,0,-1.8,0,-,77066 cells,top_closure_3
 pd-top-25,fecfdbc,pingo_gse,"global route (setup repair to a 40 ps margin, hold repair)",+27.5,0,-1.8,0,-,77134 cells,top_closure_3
+pd-top-25,fecfdbc,pingo_gse,"detailed route (19 iterations at 12 threads; extracted; no ECO)",-89.2,-6616.1,-13.7,-,0,77134 cells,top_closure_3
+pd-top-25,fecfdbc,pingo_gse,"ECO stage (repair met on its own timer; reroute of 2,909 nets stopped at its second iteration)",0.0,0,0.0,-,33577 after the first iteration,78469 cells,top_closure_3
+pd-top-25,fecfdbc,pingo_gse,"whole sign-off run: SIGNOFF OPEN (26 passed; open: drc, slack, electrical)",-89.2,-6584,-13.8,-,4233 (M4.W.3 on nested SRAMs),cell area 11609,top_closure_3
+signoff-slice-5,fecfdbc,pingo_slice,whole sign-off run: SIGNOFF PASS (28 passed),+12.3,0,+2.4,-,0 (drc pass),cell area 3111,top_closure_3

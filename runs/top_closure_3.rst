@@ -237,3 +237,79 @@ The layout that was signed off in this round is therefore pd-top-25 as routed, w
    :width: 100%
 
 pd-top-25 routed: the north pins' nets cross the upper slice row on M7 into the spine.
+
+pd-top-25's sign-off run
+------------------------
+
+``signoff run signoff/pingo_gse.toml -j 6 --record`` (signoff 1.6d) on pd-top-25 as routed (``ECO_SKIP=1``, the
+tree of ``fecfdbc`` with the slice's signoff-slice-5 in the same build) ended in ``SIGNOFF OPEN pingo_gse (not
+signed off): 26 passed; open: drc, slack, electrical``, the first top run with no failed check: ``levels`` passed
+with the slice's own run in the build, and routing, LVS, clocks, IR and gate-level simulation passed. The open
+checks, each under its row in ``signoff/pending``::
+
+    fail setup/func/SS: -0.08917 ns (at least 0), u_drain.lane[2]/QN to u_drain.drn_data[70]/D; 319 of 38504
+        endpoints miss, by 6.584 ns in all
+    fail output_setup/func/SS: -0.022152 ns (at least 0), u_output_fifo.g_control[8].select_q/QN to gat_tag[5];
+        1 of 1081 endpoints miss
+    fail hold/func/FF: -0.013755 ns (at least 0), sca_data[434] to u_scatter.port_data[434]/D; 24 of 38498
+        endpoints miss, by 0.0809 ns in all
+    fail slew/func/SS: 26 pins over; worst output2237/A 0.3854 ns (at most 0.32), wire62970/A 0.3497 ns
+    drc rule/M4.W.3 fail 4233 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+
+====================================  ===============================  ================================
+item                                  pd-top-22                        pd-top-25
+====================================  ===============================  ================================
+setup, func SS                        -225.5 ps, 505 endpoints         -89.2 ps, 319 endpoints
+setup, func TT / FF                   +61.2 / +156.3 ps                +92.4 / +153.0 ps
+output setup, func SS                 -125.0 ps, 104 endpoints         -22.2 ps, 1 endpoint
+hold, SS / TT / FF                    -8.7 / -16.6 / -20.6 ps          -3.4 / -10.2 / -13.8 ps
+hold endpoints at FF                  146                              24
+port skew, SS / TT / FF (50 ps)       22.5 / 18.9 / 16.9 ps            44.7 / 31.7 / 24.4 ps
+clock slew at TT (60 ps)              45.9 ps                          45.9 ps
+mean register arrival, SS / TT / FF   0.696 / 0.529 / 0.435 ns         0.697 / 0.531 / 0.437 ns
+slew pins over, SS                    120 (scan enable tree)           26
+router violations, LVS                0, clean                         0, clean
+IR drop, VDD / VSS (2.5%)             0.99% / 1.18%                    1.27% / 1.35%
+drc M4.W.3 on nested SRAMs            4,647                            4,233 (``tool:`` row)
+levels                                failed (no slice run)            passed
+====================================  ===============================  ================================
+
+``check_nested_macros.py`` on this run's markers finds 4,233 of 4,233 M4.W.3 markers inside the slices' macros
+and none outside. The port skew passes but stands at 44.7 ps of its 50 ps at SS, against 22.5 ps on pd-top-22.
+Power is 598.3 mW on the workload at TT, 560.9 mW of it in the macros (estimates).
+
+The own scripts of ``make signoff-own`` ran in the same tree: ``check_withdrawn`` (no ``fakeram_256x128`` in 6
+netlists), ``check_vt`` (SLVT 2.9% of the slice's 20,997 cells and 2.1% of 245,110 cells with the slices), both
+floorplan checks, the scan shift simulation of both levels (chains 32 to 36 of 2,815 to 2,821 flops, chain 37 of
+104), the four-state run and every own check on its cases passed. Flat timing failed: func SS setup -107.8 ps (744
+endpoints) and hold -35.9 ps (129 endpoints), func FF setup +137.6 ps and hold -33.8 ps (378 endpoints), shift
+setup met with the same hold misses; those hold paths were not read in this round.
+
+``make views`` on this layout built every view and passed all 15 view checks, the north pin order included, after
+``make north-pins`` wrote ``doc/north_pins.csv`` again for ``drn_ready``'s new place. ``make interface-slack`` on
+the views gives the slack of each interface that the integration notes list.
+
+Summary
+-------
+
+==============  ============================  ==========  =============  ========  ==============================
+run             stage                         setup (ps)  hold SS / FF   overflow  note
+==============  ============================  ==========  =============  ========  ==============================
+pd-top-22       routed, sign-off              -225.5      -8.7 / -20.6   -         the drain's read of the heads
+pd-top-23       placement                     -10.5       0.0            -         drn_ready at the centre
+pd-top-24       global route, margin 0        +0.2        0.0 / -1.8     0         drain buffer
+pd-top-25       global route, margin 40 ps    +27.5       0.0 / -1.8     0         taken to detailed routing
+pd-top-25       routed, sign-off              -89.2       -3.4 / -13.8   -         SIGNOFF OPEN, no check failed
+pd-top-25       ECO stage                     0.0 (own)   met (own)      -         reroute stopped, not applied
+==============  ============================  ==========  =============  ========  ==============================
+
+Next
+----
+
+- Keep the drain's lane select and its whole AND-OR beside the output stage at the east end, so that only the
+  buffer's bits cross the spine, once, from a register; then judge the drain's read at global route against its
+  routed loss.
+- The ECO stage's hold repair at a 15 ps margin added 1,067 buffers for 24 failing endpoints; a margin that covers
+  the flow-to-sign-off difference of this layout (0.1 ps at FF: -13.7 against -13.8 ps) adds far fewer, and a
+  reroute of a few hundred nets may converge within a session.
+- The port skew at SS has 5.3 ps left of its 50 ps.

@@ -9,83 +9,66 @@ controller and an APB register file. Eight hardened `pingo_slice` partitions eac
 banks (two `fakeram_256x64` each) and two accumulator banks (two `fakeregfile_128x64` each), 64 SRAMs in all. The
 target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) under the memory release that withdraws `fakeram_256x128`.
 
-![Routed top level (run pd-top-22): upper slice row mirrored, spine, lower row](runs/pictures/pingo_gse_final_22.png)
+![Routed top level (run pd-top-25): upper slice row mirrored, spine, lower row](runs/pictures/pingo_gse_final_25.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst); review findings
 and the runs that cover them are in [doc/design_review.rst](doc/design_review.rst), integration notes in
 [doc/integration.rst](doc/integration.rst), and run records in [runs/](runs/index.rst).
 
-## Status
+## Targets and measured results
 
-**`pingo_slice` is signed off; `pingo_gse` is not.** The slice's whole sign-off run, both modes at every corner,
-ends in `SIGNOFF PASS pingo_slice: 27 passed` (run signoff-slice-4, layout unchanged since). The last sign-off run
-of the top is run pd-top-22 (placement and clock tree of c6d3191 at 8 threads, global route stage of 8b0ac0d and
-detailed route at 12 threads, ECO stage skipped; see runs/Top closure, second round). It ends in `SIGNOFF FAIL
-pingo_gse (not signed off): 21 passed; failed: routing, lvs, clocks, levels; open: drc, slack, electrical`. Routing,
-LVS and clocks failed only because their `signoff/pending` rows had become stale (each check's own items pass), and
-those rows are removed; `levels` failed because the slice's own run was not repeated in that build. The open checks
-are setup at func SS (-225.5 ps), hold (-20.6 ps at FF), 120 slew pins on the scan enable tree, and the drc `tool:`
-row. On the same layout flat timing fails with setup -225.5 ps and hold -39.5 ps at func SS; the withdrawn-macro,
-Vt, floorplan, scan shift (both levels, all 38 top chains) and four-state checks pass (runs/Top closure, second
-round).
-
-Since pd-top-6 the RTL and the top's flow have changed against the causes that its reports named, in two rounds
-(runs/Top closure, first and second round). The first round distributed the core reset through 39 flops, copied
-the FIFO control and `sca_ready` per lane, gave the ready and valid ports reset synchronizers of their own, rebuilt
-the H-tree and the clock clusters and balanced every clock tree below the taps; none of its runs came near closing
-at global route (best pd-top-12, -261.0 ps). The second round found that the global router left the long spine nets
-on M2 to M4: with resistance-aware layer assignment the same clock tree database routed at -240.8 ps instead of
--576.2 ps before repair (trial RA). It also changed the gather head to two registers behind a select kept in the
-nine FIFO control copies (review H1 to H4), placed the head registers under their lanes' pins and the centre
-counters under their pins, ended the scan chains near their pins, and added setup and hold repair to the global
-route stage. Run pd-top-21 then had no overflow and -21.7 ps before repair at global route, and 0.0 ps at SS after
-setup repair; its hold repair stopped the stage with a fault in OpenROAD's router callback, fixed in 8b0ac0d. Run
-pd-top-22 repeated it and ended its global route with setup met at SS, hold met at SS and -7.0 ps at FF on three
-input port registers, and no overflow, the first global route within the rule for a detailed route. Its detailed
-route ended with 0 violations, and the flow's timer read -225.5 ps at SS on the extracted parasitics (TNS
--18,093 ps, against -414.9 ps for pd-top-6), all of the worst paths on the drain's read of the head registers. Its
-sign-off figures are in the table below. `make signoff` builds both levels at 12 threads, pinned (`SIGNOFF_THREADS`);
-pd-top-21's placement and clock tree ran at 8 threads.
+**`pingo_slice` is signed off; `pingo_gse` is not.** The figures below come from the rebuild of both levels from
+the committed files at 12 threads (runs/Top closure, third round). The slice's whole sign-off run ends in
+`SIGNOFF PASS pingo_slice: 28 passed` (signoff-slice-5). The top's last layout, run pd-top-25 (layout stages of
+fecfdbc at 12 threads, ECO stage not applied), is routed with 0 violations and passes LVS, routing, the power grid,
+IR, clocks, gate-level simulation, equivalence and levels in its sign-off run, which ends in `SIGNOFF OPEN pingo_gse
+(not signed off): 26 passed; open: drc, slack, electrical`, with no check failed; see the open items.
 
 | target | value | measured | run, commit |
 |---|---|---|---|
-| clock, slice | 1.0 GHz at SS | setup +12.3 ps (func SS), hold +2.4 ps (func and shift FF), both modes and all corners met | signoff-slice-4, 35c05bf |
-| clock, top | 1.0 GHz at SS | routed, no ECO: setup -225.5 ps at func SS (505 endpoints), met at TT (+61.2 ps) and FF (+156.3 ps); output setup -125.0 ps at SS; hold -8.7 ps at SS, -16.6 ps at TT, -20.6 ps at FF (146 endpoints) in sign-off (open) | pd-top-22, 8b0ac0d |
-| clock, top, global route | 1.0 GHz at SS | flow timer: setup met at SS after repair, hold -7.0 ps at FF, overflow 0; -21.7 ps before repair | pd-top-22, 8b0ac0d |
-| clock insertion, top | planned 0.60 ns mean register arrival at SS (the plan, Clocking) | 0.696 ns at SS, 0.529 ns at TT, 0.435 ns at FF routed (sign-off); 0.65 ns after the clock tree | pd-top-22, 8b0ac0d |
-| port skew, top | 50 ps | 22.5 ps at SS, 18.9 ps at TT, 16.9 ps at FF over 4,121 port registers (pass) | pd-top-22, 8b0ac0d |
-| clock slew, top | 60 ps at TT | 45.9 ps, no pin over (pass) | pd-top-22, 8b0ac0d |
-| sustained rate, benchmark mesh | at least 0.8 elements/cycle | 0.9764 at depth 8 (0.9764 at 4, 0.7374 at 2 with `make bench-depth`) | signoff bench, 774161a; `make bench` at this commit gives the same |
-| gather latency | at most 8 cycles | 7 | signoff bench, 774161a; `make bench` at this commit gives the same |
-| slice size | about 23,000 cells | 13,430 at synthesis, 20,997 routed | signoff-slice-4, 35c05bf |
-| top size | about 18,000 cells (36,000 in the limits, held to 1.5 times at synthesis) | 43,118 at synthesis (41,912 without buffers and ties, against 54,000), 73,951 routed (open, review P1) | pd-top-22, 8b0ac0d |
-| SLVT share | at most 28% of cells | slice 2.9% routed; top with its eight slices 2.2% of 237,040 cells at the clock tree (`check_vt`) | pd-slice-2 and pd-top-3 |
+| clock, slice | 1.0 GHz at SS | setup +12.3 ps (func SS), hold +2.4 ps (func and shift FF), both modes and all corners met | signoff-slice-5, fecfdbc |
+| clock, top | 1.0 GHz at SS | setup -89.2 ps at func SS (319 endpoints, the drain's lane select to its output register), met at TT and FF; output setup -22.2 ps at SS (1 endpoint); hold -3.4 ps at SS, -10.2 ps at TT, -13.8 ps at FF (24 endpoints, `sca_data` inputs) | pd-top-25 sign-off, fecfdbc |
+| clock, top, global route | 1.0 GHz at SS | flow timer: +27.5 ps at SS after setup repair to a 40 ps margin, hold -1.8 ps at FF, overflow 0 | pd-top-25, fecfdbc |
+| clock insertion, top | planned 0.60 ns mean register arrival at SS (the plan, Clocking) | mean register arrival 0.697 ns at SS, 0.531 ns at TT, 0.437 ns at FF (sign-off); 0.653 ns after the clock tree | pd-top-25, fecfdbc |
+| port skew, top | 50 ps | 44.7 ps at SS, 31.7 ps at TT, 24.4 ps at FF over 4,121 port registers (pass) | pd-top-25 sign-off, fecfdbc |
+| clock slew, top | 60 ps at TT | 45.9 ps, no pin over (pass) | pd-top-25 sign-off, fecfdbc |
+| sustained rate, benchmark mesh | at least 0.8 elements/cycle | 0.9764 at depth 8; 0.9764 at 4 and 0.7374 at 2 with `make bench-depth` | sign-off bench of both levels, fecfdbc; `make bench-depth` at 774161a |
+| gather latency | at most 8 cycles | 7 | sign-off bench of both levels, fecfdbc |
+| slice size | about 23,000 cells | 13,438 at synthesis, 20,997 routed (`check_vt`) | signoff-slice-5, fecfdbc |
+| top size | about 18,000 cells (36,000 in the limits, held to 1.5 times at synthesis) | 45,212 at synthesis (43,998 without buffers and ties, against 54,000), 77,134 routed (open, review P1) | pd-top-25, fecfdbc |
+| SLVT share | at most 28% of cells | slice 2.9% of 20,997 cells; top with its eight slices 2.1% of 245,110 cells, routed (`check_vt`) | pd-top-25, fecfdbc |
 | slice starting utilization | 54% | 53.7% | floorplan of pd-slice-2 |
-| plain channels | at most 12 um | 8 um (slice macro channels), 4.32 um (between slices) | floorplans of pd-slice-2 and pd-top-3 |
-| die | at most 146,480 um2 (outline at RTL freeze) | slice 136.08 x 90.18 um, top 561.60 x 260.82 um (146,477 um2) | floorplans of pd-slice-2 and pd-top-3 |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.341% VDD, 0.432% VSS; top 0.99% VDD, 1.18% VSS (both estimates: typical-only macro views) | signoff-slice-4, 35c05bf; pd-top-22, 8b0ac0d |
-| withdrawn macro | 0 instances | 0 in the four netlists under build/ (both synthesized netlists and the routed slice's two), and in the four hand-off netlists of pd-top-6 (`make views`) | `check-withdrawn`, 774161a; `views-check` on pd-top-6 |
-| DRC, LVS | no error beyond a stock block's | slice: pass; top: LVS pass, 0 router violations, 4,647 M4.W.3 markers, all on the slices' SRAMs (listed as a fault of the sign-off command, tried again with 1.6d) | signoff-slice-4; pd-top-22, 8b0ac0d |
-| coverage | 90% of lines and branches | slice 100% and 100%; top 100% (565 lines) and 100% (263 branches), one exclusion | signoff-slice-4; CI in a clean clone |
+| plain channels | at most 12 um | 8 um (slice macro channels), 4.32 um (between slices) | floorplans of pd-slice-2 and pd-top-24 |
+| die | at most 146,480 um2 (outline at RTL freeze) | slice 136.08 x 90.18 um, top 561.60 x 260.82 um (146,477 um2) | floorplans of pd-slice-2 and pd-top-24 |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.341% VDD, 0.432% VSS; top 1.27% VDD, 1.35% VSS (both estimates: typical-only macro views) | signoff-slice-5; pd-top-25 sign-off, fecfdbc |
+| withdrawn macro | 0 instances | 0 in every netlist under build/ and in the four hand-off netlists (`make views`, 15 of 15 view checks pass) | pd-top-25, fecfdbc |
+| DRC, LVS | no error beyond a stock block's | slice: pass; top: LVS pass, routing pass (0 violations), 4,233 M4.W.3 markers, all on the slices' SRAMs (a fault of the sign-off command, listed; `check_nested_macros.py` finds 4,233 of 4,233 inside the slices' macros) | signoff-slice-5; pd-top-25 sign-off, fecfdbc |
+| coverage | 90% of lines and branches | slice 100% and 100%; top 99.7% of 643 lines and 99.7% of 302 branches, one exclusion (two lines of `gse_sweep.v` not reached) | sign-off runs of both levels, fecfdbc |
 
-Figures that rest on the SRAMs' typical-only views (SRAM timing, macro power, IR) are estimates.
+Figures that rest on the SRAMs' typical-only views (SRAM timing, macro power, IR) are estimates. `make signoff`
+pins 12 threads (`SIGNOFF_THREADS`); every layout stage above ran at that count.
+
+Closed: the slice (SIGNOFF PASS); the top's routing, LVS, power grid, IR, equivalence, gate-level simulation,
+bench, coverage and placement checks; the withdrawn-macro, Vt, floorplan, copy and four-state checks; the hand-off
+views of pd-top-25 with all 15 view checks.
 
 Open items:
 
-- The top's timing (pd-top-22, sign-off): setup -225.5 ps at func SS and -125.0 ps on the gather outputs, both on a
-  lane's select through its head multiplexers (to the drain's registers across the spine, clocked 109 ps before the
-  select's copy, and to `gat_data`); met at TT and FF. These paths had met at global route, so the
-  estimate-to-route gap remains for them. Hold misses by up to 20.6 ps at FF on the scatter data inputs.
-- The routed ECO stage is still skipped by default and was not run on pd-top-22; it would repair the 120 slew pins
-  on the scan enable tree (worst 487 ps at the SE pins of lane 3's broadcast gate copies) and the small hold misses.
-- drc at the top: 4,647 M4.W.3 markers lie on the SRAMs inside the slices, whose metal the command (1.6d, tried
+- The top's setup: -89.2 ps at func SS on 319 endpoints, all on the drain's read, whose one-hot lane select stands
+  in the east half of the spine and whose AND gates the placer put beside each lane's buffer bits, so that the
+  read crosses the spine twice in its cycle (runs/Top closure, third round). The fix named there keeps the select
+  and the AND-OR beside the drain's output stage. Output setup misses by 22.2 ps on one gather output.
+- The top's hold: -13.8 ps at FF on 24 `sca_data` input registers, and 26 pins over the slew limit at SS (worst
+  385 ps against 320 ps). The routed ECO stage repairs both and setup on its own timer (pd-top-25: setup 0.0 ps,
+  hold met at every corner), but its reroute of 2,909 nets did not converge within the session, so it stays
+  skipped by default (`ECO_SKIP=1`).
+- drc at the top: 4,233 M4.W.3 markers lie on the SRAMs inside the slices, whose metal the command (1.6d, tried
   again) leaves out at the top, a `tool:` row in `signoff/pending`; `scripts/check_nested_macros.py` stands in and
   finds all of them inside the slices' macros.
-- The `levels` check needs the slice's own sign-off run in the same build, which a whole `make signoff` makes.
-- Hand-off views: `make views` builds and checks every view; on pd-top-6's layout 14 of 15 checks pass, and the
-  top abstract's check failed because VSS had no M9 pin shape. The power grid now makes every M9 strap a pin
-  (flow/pingo_gse/power.tcl), which pd-top-22 has; the views were not yet built from it. Release 1.0 is not marked,
-  because the top is not closed.
+- Flat timing (own script) on pd-top-25 fails: func SS setup -107.8 ps (744 endpoints) and hold -35.9 ps (129
+  endpoints), func FF hold -33.8 ps (378 endpoints); the flat hold misses are about 20 ps worse than the sign-off
+  run's and were not read in this round.
+- Release 1.0 is not marked, because the top is not signed off.
 
 ## Building and testing
 
