@@ -394,10 +394,18 @@ IR drop, and DRC and LVS. Flat timing across both levels, the scan shift
 simulation, the four-state simulation and the floorplan, Vt, withdrawn-macro
 and copy checks are the project's own scripts. One item is open against the
 command itself: at the top it gives the SRAMs inside a hardened slice no
-metal, so their power pin enclosures stand alone and break M4.W.3 (4,863
-markers on run pd-top-6); ``scripts/check_nested_macros.py`` stands in and
+metal, so their power pin enclosures stand alone and break M4.W.3 (4,233
+markers on run pd-top-25); ``scripts/check_nested_macros.py`` stands in and
 finds all of them inside the slices' macros. The state of every check is in
 the README, and every open item in ``signoff/pending``.
+
+On the layout of run pd-top-25 the slice is signed off (``SIGNOFF PASS
+pingo_slice: 28 passed``) and the top is not (``SIGNOFF OPEN pingo_gse: 26
+passed; open: drc, slack, electrical``): setup misses by 89.2 ps at SS on the
+drain's read, one gather output by 22.2 ps, hold by 13.8 ps at FF on 24
+scatter input registers, and 26 pins exceed the slew limit. The block is
+therefore handed over as not signed off, with those misses listed, and with
+flat timing (the project's own script) failing as the README gives.
 
 Port budgets
 ============
