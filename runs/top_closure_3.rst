@@ -313,3 +313,5 @@ Next
   the flow-to-sign-off difference of this layout (0.1 ps at FF: -13.7 against -13.8 ps) adds far fewer, and a
   reroute of a few hundred nets may converge within a session.
 - The port skew at SS has 5.3 ps left of its 50 ps.
+
+``make ci`` in a fresh clone of ``dbccd40`` (``.ci/run`` with an empty HOME, 8 flow threads) passed 17 of 17 steps.
