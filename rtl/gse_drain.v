@@ -46,29 +46,25 @@ end
 // The whole head moves into a buffer of its own at the drain's pop, and the serializer reads the buffer, so that no
 // path crosses the spine from a lane's select through its head multiplexers to the drain's registers at the east
 // end (lane 3's select to u_drain.drn_data at -225.5 ps in run pd-top-22's sign-off). Each lane's part of the buffer
-// loads from its own head, and the read of the buffer starts at a register. The next head moves in at the edge that
-// takes the buffer's eighth node, so the drain still sends one node a cycle.
+// loads from its own head, and the next head moves in at the edge that takes the buffer's eighth node, so the drain
+// still sends one node a cycle.
+// The buffer shifts down by one node at each take, so the serializer always reads its lowest node and no select
+// reaches the buffer's bits. Read through a one-hot lane select and an AND-OR, the select's fan-out crossed the
+// spine west to the AND gates beside each lane's buffer bits and the gated value crossed back east, twice in one
+// cycle: the worst setup path of run pd-top-25's sign-off (-89.2 ps at SS, u_drain.lane[2] to u_drain.drn_data[70]).
+// Every path into the buffer now runs from one node to the next or from a lane's head, and the only path to the
+// output stage starts at the lowest node's register.
 reg [767:0] buffer;
 reg buffer_valid;
 
 // serializer, node 8a+s for s = 0 to 7
 // drn_ready comes late in the cycle, so it only holds the output register, moves the spare node and counts the
 // index. Nodes leave the buffer on registered state alone: a node taken while the output waits goes to the spare
-// register, and the buffer is not read again until the spare is empty.
-// The node select is one-hot, so that each of its bits gates 96 buffer bits in a single AND-OR level. As a binary
-// count its low bit reached 384 mux inputs through three mux levels, the worst setup path of run pd-top-4 (-531.5 ps
-// at SS, u_drain.lane[0] to u_drain.drn_data[14]).
+// register, and the buffer is not read again until the spare is empty. The one-hot lane count marks the eighth node.
 reg [7:0] lane;
 reg spare_valid;
 reg [95:0] spare_data;
-reg [95:0] lane_value;
-
-integer node;
-always @(*) begin
-    lane_value = 96'd0;
-    for (node = 0; node < 8; node = node + 1)
-        lane_value = lane_value | ({96{lane[node]}} & buffer[96*node +: 96]);
-end
+wire [95:0] lane_value = buffer[95:0];
 
 wire take = buffer_valid & ~spare_valid;
 wire last = take & lane[7];
@@ -93,9 +89,13 @@ always @(posedge clk) begin
     end
 end
 
+// nodes 0 to 6 take the next node at each take; node 7 changes only at a pop, since nothing is read from it again
+// before the next head moves in
 always @(posedge clk) begin
     if (drain_pop)
         buffer <= head_data;
+    else if (take)
+        buffer[671:0] <= buffer[767:96];
 end
 
 // output data for drn_ready high and for drn_ready low, and the count, kept apart from the pin's cone in synthesis

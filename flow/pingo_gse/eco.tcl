@@ -30,8 +30,15 @@ foreach {corner min_max} {ss max ss min ff min} {
         set clean 0
     }
 }
+# slew over the limit that the repair below works to
+set_max_transition 300 [current_design]
+set slew_pins [sta::max_slew_violation_count]
+puts "eco_start: $slew_pins pins over 300 ps of slew"
+if {$slew_pins > 0} {
+    set clean 0
+}
 if {$clean} {
-    puts "eco: no setup or hold miss on the routed layout, nothing to repair"
+    puts "eco: no setup, hold or slew miss on the routed layout, nothing to repair"
     flow_save pingo_gse eco
     exit
 }
@@ -69,6 +76,10 @@ estimate_parasitics -placement
 foreach corner {ss ff} {
     read_spef -corner $corner $out/route.spef
 }
+# The flow's own slew limit of 250 ps (see top_read_sdc) let design repair insert 257 buffers on pd-top-25's routed
+# layout, where sign-off found 26 pins over its 320 ps, and legalizing that many cells in full spine rows moved
+# them by up to 102 um. The routed layout is repaired to 300 ps, the sign-off limit less a margin.
+set_max_transition 300 [current_design]
 repair_design
 top_report eco_design
 
@@ -78,18 +89,20 @@ if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 50 
     puts "eco: setup repair stopped: $message"
 }
 top_report eco_setup
-# The flow's timer read hold at FF 9.8 ps better than the sign-off run on pd-top-22 (-10.8 against -20.6 ps), so
-# the margin is 15 ps.
-if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 15} message]} {
+# The flow's timer read hold at FF within 0.1 ps of the sign-off run on pd-top-25 (-13.7 against -13.8 ps), once
+# the routed parasitics are read for each corner. At a 15 ps margin, repair inserted 1,067 hold buffers there for 24
+# failing endpoints, and the reroute of 2,909 nets did not converge within a session, so the margin is 3 ps.
+if {[catch {repair_timing -hold -hold_margin 3 -max_buffer_percent 15} message]} {
     puts "eco: functional hold repair stopped: $message"
 }
 # The scan_en tree is constant in the functional mode, so its slew is repaired under the shift constraints.
 top_read_sdc shift
 set_propagated_clock [all_clocks]
+set_max_transition 300 [current_design]
 if {[catch {repair_design} message]} {
     puts "eco: shift design repair stopped: $message"
 }
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 15} message]} {
+if {[catch {repair_timing -hold -hold_margin 3 -max_buffer_percent 15} message]} {
     puts "eco: shift hold repair stopped: $message"
 }
 top_read_sdc
