@@ -85,9 +85,12 @@ top_report eco_design
 
 # The worst setup paths start at gat_ready, which no sizing reaches (see the run records), and repair kept trying
 # them, so each endpoint has a bounded number of passes.
+# Paths into the slices get 50 ps more, as at global route (see flow/pingo_gse/route.tcl).
+set_clock_uncertainty -setup 80 [get_pins u_slice_*/clk]
 if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 50 -skip_buffer_removal} message]} {
     puts "eco: setup repair stopped: $message"
 }
+unset_clock_uncertainty -setup [get_pins u_slice_*/clk]
 top_report eco_setup
 # The flow's timer read hold at FF within 0.1 ps of the sign-off run on pd-top-25 (-13.7 against -13.8 ps), once
 # the routed parasitics are read for each corner. At a 15 ps margin, repair inserted 1,067 hold buffers there for 24

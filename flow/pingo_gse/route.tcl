@@ -118,9 +118,14 @@ route_legalize
 top_report global_route_design
 # The margin covers the route's loss against the global route's estimate: 5% more wire capacitance on the slice's
 # long nets and up to 48 ps of setup at its endpoints (make slice-rc-correlation), and more on the top's longer nets.
+# Paths into the slices get 50 ps more, as clock uncertainty on the slices' clock pins for this repair alone: flat
+# timing of pd-top-25 read u_load.bc_data[116] to u_slice_4's u_gather.load_data[116] at -107.8 ps, where the top's
+# sign-off read the same path to the slice's pin at -55.0 ps on the slice's timing view.
+set_clock_uncertainty -setup 80 [get_pins u_slice_*/clk]
 if {[catch {repair_timing -setup -setup_margin 40 -repair_tns 50 -max_passes 5 -skip_buffer_removal} message]} {
     puts "route: setup repair stopped: $message"
 }
+unset_clock_uncertainty -setup [get_pins u_slice_*/clk]
 route_legalize
 top_report global_route_setup
 # Hold repair works on placement estimates. On global route parasitics it reran the router for every buffer that it
