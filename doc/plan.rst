@@ -152,9 +152,10 @@ entries, which leaves one spare. The top holds:
 * The drain sequencer, which issues reads of local addresses 0 to 255
   through the return path, and the serializer, which sends one node per
   cycle. The drain's pop moves the whole shown head (768 bits) into a drain
-  buffer, and the serializer reads the buffer, one lane a cycle by a one-hot
-  select, so that no path runs from a lane's select through its head
-  multiplexers across the spine to the drain's registers. The next head moves
+  buffer, and the serializer reads the buffer's lowest node while the buffer
+  shifts down by one node at each take, so that no path runs from a lane's
+  select through its head multiplexers across the spine to the drain's
+  registers, and no select reaches the buffer's bits. The next head moves
   in at the edge that takes the buffer's eighth node, so the drain keeps one
   node a cycle; its first node leaves one cycle later than without the
   buffer.
@@ -1132,6 +1133,14 @@ Changes after the freeze, each with the report that asked for it:
        from lane 3's select through its head multiplexers to
        ``u_drain.drn_data``; the ten worst paths all end at the drain's output
        and spare registers
+     - ``gse_drain``
+   * - the drain buffer shifts down one node at each take, and the
+       serializer reads its lowest node instead of a one-hot select over
+       the eight nodes
+     - worst setup path of run pd-top-25's sign-off at func SS, -89.2 ps
+       from ``u_drain.lane[2]`` to ``u_drain.drn_data[70]``: the select's
+       fan-out crossed the spine west to the AND gates beside each lane's
+       buffer bits, and the gated value crossed back east
      - ``gse_drain``
    * - the drain's output register formed for ``drn_ready`` high and low
      - ``drn_ready`` to ``u_drain.drn_data`` at -120.4 ps on pd-top-7's
