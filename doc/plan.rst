@@ -999,9 +999,12 @@ in under 2 s. The data buses, which a valid or ``apb_pready`` qualifies, are
 not checked.
 
 The sign-off mutation check of the top passes with two surviving mutants,
-and both are equivalent, so no test can kill them:
+and both are equivalent, so no test can kill them. Their numbers follow the
+design: 29 and 102 before the drain buffer shifted, 30 and 106 after it
+(``signoff run signoff/pingo_gse.toml --only
+lock,design,bench,mutants,coverage`` on ``f0a2a46``, 5 of 5 passed).
 
-* Survivor 29 inverts ``oldest[1]`` in the term of ``same_as_oldest[3]`` in
+* Survivor 29 (30) inverts ``oldest[1]`` in the term of ``same_as_oldest[3]`` in
   the scheduler. Slots are filled one at a time, so exactly one ``oldest``
   bit is set, and the oldest slot's own term is not mutated, so it stays
   eligible. ``pick`` takes the oldest eligible slot, and adding or dropping
@@ -1009,7 +1012,7 @@ and both are equivalent, so no test can kill them:
   that on a copy of the scheduler with both versions side by side passed,
   and the same proof with the oldest slot's own term inverted failed at step
   5. The proof was run outside the repository.
-* Survivor 102 holds ``read_high`` of one slice's accumulator at 1, so the
+* Survivor 102 (106) holds ``read_high`` of one slice's accumulator at 1, so the
   high macros are read every cycle at the same address. ``word_high`` is
   used only by the scatter path under ``m_addr[7]`` and by the drain under
   ``drain_high``, and at each of those edges the unmutated design reads the
