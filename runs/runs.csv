@@ -107,3 +107,7 @@ pd-top-25,fecfdbc,pingo_gse,"detailed route (19 iterations at 12 threads; extrac
 pd-top-25,fecfdbc,pingo_gse,"ECO stage (repair met on its own timer; reroute of 2,909 nets stopped at its second iteration)",0.0,0,0.0,-,33577 after the first iteration,78469 cells,top_closure_3
 pd-top-25,fecfdbc,pingo_gse,"whole sign-off run: SIGNOFF OPEN (26 passed; open: drc, slack, electrical)",-89.2,-6584,-13.8,-,4233 (M4.W.3 on nested SRAMs),cell area 11609,top_closure_3
 signoff-slice-5,fecfdbc,pingo_slice,whole sign-off run: SIGNOFF PASS (28 passed),+12.3,0,+2.4,-,0 (drc pass),cell area 3111,top_closure_3
+pd-top-26,f0a2a46,pingo_gse,placement,0.0,0,0.0,-,-,63181 cells,top_closure_4
+pd-top-26,f0a2a46,pingo_gse,clock tree,0.0,0,0.0,-,-,75853 cells,top_closure_4
+pd-top-26,f0a2a46,pingo_gse,"global route (before repair)",-12.8,-145.4,-2.7,0,-,75853 cells,top_closure_4
+pd-top-26,f0a2a46,pingo_gse,"global route (setup repair to a 40 ps margin, 90 ps into the slices; hold repair, 35 ps more on core inputs)",-5.0,-5.0,0.0,0,-,79810 cells,top_closure_4
