@@ -24,3 +24,4 @@ Records
 - `Top closure, first round: reset distribution, lane copies, a faster H-tree, and lane regions tried <top_closure_1.rst>`_
 - `Top closure, second round: resistance-aware layers, the two-register gather head <top_closure_2.rst>`_
 - `Top closure, third round: a drain buffer, drn_ready at the drain, scan enable slew <top_closure_3.rst>`_
+- `Top closure, fourth round: a shifting drain buffer, margins for the route and for flat timing <top_closure_4.rst>`_

@@ -111,3 +111,5 @@ pd-top-26,f0a2a46,pingo_gse,placement,0.0,0,0.0,-,-,63181 cells,top_closure_4
 pd-top-26,f0a2a46,pingo_gse,clock tree,0.0,0,0.0,-,-,75853 cells,top_closure_4
 pd-top-26,f0a2a46,pingo_gse,"global route (before repair)",-12.8,-145.4,-2.7,0,-,75853 cells,top_closure_4
 pd-top-26,f0a2a46,pingo_gse,"global route (setup repair to a 40 ps margin, 90 ps into the slices; hold repair, 35 ps more on core inputs)",-5.0,-5.0,0.0,0,-,79810 cells,top_closure_4
+pd-top-26,f0a2a46,pingo_gse,"detailed route (20 iterations at 12 threads, the limit; extracted; no ECO)",-91.3,-8137.0,0.0,-,13,79810 cells,top_closure_4
+pd-top-26,f0a2a46,pingo_gse,"ECO stage, repair (own timer; reroute of 453 nets not ended when recorded)",-0.1,-0.1,0.0,-,-,79846 cells,top_closure_4

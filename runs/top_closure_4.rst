@@ -1,0 +1,153 @@
+Top closure, fourth round: a shifting drain buffer, margins for the route and for flat timing
+==============================================================================================
+
+pd-top-25's sign-off (runs/Top closure, third round) left three classes of timing misses on the routed top: setup
+on the drain's read (-89.2 ps at SS), hold at FF on the ``sca_data`` inputs (-13.8 ps), and setup on paths into the
+slices that flat timing read about 50 ps worse than the top's sign-off. This round changed the drain's RTL at the
+cause of the first, and gave the global route's and the ECO stage's repairs margins against the other two. Slack is
+in ps at SS with 5% OCV and 30 ps setup uncertainty unless a corner is named, from the flow's own timer on
+estimated parasitics (placement, clock tree), global route parasitics or the extraction of the routed layout.
+
+Every stage of run pd-top-26 ran at 12 threads (``FLOW_THREADS=12``, the count that ``make signoff`` pins) from
+the committed files of ``f0a2a46``, in a build that held the slice of signoff-slice-5 unchanged.
+
+The drain's read
+----------------
+
+pd-top-25's ten worst setup paths ran from the drain's one-hot lane select through its AND-OR to the drain's
+output register. The select's register stood in the east half of the spine, its fan-out tree crossed the spine west
+to the AND gates, which the placer put beside each lane's buffer bits, and the gated value crossed back east::
+
+    fail setup/func/SS: -0.08917 ns (at least 0), u_drain.lane[2]/QN to u_drain.drn_data[70]/D; 319 of 38504
+        endpoints miss, by 6.584 ns in all
+
+``898f9aa`` removes the select from the read: the drain buffer shifts down by one node at each take, and the
+serializer always reads its lowest node. Nodes 0 to 6 load the next node at a take and node 7 loads only at a pop,
+which still comes at the edge that takes the eighth node, so the drain sends one node a cycle in the same order as
+before. Every path into the buffer now runs from one node to the next or from a lane's head, and the only path to
+the output stage starts at the lowest node's register. ``make bench`` passed all 12 runs with the same rate
+(0.9764) and gather latency (7), and ``signoff run signoff/pingo_gse.toml --only
+lock,design,bench,mutants,coverage`` passed 5 of 5 on it, with the same two equivalent mutants as before under new
+numbers (30 and 106; the plan, Verification). Synthesis gave 46,170 cells and 14,278 flops, 958 cells more than
+the one-hot read (45,212): the 672 shift multiplexers in place of the AND-OR.
+
+The margins
+-----------
+
+Two misses of pd-top-25 had been met, or nearly, at global route and were lost in the route or in flat timing:
+
+- ``sca_data[434]`` into ``u_scatter.port_data[434]`` met hold at FF to -1.8 ps at global route and missed by
+  13.8 ps in sign-off and by 33.8 ps in flat timing, whose port delays count from a slice register clocked earlier
+  than the top's mean. On pd-top-25's routed layout 827 core input endpoints had less than 35 ps of hold slack at
+  FF (24 below 0, 229 below 15, 263 from 15 to 25, 311 from 25 to 35). ``6cdd64e`` gives the core inputs 35 ps more
+  hold margin at global route, as an earlier minimum input delay during hold repair alone.
+- ``u_load.bc_data[116]`` into ``u_slice_4``'s ``u_gather.load_data[116]`` missed setup by 107.8 ps in flat timing
+  and by 55.0 ps at the slice's pin in the top's sign-off, on the slice's timing view. ``f0a2a46`` gives the paths
+  into the slices 50 ps more setup margin during setup repair, at global route and in the ECO stage, as clock
+  uncertainty on the slices' clock pins (checked on pd-top-25's routed layout: the path read -55.0 ps, -105.0 ps
+  with it and -55.0 ps again after it was unset).
+
+The ECO stage (``898f9aa``) now repairs slew to 300 ps, the sign-off limit less a margin, instead of the flow's
+250 ps, and hold to a 3 ps margin instead of 15 ps: on pd-top-25 the flow's hold at FF was within 0.1 ps of the
+sign-off run's (-13.7 against -13.8 ps), and the 15 ps margin had inserted 1,067 hold buffers for 24 failing
+endpoints. It also runs when only slew is over its limit.
+
+Placement, clock tree and global route
+--------------------------------------
+
+Placement met timing (0.0 ps, 63,181 cells) and the clock tree met setup and hold at SS and FF (75,853 cells)::
+
+    cts: clk mean register arrival 652.1 ps at SS
+    cts: north port registers clocked from 663.5 to 708.8 ps at SS
+    cts: worst clock pin slew 60.5 ps at SS (return_rst_n[6]/CLK)
+
+The global route had no overflow. Before repair it read -12.8 ps of setup (TNS -145.4 ps) and -2.7 ps of hold at FF,
+with no path of the drain's read among the worst. Design repair inserted 194 buffers on 147 slew misses, setup
+repair resized 640 cells (607 of them to a faster Vt) and inserted 45 buffers, and hold repair, with the core
+inputs' extra margin, found 1,750 endpoints and inserted 1,255 hold buffers::
+
+    global_route: 79810 cells
+    global_route: ss setup wns -5.0 tns -5.0 ps
+    global_route: ss hold wns 0.0 tns 0.0 ps
+    global_route: ff hold wns 0.0 tns 0.0 ps
+    global_route: clk mean register arrival 646.1 ps at SS
+    global_route: north port registers clocked from 639.4 to 702.8 ps at SS
+
+The one endpoint that misses is ``sca_data[324]`` into ``u_scatter.port_data[324]``, behind four hold buffers that
+take 215 ps at SS: the core inputs' hold margin costs their setup at the slow corner. The stage met the rule for a
+detailed route (no overflow, hold repaired, setup within 20 ps), and the detailed route was started at 12 threads.
+
+.. image:: pictures/pingo_gse_place_26.png
+   :width: 100%
+
+pd-top-26's placement.
+
+Detailed route
+--------------
+
+The detailed route ran at 12 threads from 00:06 to 02:27 UTC (about 140 minutes) and stopped at its iteration
+limit of 20 with 13 violations left (54,420 after the first iteration, 94 after the twelfth): nine M3 spacing
+violations and three shorts against the VSS via stacks of the power grid at x = 333 um (and one each at 356.7 and
+392.4 um), in the middle of the spine, and one recheck. pd-top-25 had reached 0 at its 19th iteration. On the
+extracted parasitics the flow's timer then read::
+
+    route: 13 violations after detailed routing
+    route: 79810 cells
+    route: ss setup wns -91.3 tns -8137.0 ps
+    route: ss hold wns 0.0 tns 0.0 ps
+    route: ff hold wns 0.0 tns 0.0 ps
+    route: clk mean register arrival 693.8 ps at SS
+    route: north port registers clocked from 689.5 to 763.4 ps at SS
+    route: worst clock pin slew 67.7 ps at SS (u_output_fifo.g_entry[3].g_lane[3].value[55]/CLK)
+
+Hold now meets at SS and FF on the routed layout, against -13.7 ps at FF on pd-top-25: the core inputs' margin
+covered the route's shift of the port registers' clock. The drain's read no longer appears: the drain's output
+register is not among the worst paths. Setup lost 86 ps from the global route, about as much as pd-top-25 lost
+(117 ps from +27.5 ps), on two classes of path:
+
+- the return crossbar's lane select into a lane's gather head (-91.3 ps from ``u_return.lane_select[1]`` to
+  ``u_output_fifo.g_head[0].head_a[8]``). The select's own register drives 21.2 fF at 274.8 ps of slew, 168.3 ps
+  from its clock, and three ``BUFx3`` wire buffers take 324.8 ps on the way to the head::
+
+      750.7 ^ u_return.lane_select[1]/CLK (SDFHx1_ASAP7_75t_L)
+      168.3  919.0 ^ u_return.lane_select[1]/QN (SDFHx1_ASAP7_75t_L)
+      ...
+       65.4 1342.2 ^ place35467/Y (BUFx3_ASAP7_75t_L)
+      141.9 1484.1 ^ place35466/Y (BUFx3_ASAP7_75t_L)
+       91.5 1575.6 ^ place35465/Y (BUFx3_ASAP7_75t_L)
+           1709.0 v u_output_fifo.g_head[0].head_a[8]/D (SDFHx1_ASAP7_75t_L)
+      -91.3   slack (VIOLATED)
+
+- the drain buffer's take and pop, which now reach all 768 buffer bits along the spine every cycle of a drain (-74.0
+  ps from ``u_drain.spare_valid`` to ``u_drain.buffer[452]``): the enable's tree of ``BUFx2`` and ``BUFx3`` cells
+  drives fan-outs of 20 to 51 at 155 to 219 ps of slew. The shifting buffer moved the drain's miss from the output
+  register's select to this broadcast, which starts at a register and has a whole cycle, but whose wires the route
+  lengthened as it did the others.
+
+.. image:: pictures/pingo_gse_route_26.png
+   :width: 100%
+
+pd-top-26 after its detailed route (the routed database, written out as DEF for the picture).
+
+The ECO stage on pd-top-26
+--------------------------
+
+The ECO stage (``ECO_SKIP=0``) started from the routed database at 02:28. With the slew limit at 300 ps, the 3 ps
+hold margin and the slices' 50 ps, its repair made far smaller changes than on pd-top-25::
+
+    eco_start: 39 pins over 300 ps of slew
+    eco_design: ss setup wns -91.3 tns -8071.5 ps      (17 buffers on 22 nets)
+    eco_setup: ss setup wns 0.0 tns 0.0 ps             (194 cells resized, 181 of them to a faster Vt; 17 buffers)
+    eco_repaired: 79846 cells                          (2 hold buffers; shift mode: 5 nets)
+    eco_repaired: ss setup wns -0.1 tns -0.1 ps
+    eco_repaired: ff hold wns 0.0 tns 0.0 ps
+
+Legalizing the new and resized cells moved them by up to 49.6 um, and 453 nets were routed again, against 1,067
+hold buffers, 102.4 um and 2,909 nets on pd-top-25. The detailed route of the change stopped twice with DRT-1231, a
+scan flop's SE pin without an access point (``u_output_fifo.g_entry[0].g_lane[2].value[4]`` after 2 minutes,
+``u_output_fifo.g_entry[1].g_lane[5].value[30]`` after about 20), and the stage took the wires off each flop's five
+nets and started again, as it is written to. Each start repeats the router's track assignment and first iteration
+over the whole top, and the third start's first iteration stood at 17,232 violations at 80% after 13 minutes: with
+the rest of the layout routed, the router's first pass still works over most of the die. The stage had not ended
+when this record was written; its result, the final stage and the sign-off run that follow it in the same build
+are for the next record.
