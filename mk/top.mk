@@ -98,3 +98,10 @@ top-ir: $(TOP)/place.odb
 	@mkdir -p $(TOP_LOGS)
 	$(TOP_OPENROAD) flow/pingo_gse/ir.tcl > $(TOP_LOGS)/ir.log 2>&1 || { tail -30 $(TOP_LOGS)/ir.log; exit 1; }
 	@grep '^ir:\|Worstcase\|Average\|Percentage' $(TOP_LOGS)/ir.log
+
+# estimate-to-route correlation of the routed top (a measurement for the run records)
+.PHONY: top-rc-correlation
+top-rc-correlation: $(TOP)/route.odb
+	$(TOP_OPENROAD) flow/pingo_gse/rc_correlation.tcl > $(TOP_LOGS)/rc_correlation.log 2>&1 \
+		|| { tail -20 $(TOP_LOGS)/rc_correlation.log; exit 1; }
+	@grep -v '^net \|^endpoint ' $(TOP)/reports/rc_correlation.txt

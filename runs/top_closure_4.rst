@@ -129,6 +129,31 @@ register is not among the worst paths. Setup lost 86 ps from the global route, a
 
 pd-top-26 after its detailed route (the routed database, written out as DEF for the picture).
 
+The estimate against the route on the top
+-----------------------------------------
+
+``make top-rc-correlation`` (``flow/pingo_gse/rc_correlation.tcl``, new in this round) times pd-top-26's routed
+database twice at SS: on parasitics estimated from a global route of its routed placement, with the global route
+stage's layers and adjustments, and on the extraction of its detailed route. It ran at 2 threads beside the ECO
+stage. The wire capacitance of the 400 longest signal nets (up to 582 um of half perimeter, most of them the
+scatter data into the slices and their wire buffers) comes out 1.185 times the estimate in sum, against 1.054 on
+the slice, and the setup slack of 2,317 endpoints changes by -45.8 ps in the median, -154.6 ps at worst::
+
+    long nets: wire cap extracted / estimated = 1.185
+    endpoints 2317: slack change extracted - estimated: min -154.6 median -45.8 max 420.4
+
+    endpoint u_output_fifo.g_head[0].head_a[8]/D      est     44.2 ext    -91.3
+    endpoint u_drain.buffer[452]/D                    est     40.2 ext    -74.0
+    endpoint u_output_fifo.g_entry[0].g_lane[0].value[8]/D  est 66.7 ext  -64.2
+
+The 380 endpoints that miss on the extraction lose 101.2 ps on average against the estimate. The global router
+left 1,000 or more scan pins without a route in this session (EST-0026, ``Missing route to pin ... /SI``), so the
+estimate of those nets is incomplete; the endpoints above are functional ones. The top's estimate is therefore
+not close to its route, unlike the slice's: the global route stage repairs on wires that come out about 18% heavier
+and 100 ps slower on the failing paths, which is the loss from global to detailed route that pd-top-25 and
+pd-top-26 both showed. Scaling the estimate's layer RC until the two agree on the top, or a setup margin of that
+size at global route, is the next step for this class.
+
 The ECO stage on pd-top-26
 --------------------------
 

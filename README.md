@@ -99,7 +99,7 @@ Debian's `rumur`.
 | `make top-cts`, `make top-route`, `make top-final` | the top through its clock tree, routing and GDS with the slices merged |
 | `make views` | the hand-off views of both levels from their routed databases into `build/views`, each checked in a fresh tool session (`views-check`); `make north-pins-check` compares `doc/north_pins.csv` with the routed top |
 | `make interface-slack` | the worst slack of each interface at SS and FF, from the hand-off views in plain OpenSTA (for the integration notes) |
-| `make slice-rc-correlation` | the global route's parasitics estimate against the extraction on the routed slice (a measurement for the run records) |
+| `make slice-rc-correlation`, `make top-rc-correlation` | the global route's parasitics estimate against the extraction on the routed slice or top (a measurement for the run records) |
 | `make power-sources` | the IR source points of both levels, from their floorplans, into `signoff/*.power.toml` |
 | `make flat-timing` | flat timing of both routed netlists in OpenSTA, each slice copy's SPEF by `read_spef -path`, SS and FF in both modes |
 | `make scan-shift` | a shift through every scan chain of the routed netlists in Icarus |
