@@ -1002,7 +1002,7 @@ The sign-off mutation check of the top passes with two surviving mutants,
 and both are equivalent, so no test can kill them. Their numbers follow the
 design: 29 and 102 before the drain buffer shifted, 30 and 106 after it
 (``signoff run signoff/pingo_gse.toml --only
-lock,design,bench,mutants,coverage`` on ``f0a2a46``, 5 of 5 passed).
+lock,design,bench,mutants,coverage`` on ``898f9aa``, 5 of 5 passed).
 
 * Survivor 29 (30) inverts ``oldest[1]`` in the term of ``same_as_oldest[3]`` in
   the scheduler. Slots are filled one at a time, so exactly one ``oldest``

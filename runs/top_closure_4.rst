@@ -176,3 +176,10 @@ over the whole top, and the third start's first iteration stood at 17,232 violat
 the rest of the layout routed, the router's first pass still works over most of the die. The stage had not ended
 when this record was written; its result, the final stage and the sign-off run that follow it in the same build
 are for the next record.
+
+Continuous integration
+----------------------
+
+``make ci`` in a fresh clone of ``3179ef0`` (``.ci/run`` with an empty HOME, 3 flow threads, beside the detailed
+route) passed 17 of 17 steps in about 21 minutes; that commit holds every RTL, constraint and flow change of this
+round.
