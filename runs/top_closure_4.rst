@@ -168,14 +168,25 @@ hold margin and the slices' 50 ps, its repair made far smaller changes than on p
     eco_repaired: ff hold wns 0.0 tns 0.0 ps
 
 Legalizing the new and resized cells moved them by up to 49.6 um, and 453 nets were routed again, against 1,067
-hold buffers, 102.4 um and 2,909 nets on pd-top-25. The detailed route of the change stopped twice with DRT-1231, a
-scan flop's SE pin without an access point (``u_output_fifo.g_entry[0].g_lane[2].value[4]`` after 2 minutes,
-``u_output_fifo.g_entry[1].g_lane[5].value[30]`` after about 20), and the stage took the wires off each flop's five
-nets and started again, as it is written to. Each start repeats the router's track assignment and first iteration
-over the whole top, and the third start's first iteration stood at 17,232 violations at 80% after 13 minutes: with
-the rest of the layout routed, the router's first pass still works over most of the die. The stage had not ended
-when this record was written; its result, the final stage and the sign-off run that follow it in the same build
-are for the next record.
+hold buffers, 102.4 um and 2,909 nets on pd-top-25. The detailed route of the change stopped three times with DRT-1231, a
+scan flop's SE or SI pin in the output FIFO without an access point, none of them on a cell that repair had
+touched::
+
+    eco: attempt 1 stopped on u_output_fifo.g_entry\[0\].g_lane\[2\].value\[4\]/SE with no access point, wires of 5 nets taken off
+    eco: attempt 2 stopped on u_output_fifo.g_entry\[1\].g_lane\[5\].value\[30\]/SE with no access point, wires of 5 nets taken off
+    eco: attempt 3 stopped on u_output_fifo.g_entry\[1\].g_lane\[2\].value\[25\]/SI with no access point, wires of 5 nets taken off
+
+Each time the stage took the wires off the flop's five nets and started again, as it is written to, and each start
+repeated the router's track assignment and iterations over the whole top: with the rest of the layout routed, the
+router's first iteration still ended at 19,677 and 20,312 violations, and its second at 8,883 (third start). The
+fourth start was stopped at 03:58 in its second iteration, after 90 minutes in the stage, because the iterations
+that the full route had needed from that count (about 15, at 8 to 20 minutes each) and a sign-off run after them
+would not have ended within the session. So on this layout, as on pd-top-25, the repair is small and closes timing
+on the flow's timer, and the routing of it is a near-complete detailed route that restarts at every pin without an
+access point. The stage stays skipped by default.
+
+The final stage and the sign-off run were then made on pd-top-26 as routed (``ECO_SKIP=1``), with its 13 router
+violations.
 
 Continuous integration
 ----------------------
