@@ -169,8 +169,8 @@ hold margin and the slices' 50 ps, its repair made far smaller changes than on p
 
 Legalizing the new and resized cells moved them by up to 49.6 um, and 453 nets were routed again, against 1,067
 hold buffers, 102.4 um and 2,909 nets on pd-top-25. The detailed route of the change stopped three times with DRT-1231, a
-scan flop's SE or SI pin in the output FIFO without an access point, none of them on a cell that repair had
-touched::
+scan flop's SE or SI pin in the output FIFO without an access point (whether repair had resized those flops was
+not read)::
 
     eco: attempt 1 stopped on u_output_fifo.g_entry\[0\].g_lane\[2\].value\[4\]/SE with no access point, wires of 5 nets taken off
     eco: attempt 2 stopped on u_output_fifo.g_entry\[1\].g_lane\[5\].value\[30\]/SE with no access point, wires of 5 nets taken off
