@@ -194,3 +194,77 @@ Continuous integration
 ``make ci`` in a fresh clone of ``3179ef0`` (``.ci/run`` with an empty HOME, 3 flow threads, beside the detailed
 route) passed 17 of 17 steps in about 21 minutes; that commit holds every RTL, constraint and flow change of this
 round.
+
+pd-top-26's sign-off run
+------------------------
+
+``signoff run signoff/pingo_gse.toml -j 9 --record`` (signoff 1.6d) on pd-top-26 as routed (``ECO_SKIP=1``, the tree
+of ``f0a2a46``, with signoff-slice-5's run copied into the same build) ended at 04:35 in::
+
+    SIGNOFF FAIL pingo_gse (not signed off): 23 passed; failed: routing, drc, lvs, levels; open: slack, electrical
+
+- routing, lvs and drc failed on the 13 violations that the detailed route left at x = 333 um: nine M3 spacing
+  markers against the supply via stacks, two M2 shorts and one M4 short (``VDD`` to ``net42606``), which LVS reads
+  as 3 shorts and the deck as two ``M4.AUX.3`` markers ("M4 may not bend") at (333.08, 123.94) um. pd-top-25 had
+  none of them.
+- drc's ``M4.W.3`` markers on the nested SRAMs stand at 4,647 on the 308 windows that this run drew; the ``tool:``
+  row still covers them, and ``check_nested_macros.py`` on this run's markers finds 4,647 of 4,647 inside the
+  slices' macros and none outside.
+- levels failed because the slice's recorded run predates the drain's RTL change: ``build/signoff/pingo_slice/
+  report.json says PASS, but changed since: rtl/gse_drain.v``. The slice's layout does not change, but its sign-off
+  runs the bench and mutants on the whole RTL, so it has to run again; that run was started after this one.
+- slack: setup -91.3 ps at func SS on 383 endpoints (the return crossbar's lane select into the gather heads, the
+  drain's take into its buffer), +88.4 ps at TT and +141.4 ps at FF; output setup -17.9 ps on 7 gather outputs;
+  hold met at every corner, +19.2 ps at SS, +8.9 ps at TT and +1.2 ps at FF, against -3.4, -10.2 and -13.8 ps on
+  pd-top-25.
+- electrical: 6 pins over the slew limit at SS (worst ``test_mode`` at 374.5 ps, then ``place45590/A`` at 348.2 ps),
+  against 26 on pd-top-25.
+- clocks, IR (1.38% VDD), power (598.8 mW), gate-level simulation and the rest passed.
+
+The own scripts ran beside it (``make signoff-own``, 4 threads). Flat timing now meets hold at SS in both modes
+(+0.5 ps, against -35.9 ps on pd-top-25) and misses it at FF by 5.4 ps on 3 endpoints (``sca_data[552]`` into
+``u_scatter.port_data[552]``, a slice's ``ret_data_reg[51]`` into ``u_return.g_input[6].value[51]`` at -0.5 ps,
+and one at 0.0 ps), against -33.8 ps on 378 endpoints. Its setup at func SS is -91.3 ps on 750 endpoints, the same
+worst path as the top's sign-off; the load broadcast into the slices is no longer among its ten worst (one
+``u_slice_4`` ``load_data`` endpoint is). Shift SS passes flat timing for the first time::
+
+    flat_timing: func ss: setup -91.3 ps, tns -14899.9 ps, 750 failing; hold 0.5 ps, tns 0.0 ps, 0 failing
+    flat_timing: func ff: setup 119.8 ps, tns 0.0 ps, 0 failing; hold -5.4 ps, tns -5.9 ps, 3 failing
+    flat_timing: shift ss: setup 368.8 ps, tns 0.0 ps, 0 failing; hold 0.5 ps, tns 0.0 ps, 0 failing
+    flat_timing: shift ff: setup 628.6 ps, tns 0.0 ps, 0 failing; hold -5.4 ps, tns -5.9 ps, 3 failing
+
+The withdrawn-macro, Vt and both floorplan checks passed, and the slice's scan shift passed; the top's scan shift,
+four-state and the own checks on their cases had not ended when this was recorded.
+
+====================================  ===============================  ================================
+item                                  pd-top-25                        pd-top-26
+====================================  ===============================  ================================
+verdict                               OPEN (26 passed)                 FAIL (23 passed)
+setup, func SS                        -89.2 ps, 319 endpoints          -91.3 ps, 383 endpoints
+worst setup path                      drain lane select to drn_data    crossbar lane select to a head
+output setup, func SS                 -22.2 ps, 1 endpoint             -17.9 ps, 7 endpoints
+hold, SS / TT / FF                    -3.4 / -10.2 / -13.8 ps          +19.2 / +8.9 / +1.2 ps
+slew pins over, SS                    26                               6
+router violations, LVS                0, clean                         13, 3 shorts
+flat timing hold, SS / FF             -35.9 / -33.8 ps                 +0.5 / -5.4 ps
+flat timing setup, SS                 -107.8 ps, 744 endpoints         -91.3 ps, 750 endpoints
+routed cells                          77,134                           79,810
+====================================  ===============================  ================================
+
+pd-top-25 therefore stays the top's best layout and the one that the views, the README's sign-off figures and
+``signoff/pending`` describe: pd-top-26 closes hold and most slew, and keeps setup where it was, but its detailed
+route did not end clean.
+
+Next
+----
+
+- Make the global route's estimate agree with the route on the top (1.185 times the long nets' wire capacitance,
+  100 ps on the failing paths), so that the repairs before detailed routing see the slack that sign-off will read;
+  then judge the crossbar select and the drain's take broadcast again at global route.
+- Register the drain buffer's take and pop in copies along the spine, so that its 768 bits load from nearby state.
+- The ECO stage's detailed route restarts at each pin without an access point and repeats a near-complete route
+  every time; try the router's pin access afresh before it, or route the repair's nets alone, before it runs by
+  default.
+- The 13 router violations at x = 333 um, beside the supply via stacks in the middle of the spine: read the
+  density there and the via stacks' spacing before the next route.
+- The slice's sign-off runs again on the current RTL for ``levels``.
