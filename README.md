@@ -18,9 +18,10 @@ and the runs that cover them are in [doc/design_review.rst](doc/design_review.rs
 ## Targets and measured results
 
 **`pingo_slice` is signed off; `pingo_gse` is not.** The sign-off figures below come from the rebuild of both
-levels from the committed files at 12 threads (runs/Top closure, third round); the rows marked pd-top-26 come from
-the flow's own timer on the next top layout, whose ECO stage and sign-off had not ended when they were recorded
-(runs/Top closure, fourth round). The slice's whole sign-off run ends in
+levels from the committed files at 12 threads (runs/Top closure, third round). pd-top-25 stays the top's best layout; the next
+one, pd-top-26 (layout stages of f0a2a46 at 12 threads, ECO stage stopped, runs/Top closure, fourth round), ends its
+sign-off in `SIGNOFF FAIL pingo_gse (not signed off): 23 passed; failed: routing, drc, lvs, levels; open: slack,
+electrical`, on 13 router violations that its detailed route left, and has its own row below. The slice's whole sign-off run ends in
 `SIGNOFF PASS pingo_slice: 28 passed` (signoff-slice-5). The top's last layout, run pd-top-25 (layout stages of
 fecfdbc at 12 threads, ECO stage not applied), is routed with 0 violations and passes LVS, routing, the power grid,
 IR, clocks, gate-level simulation, equivalence and levels in its sign-off run, which ends in `SIGNOFF OPEN pingo_gse
@@ -31,7 +32,7 @@ IR, clocks, gate-level simulation, equivalence and levels in its sign-off run, w
 | clock, slice | 1.0 GHz at SS | setup +12.3 ps (func SS), hold +2.4 ps (func and shift FF), both modes and all corners met | signoff-slice-5, fecfdbc |
 | clock, top | 1.0 GHz at SS | setup -89.2 ps at func SS (319 endpoints, the drain's lane select to its output register), met at TT and FF; output setup -22.2 ps at SS (1 endpoint); hold -3.4 ps at SS, -10.2 ps at TT, -13.8 ps at FF (24 endpoints, `sca_data` inputs) | pd-top-25 sign-off, fecfdbc |
 | clock, top, global route | 1.0 GHz at SS | flow timer: +27.5 ps at SS after setup repair to a 40 ps margin, hold -1.8 ps at FF, overflow 0 | pd-top-25, fecfdbc |
-| clock, top, next layout | 1.0 GHz at SS | flow timer: global route -5.0 ps at SS (1 endpoint), hold met at SS and FF, overflow 0; detailed route -91.3 ps at SS, hold met at SS and FF, 13 router violations at the iteration limit; ECO repair -0.1 ps on its own timer, its reroute of 453 nets not ended when recorded | pd-top-26, f0a2a46 |
+| clock, top, next layout | 1.0 GHz at SS | sign-off: setup -91.3 ps at func SS (383 endpoints, the crossbar's lane select into the gather heads), +88.4 at TT, +141.4 at FF; output setup -17.9 ps (7 endpoints); hold met: +19.2 ps at SS, +8.9 at TT, +1.2 at FF; 6 slew pins; 13 router violations (3 LVS shorts); flat timing hold +0.5 ps at SS, -5.4 ps at FF (3 endpoints). Flow timer: global route -5.0 ps, overflow 0; ECO repair -0.1 ps, its reroute stopped | pd-top-26 sign-off, f0a2a46 |
 | clock insertion, top | planned 0.60 ns mean register arrival at SS (the plan, Clocking) | mean register arrival 0.697 ns at SS, 0.531 ns at TT, 0.437 ns at FF (sign-off); 0.653 ns after the clock tree | pd-top-25, fecfdbc |
 | port skew, top | 50 ps | 44.7 ps at SS, 31.7 ps at TT, 24.4 ps at FF over 4,121 port registers (pass) | pd-top-25 sign-off, fecfdbc |
 | clock slew, top | 60 ps at TT | 45.9 ps, no pin over (pass) | pd-top-25 sign-off, fecfdbc |
@@ -66,12 +67,18 @@ Open items:
   slew of weak wire buffers on long spine nets (runs/Top closure, fourth round).
 - The top's hold: -13.8 ps at FF on 24 `sca_data` input registers in pd-top-25's sign-off, and 26 pins over the
   slew limit at SS (worst 385 ps against 320 ps). pd-top-26's global route repairs the core inputs' hold with
-  35 ps more margin, and its routed layout meets hold at SS and FF on the flow's timer.
+  35 ps more margin, and its sign-off meets hold at every corner (+1.2 ps at FF) with 6 slew pins over.
 - The routed ECO stage: on pd-top-26 it repaired setup to -0.1 ps with 36 new cells and 194 resized ones (the
   slew limit at 300 ps and a 3 ps hold margin, against 1,067 hold buffers on pd-top-25), but its detailed route of
   453 nets stopped twice with DRT-1231 on a scan flop's SE pin and restarts its first iteration over the whole
-  top each time; it had not ended when recorded. It stays skipped by default (`ECO_SKIP=1`). pd-top-26's detailed
-  route left 13 violations (M3 against the VSS via stacks at x = 333 um) at its iteration limit.
+  top each time; it was stopped in its fourth start. It stays skipped by default (`ECO_SKIP=1`). pd-top-26's
+  detailed route left 13 violations (M3 against the supply via stacks at x = 333 um) at its iteration limit, which
+  fail its routing, LVS (3 shorts) and drc (2 `M4.AUX.3`).
+- The global route's estimate on the top: `make top-rc-correlation` on pd-top-26 reads the long nets' wire
+  capacitance at 1.185 times the estimate and the failing endpoints 101 ps slower than estimated, the loss from
+  global to detailed route of both recent layouts.
+- pd-top-26's `levels` failed because the slice's recorded sign-off run predates the drain's RTL change (the
+  slice's layout is unchanged; its sign-off runs the whole RTL's bench).
 - drc at the top: 4,233 M4.W.3 markers lie on the SRAMs inside the slices, whose metal the command (1.6d, tried
   again) leaves out at the top, a `tool:` row in `signoff/pending`; `scripts/check_nested_macros.py` stands in and
   finds all of them inside the slices' macros.
@@ -79,8 +86,8 @@ Open items:
   endpoints), func FF hold -33.8 ps (378 endpoints). The hold misses are the `sca_data` inputs, 20 ps worse than in
   the sign-off run because flat timing's port delays count from a slice register clocked earlier than the top's
   mean; the worst setup paths are the load broadcast into the slices, 52.8 ps worse than the top's sign-off reads
-  them on the slice's timing view. pd-top-26's repairs carry margins for both (runs/Top closure, fourth round);
-  flat timing has not run on it.
+  them on the slice's timing view. On pd-top-26, whose repairs carry margins for both, flat timing meets hold at
+  SS (+0.5 ps) and shift SS in full, and misses hold at FF by 5.4 ps on 3 endpoints and setup at SS by 91.3 ps.
 - Release 1.0 is not marked, because the top is not signed off.
 
 ## Building and testing
