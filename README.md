@@ -21,7 +21,8 @@ and the runs that cover them are in [doc/design_review.rst](doc/design_review.rs
 levels from the committed files at 12 threads (runs/Top closure, third round). pd-top-25 stays the top's best layout; the next
 one, pd-top-26 (layout stages of f0a2a46 at 12 threads, ECO stage stopped, runs/Top closure, fourth round), ends its
 sign-off in `SIGNOFF FAIL pingo_gse (not signed off): 23 passed; failed: routing, drc, lvs, levels; open: slack,
-electrical`, on 13 router violations that its detailed route left, and has its own row below. The slice's whole sign-off run ends in
+electrical`, on 13 router violations that its detailed route left, and has its own row below. `make signoff` at
+this commit builds pd-top-26's layout; pd-top-25's is built from fecfdbc. The slice's whole sign-off run ends in
 `SIGNOFF PASS pingo_slice: 28 passed` (signoff-slice-5). The top's last layout, run pd-top-25 (layout stages of
 fecfdbc at 12 threads, ECO stage not applied), is routed with 0 violations and passes LVS, routing, the power grid,
 IR, clocks, gate-level simulation, equivalence and levels in its sign-off run, which ends in `SIGNOFF OPEN pingo_gse
