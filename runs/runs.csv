@@ -114,3 +114,4 @@ pd-top-26,f0a2a46,pingo_gse,"global route (setup repair to a 40 ps margin, 90 ps
 pd-top-26,f0a2a46,pingo_gse,"detailed route (20 iterations at 12 threads, the limit; extracted; no ECO)",-91.3,-8137.0,0.0,-,13,79810 cells,top_closure_4
 pd-top-26,f0a2a46,pingo_gse,"ECO stage (repair to -0.1 ps on its own timer; reroute of 453 nets stopped in its fourth start after three DRT-1231 stops)",-0.1,-0.1,0.0,-,"20312 after the first iteration",79846 cells,top_closure_4
 pd-top-26,f0a2a46,pingo_gse,"whole sign-off run, as routed (ECO_SKIP=1): SIGNOFF FAIL (23 passed; failed: routing, drc, lvs, levels; open: slack, electrical)",-91.3,-8106,+1.2,-,"13 router violations; 4647 M4.W.3 on nested SRAMs, 2 M4.AUX.3",cell area 11795,top_closure_4
+signoff-slice-6,f0a2a46,pingo_slice,whole sign-off run on the current RTL (layout of signoff-slice-5): SIGNOFF PASS (28 passed),+12.3,0,+2.4,-,0 (drc pass),cell area 3111,top_closure_4

@@ -233,8 +233,13 @@ worst path as the top's sign-off; the load broadcast into the slices is no longe
     flat_timing: shift ss: setup 368.8 ps, tns 0.0 ps, 0 failing; hold 0.5 ps, tns 0.0 ps, 0 failing
     flat_timing: shift ff: setup 628.6 ps, tns 0.0 ps, 0 failing; hold -5.4 ps, tns -5.9 ps, 3 failing
 
-The withdrawn-macro, Vt and both floorplan checks passed, and the slice's scan shift passed; the top's scan shift,
-four-state and the own checks on their cases had not ended when this was recorded.
+The withdrawn-macro, Vt and both floorplan checks, the scan shift of both levels, four-state and every own check
+on its cases passed; flat timing is the one own script that fails.
+
+The slice's sign-off then ran again in the same build on the current RTL (``make signoff-slice``, ``-j 8``, signoff
+1.6d), with its layout unchanged, and ended in ``SIGNOFF PASS pingo_slice: 28 passed``, with the figures of
+signoff-slice-5 (setup +12.3 ps, hold +2.4 ps, 17,318 timed endpoints, 70.1 mW). That is the run that pd-top-26's
+``levels`` lacked; the top's sign-off was not run again after it.
 
 ====================================  ===============================  ================================
 item                                  pd-top-25                        pd-top-26
@@ -267,4 +272,3 @@ Next
   default.
 - The 13 router violations at x = 333 um, beside the supply via stacks in the middle of the spine: read the
   density there and the via stacks' spacing before the next route.
-- The slice's sign-off runs again on the current RTL for ``levels``.

@@ -78,8 +78,9 @@ Open items:
 - The global route's estimate on the top: `make top-rc-correlation` on pd-top-26 reads the long nets' wire
   capacitance at 1.185 times the estimate and the failing endpoints 101 ps slower than estimated, the loss from
   global to detailed route of both recent layouts.
-- pd-top-26's `levels` failed because the slice's recorded sign-off run predates the drain's RTL change (the
-  slice's layout is unchanged; its sign-off runs the whole RTL's bench).
+- pd-top-26's `levels` failed because the slice's recorded sign-off run predated the drain's RTL change (the
+  slice's layout is unchanged; its sign-off runs the whole RTL's bench). The slice's run on the current RTL,
+  signoff-slice-6 (f0a2a46), passes 28 of 28; the top's sign-off has not run again after it.
 - drc at the top: 4,233 M4.W.3 markers lie on the SRAMs inside the slices, whose metal the command (1.6d, tried
   again) leaves out at the top, a `tool:` row in `signoff/pending`; `scripts/check_nested_macros.py` stands in and
   finds all of them inside the slices' macros.
