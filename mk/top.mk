@@ -65,9 +65,8 @@ $(TOP)/floorplan.odb: $(HASH_DIR)/top-floorplan.sha256
 
 # layout stages after the floorplan
 # $(1) stage, $(2) script, $(3) the database it starts from, $(4) other inputs
-# The ECO stage saves the routed layout as it is unless ECO_SKIP=0. Its repair runs, but its detailed route stopped
-# with DRT-1231 on trial K5 (see the run records).
-export ECO_SKIP ?= 1
+# The ECO stage repairs the routed layout and routes the change; ECO_SKIP=1 saves the routed layout as it is.
+export ECO_SKIP ?= 0
 
 $(TOP)/eco_mode.txt: FORCE
 	@mkdir -p $(@D)
@@ -89,7 +88,33 @@ $(eval $(call top_stage,place,place,$(TOP)/floorplan.odb,))
 $(eval $(call top_stage,cts,clock,$(TOP)/place.odb,))
 $(eval $(call top_stage,global_route,route,$(TOP)/cts.odb,flow/pingo_gse/clock_balance.tcl))
 $(eval $(call top_stage,route,detail,$(TOP)/global_route.odb,))
-$(eval $(call top_stage,eco,eco,$(TOP)/route.odb $(TOP)/eco_mode.txt,$(TOP)/route.spef))
+# The ECO stage repairs (flow/pingo_gse/eco.tcl) and routes in sessions of its own (flow/pingo_gse/eco_route.tcl),
+# each from the repaired database; a session that stops on a pin without an access point lists its instance and
+# exits with status 3, and the next one takes that instance's wires off too, up to ECO_ROUTE_ATTEMPTS sessions.
+ECO_ROUTE_ATTEMPTS ?= 8
+top-eco: $(TOP)/eco.odb
+
+$(HASH_DIR)/top-eco.sha256: $(TOP)/route.odb $(TOP)/eco_mode.txt FORCE
+	$(call content_stamp,$(TOP)/route.odb $(TOP)/eco_mode.txt flow/pingo_gse/eco.tcl flow/pingo_gse/eco_route.tcl \
+		$(TOP)/route.spef $(TOP_SLICE_VIEWS) $(TOP_FLOW) $(TOP_SDC))
+
+$(TOP)/eco.odb: $(HASH_DIR)/top-eco.sha256
+	@mkdir -p $(TOP_LOGS)
+	rm -f $(TOP)/eco_repaired.odb $(TOP)/eco_access.txt $(TOP_LOGS)/eco_route_*.log
+	$(TOP_OPENROAD) flow/pingo_gse/eco.tcl > $(TOP_LOGS)/eco.log 2>&1 || { tail -30 $(TOP_LOGS)/eco.log; exit 1; }
+	@if [ -f $(TOP)/eco_repaired.odb ]; then \
+		attempt=1; \
+		while :; do \
+			status=0; \
+			$(TOP_OPENROAD) flow/pingo_gse/eco_route.tcl > $(TOP_LOGS)/eco_route_$$attempt.log 2>&1 || status=$$?; \
+			grep '^eco_route:' $(TOP_LOGS)/eco_route_$$attempt.log; \
+			if [ $$status -eq 0 ]; then break; fi; \
+			if [ $$status -ne 3 ] || [ $$attempt -ge $(ECO_ROUTE_ATTEMPTS) ]; then \
+				tail -30 $(TOP_LOGS)/eco_route_$$attempt.log; rm -f $(TOP)/eco.odb; exit 1; \
+			fi; \
+			attempt=$$((attempt + 1)); \
+		done; \
+	fi
 $(eval $(call top_stage,final,final,$(TOP)/eco.odb,flow/pingo_gse/stream.py flow/pingo_gse/picture.py \
 	$(wildcard build/pingo_slice/final.gds)))
 

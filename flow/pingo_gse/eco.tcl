@@ -69,8 +69,10 @@ proc eco_net_pins {} {
 set before [eco_net_pins]
 remove_fillers
 set masters {}
+set places {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [$inst getBBox]
 }
 estimate_parasitics -placement
 foreach corner {ss ff} {
@@ -144,6 +146,114 @@ dict for {name items} $after {
 }
 puts "eco: $rerouted nets to route again"
 
+# The detailed router chooses the access points of a row of abutting cells together. Where repair added, resized or
+# moved a cell, the other cells of its row cluster (at its new place and at its old one) can get other access points,
+# and a kept wire that ends on an access point that is no longer chosen stops detailed routing with DRT-1231 (pd-top-26's
+# ECO stage, three times, on registers that repair did not touch). The wires of every net of those clusters are taken
+# off as well, so that they are routed to the new access points.
+proc eco_box_list {box} {
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set changed_boxes {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set box [eco_box_list [$inst getBBox]]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed_boxes $box
+    } elseif {[eco_box_list [dict get $places $name]] ne $box} {
+        lappend changed_boxes $box [eco_box_list [dict get $places $name]]
+    }
+}
+foreach name [dict keys $places] {
+    if {[$block findInst $name] eq "NULL"} {
+        lappend changed_boxes [eco_box_list [dict get $places $name]]
+    }
+}
+# standard cells by row, west to east
+set rows {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    set box [eco_box_list [$inst getBBox]]
+    dict lappend rows [lindex $box 1] [list [lindex $box 0] [lindex $box 2] $inst]
+}
+set touched_rows {}
+foreach box $changed_boxes {
+    dict lappend touched_rows [lindex $box 1] $box
+}
+set cluster_insts 0
+set cluster_nets 0
+dict for {y boxes} $touched_rows {
+    if {![dict exists $rows $y]} {
+        continue
+    }
+    set cells [lsort -integer -index 0 [dict get $rows $y]]
+    # clusters of abutting cells
+    set clusters {}
+    set cluster {}
+    set edge ""
+    foreach cell $cells {
+        lassign $cell xlo xhi inst
+        if {$edge ne "" && $xlo > $edge} {
+            lappend clusters $cluster
+            set cluster {}
+        }
+        lappend cluster $cell
+        set edge [expr {$edge eq "" ? $xhi : max($edge, $xhi)}]
+    }
+    if {[llength $cluster]} {
+        lappend clusters $cluster
+    }
+    foreach cluster $clusters {
+        set west [lindex $cluster 0 0]
+        set east [lindex $cluster end 1]
+        set hit 0
+        foreach box $boxes {
+            if {[lindex $box 0] <= $east && [lindex $box 2] >= $west} {
+                set hit 1
+                break
+            }
+        }
+        if {!$hit} {
+            continue
+        }
+        foreach cell $cluster {
+            incr cluster_insts
+            foreach iterm [[lindex $cell 2] getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr cluster_nets
+                }
+            }
+        }
+    }
+}
+puts "eco: wires of $cluster_nets more nets of $cluster_insts cells in the changed cells' row clusters taken off"
+
+# The nets of the violations that detailed routing left are routed again too.
+set drc_nets 0
+if {[file exists $out/reports/route_drc.rpt]} {
+    set channel [open $out/reports/route_drc.rpt]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source [split [string trim $sources] " "] {
+                if {[regexp {^net:(.+)$} $source -> name]} {
+                    set net [$block findNet $name]
+                    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$net getWire]
+                        incr drc_nets
+                    }
+                }
+            }
+        }
+    }
+    close $channel
+}
+puts "eco: wires of $drc_nets more nets of the routed layout's violations taken off"
+
 # The global router takes every other net's route back from its guides and routes the changed ones.
 set_routing_layers -signal M2-M8 -clock M5-M8
 set_global_routing_layer_adjustment M2-M7 0.15
@@ -152,37 +262,6 @@ global_route -congestion_iterations 10 -allow_congestion -resistance_aware -verb
     -congestion_report_file $out/reports/congestion_eco.rpt
 top_routing_layers
 top_guides_to_m7
-# Detailed routing can stop with DRT-1231, a pin without an access point, on a register that repair did not touch,
-# when the wires of its neighbours' nets stay where a new or resized cell now stands (trial K5). The wires of every
-# net of that pin's instance are then taken off and routing starts again.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $route_end_iter -verbose 1} \
-        message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    if {![regexp {Pin (\S+) does not have access point} $log -> pin_name] || $attempt >= 8} {
-        error "eco: detailed routing stopped: $message"
-    }
-    set inst [$block findInst [file dirname $pin_name]]
-    if {$inst eq "NULL"} {
-        error "eco: detailed routing stopped on $pin_name, an instance that the database does not hold"
-    }
-    set cleared 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-        }
-    }
-    puts "eco: attempt $attempt stopped on $pin_name with no access point, wires of $cleared nets taken off"
-}
-puts "eco: [drt::detailed_route_num_drvs] violations after detailed routing"
-filler_placement $kit_fill_cells
-global_connect
-check_placement
-
-flow_save pingo_gse eco
+# Detailed routing runs in sessions of its own (flow/pingo_gse/eco_route.tcl), each from this database, because a
+# session whose detailed route stopped on DRT-1231 started its next route from the stopped one's state (pd-top-26).
+flow_save pingo_gse eco_repaired

@@ -72,7 +72,9 @@ Open items:
 - The routed ECO stage: on pd-top-26 it repaired setup to -0.1 ps with 36 new cells and 194 resized ones (the
   slew limit at 300 ps and a 3 ps hold margin, against 1,067 hold buffers on pd-top-25), but its detailed route of
   453 nets stopped twice with DRT-1231 on a scan flop's SE pin and restarts its first iteration over the whole
-  top each time; it was stopped in its fourth start. It stays skipped by default (`ECO_SKIP=1`). pd-top-26's
+  top each time; it was stopped in its fourth start. From this commit on the stage runs by default
+  (`ECO_SKIP=1` skips it): it takes off the wires of the changed cells' abutting rows as well, and routes in
+  sessions of its own from the repaired database (its run on pd-top-26 is in progress). pd-top-26's
   detailed route left 13 violations (M3 against the supply via stacks at x = 333 um) at its iteration limit, which
   fail its routing, LVS (3 shorts) and drc (2 `M4.AUX.3`).
 - The global route's estimate on the top: `make top-rc-correlation` on pd-top-26 reads the long nets' wire
@@ -102,7 +104,7 @@ Debian's `rumur`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, mutation and coverage checks at both levels, the slice flow through placement with its own checks, `signoff --early` on both levels, the floorplan, Vt, withdrawn-macro and four-state checks, the FP32 unit test, the rate model and every own check on its cases |
-| `make signoff` | outside CI: both levels to GDS from a clean checkout at 12 threads (`signoff-build`), `signoff run --record` on the slice and the top, then the own scripts (`signoff-own`); the top's ECO stage is skipped unless `ECO_SKIP=0` |
+| `make signoff` | outside CI: both levels to GDS from a clean checkout at 12 threads (`signoff-build`), `signoff run --record` on the slice and the top, then the own scripts (`signoff-own`); the top's ECO stage runs unless `ECO_SKIP=1` |
 | `make kit` | the run-time copy of the ASAP7 platform under `build/kit`, without `fakeram_256x128` |
 | `make slice-final slice-abstract` | the slice to GDS and its abstract, one Liberty file a corner, each in a session of its own |
 | `make top-cts`, `make top-route`, `make top-final` | the top through its clock tree, routing and GDS with the slices merged |
