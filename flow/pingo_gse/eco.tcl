@@ -43,6 +43,13 @@ if {$clean} {
     exit
 }
 
+# A cell's footprint: its master without the Vt flavour. The kit's flavours of a cell share its layout and pins, so
+# a swap between them leaves every wire in place.
+proc eco_footprint {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {_ASAP7_75t} footprint
+    return $footprint
+}
+
 # each net as its pins and their places, to find the wires that repair changes
 proc eco_net_pins {} {
     set pins {}
@@ -54,7 +61,7 @@ proc eco_net_pins {} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             lappend items "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation][$inst getOrient]\
-                [[$inst getMaster] getName]"
+                [eco_footprint [[$inst getMaster] getName]]"
         }
         dict set pins [$net getName] [lsort $items]
     }
@@ -89,6 +96,11 @@ top_report eco_design
 # them, so each endpoint has a bounded number of passes.
 # Paths into the slices get 50 ps more, as at global route (see flow/pingo_gse/route.tcl).
 set_clock_uncertainty -setup 80 [get_pins u_slice_*/clk]
+# Vt swaps come first, because they change no wire; the passes after them may size and buffer what is left.
+if {[catch {repair_timing -setup -sequence vt_swap -setup_margin 0 -repair_tns 100 -max_passes 50} message]} {
+    puts "eco: setup repair by Vt swaps stopped: $message"
+}
+top_report eco_vt_swap
 if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 50 -skip_buffer_removal} message]} {
     puts "eco: setup repair stopped: $message"
 }
@@ -114,12 +126,13 @@ top_read_sdc
 set_propagated_clock [all_clocks]
 top_report eco_repaired
 
-# Only the cells that repair added or resized are legalized. When legalizing moved the others as well (by up to
+# Only the cells that repair added or gave another footprint are legalized. When legalizing moved the others as well (by up to
 # 105 um in trial K4), a moved register's pin under the routed wires had no access point (DRT-1231).
 set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+    if {[dict exists $masters $name]
+            && [eco_footprint [dict get $masters $name]] eq [eco_footprint [[$inst getMaster] getName]]
             && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus FIRM
         lappend held $inst
@@ -158,7 +171,8 @@ set changed_boxes {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set box [eco_box_list [$inst getBBox]]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $masters $name]
+            || [eco_footprint [dict get $masters $name]] ne [eco_footprint [[$inst getMaster] getName]]} {
         lappend changed_boxes $box
     } elseif {[eco_box_list [dict get $places $name]] ne $box} {
         lappend changed_boxes $box [eco_box_list [dict get $places $name]]
