@@ -15,7 +15,8 @@ else
 TOP_SLICE_VIEWS := $(wildcard build/pingo_slice/abstract/pingo_slice.lef build/pingo_slice/abstract/pingo_slice_*.lib)
 endif
 
-.PHONY: top-synth top-slice-pins top-floorplan top-place top-cts top-global_route top-route top-eco top-final top-ir
+.PHONY: top-synth top-slice-pins top-floorplan top-place top-cts top-global_route top-route top-eco top-eco2 top-final \
+	top-ir
 
 # synthesis, with the slice as a black box
 top-synth: $(TOP)/synth.v
@@ -88,34 +89,50 @@ $(eval $(call top_stage,place,place,$(TOP)/floorplan.odb,))
 $(eval $(call top_stage,cts,clock,$(TOP)/place.odb,))
 $(eval $(call top_stage,global_route,route,$(TOP)/cts.odb,flow/pingo_gse/clock_balance.tcl))
 $(eval $(call top_stage,route,detail,$(TOP)/global_route.odb,))
-# The ECO stage repairs (flow/pingo_gse/eco.tcl) and routes in sessions of its own (flow/pingo_gse/eco_route.tcl),
+# An ECO round repairs (flow/pingo_gse/eco.tcl) and routes in sessions of its own (flow/pingo_gse/eco_route.tcl),
 # each from the repaired database; a session that stops on a pin without an access point lists its instance and
 # exits with status 3, and the next one takes that instance's wires off too, up to ECO_ROUTE_ATTEMPTS sessions.
+# Vt swaps on the routed change's extraction follow (flow/pingo_gse/eco_vt.tcl). Round 2 repairs what round 1's
+# extraction still shows.
 ECO_ROUTE_ATTEMPTS ?= 8
-top-eco: $(TOP)/eco.odb
+ECO_SCRIPTS := flow/pingo_gse/eco.tcl flow/pingo_gse/eco_route.tcl flow/pingo_gse/eco_vt.tcl
 
-$(HASH_DIR)/top-eco.sha256: $(TOP)/route.odb $(TOP)/eco_mode.txt FORCE
-	$(call content_stamp,$(TOP)/route.odb $(TOP)/eco_mode.txt flow/pingo_gse/eco.tcl flow/pingo_gse/eco_route.tcl \
-		$(TOP)/route.spef $(TOP_SLICE_VIEWS) $(TOP_FLOW) $(TOP_SDC))
+# $(1) stage, $(2) the stage it starts from, $(3) round
+define top_eco_round
+top-$(1): $(TOP)/$(1).odb
 
-$(TOP)/eco.odb: $(HASH_DIR)/top-eco.sha256
+$(HASH_DIR)/top-$(1).sha256: $(TOP)/$(2).odb $(TOP)/eco_mode.txt FORCE
+	$$(call content_stamp,$(TOP)/$(2).odb $(TOP)/$(2).spef $(TOP)/eco_mode.txt $(ECO_SCRIPTS) $(TOP_SLICE_VIEWS) \
+		$(TOP_FLOW) $(TOP_SDC))
+
+$(TOP)/$(1).odb: $(HASH_DIR)/top-$(1).sha256
 	@mkdir -p $(TOP_LOGS)
-	rm -f $(TOP)/eco_repaired.odb $(TOP)/eco_access.txt $(TOP_LOGS)/eco_route_*.log
-	$(TOP_OPENROAD) flow/pingo_gse/eco.tcl > $(TOP_LOGS)/eco.log 2>&1 || { tail -30 $(TOP_LOGS)/eco.log; exit 1; }
-	@if [ -f $(TOP)/eco_repaired.odb ]; then \
+	rm -f $(TOP)/$(1).odb $(TOP)/$(1)_repaired.odb $(TOP)/$(1).spef $(TOP)/$(1)_access.txt $(TOP_LOGS)/$(1)_route_*.log
+	ECO_ROUND=$(3) $(TOP_OPENROAD) flow/pingo_gse/eco.tcl > $(TOP_LOGS)/$(1).log 2>&1 \
+		|| { tail -30 $(TOP_LOGS)/$(1).log; exit 1; }
+	@if [ -f $(TOP)/$(1)_repaired.odb ]; then \
 		attempt=1; \
 		while :; do \
 			status=0; \
-			$(TOP_OPENROAD) flow/pingo_gse/eco_route.tcl > $(TOP_LOGS)/eco_route_$$attempt.log 2>&1 || status=$$?; \
-			grep '^eco_route:' $(TOP_LOGS)/eco_route_$$attempt.log; \
-			if [ $$status -eq 0 ]; then break; fi; \
-			if [ $$status -ne 3 ] || [ $$attempt -ge $(ECO_ROUTE_ATTEMPTS) ]; then \
-				tail -30 $(TOP_LOGS)/eco_route_$$attempt.log; rm -f $(TOP)/eco.odb; exit 1; \
+			ECO_ROUND=$(3) $(TOP_OPENROAD) flow/pingo_gse/eco_route.tcl > $(TOP_LOGS)/$(1)_route_$$$$attempt.log 2>&1 \
+				|| status=$$$$?; \
+			grep '^$(1)_route:' $(TOP_LOGS)/$(1)_route_$$$$attempt.log; \
+			if [ $$$$status -eq 0 ]; then break; fi; \
+			if [ $$$$status -ne 3 ] || [ $$$$attempt -ge $(ECO_ROUTE_ATTEMPTS) ]; then \
+				tail -30 $(TOP_LOGS)/$(1)_route_$$$$attempt.log; rm -f $(TOP)/$(1).odb; exit 1; \
 			fi; \
-			attempt=$$((attempt + 1)); \
+			attempt=$$$$((attempt + 1)); \
 		done; \
+		ECO_ROUND=$(3) $(TOP_OPENROAD) flow/pingo_gse/eco_vt.tcl > $(TOP_LOGS)/$(1)_vt.log 2>&1 \
+			|| { tail -30 $(TOP_LOGS)/$(1)_vt.log; rm -f $(TOP)/$(1).odb; exit 1; }; \
+		grep '^$(1)_vt' $(TOP_LOGS)/$(1)_vt.log; \
 	fi
-$(eval $(call top_stage,final,final,$(TOP)/eco.odb,flow/pingo_gse/stream.py flow/pingo_gse/picture.py \
+	@test -s $(TOP)/$(1).odb && test -s $(TOP)/$(1).spef
+endef
+
+$(eval $(call top_eco_round,eco,route,1))
+$(eval $(call top_eco_round,eco2,eco,2))
+$(eval $(call top_stage,final,final,$(TOP)/eco2.odb,flow/pingo_gse/stream.py flow/pingo_gse/picture.py \
 	$(wildcard build/pingo_slice/final.gds)))
 
 # static drop estimate on the placed grid, with the slices at the grid's design load

@@ -1,11 +1,25 @@
 source flow/pingo_gse/top.tcl
-top_load route {ss ff}
+
+# Round 1 (stage eco) starts from the routed layout and round 2 (stage eco2) from round 1's, each with the
+# extraction of the layout that it starts from.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set source [lindex {route eco} [expr {$round - 1}]]
+set stage [lindex {eco eco2} [expr {$round - 1}]]
+set out build/pingo_gse
+top_load $source {ss ff}
+
+# a stage that leaves the layout as it is, with its parasitics for the next round
+proc eco_keep {} {
+    global out source stage
+    flow_save pingo_gse $stage
+    file copy -force $out/$source.spef $out/$stage.spef
+    exit
+}
 
 # A pass that takes the routed layout as it stands (ECO_SKIP=1) saves it unchanged.
 if {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP)} {
-    puts "eco: skipped, the routed layout is saved as it is"
-    flow_save pingo_gse eco
-    exit
+    puts "$stage: skipped, the routed layout is saved as it is"
+    eco_keep
 }
 
 set ::clock_tree_built 1
@@ -14,15 +28,13 @@ set_propagated_clock [all_clocks]
 set_dont_use $kit_dont_use
 top_routing_layers
 set block [ord::get_db_block]
-set out build/pingo_gse
-
 
 # parasitics of the routed layout, extracted at the end of routing
 # Extraction in this session would drop the router's patches from the database that is saved below.
 foreach corner {ss ff} {
-    read_spef -corner $corner $out/route.spef
+    read_spef -corner $corner $out/$source.spef
 }
-top_report eco_start
+top_report ${stage}_start
 
 set clean 1
 foreach {corner min_max} {ss max ss min ff min} {
@@ -33,14 +45,20 @@ foreach {corner min_max} {ss max ss min ff min} {
 # slew over the limit that the repair below works to
 set_max_transition 300 [current_design]
 set slew_pins [sta::max_slew_violation_count]
-puts "eco_start: $slew_pins pins over 300 ps of slew"
+puts "${stage}_start: $slew_pins pins over 300 ps of slew"
 if {$slew_pins > 0} {
     set clean 0
 }
+# test_mode is held by case analysis in every mode, so design repair leaves its net alone, and the port drove the
+# eight slices' pins across the die at 374.5 ps of slew in pd-top-26's sign-off. A buffer beside each column of
+# slices, fed by one beside the port, takes the net over.
+set test_mode_loads [get_pins -quiet -of_objects [get_nets test_mode] -filter "direction == input"]
+if {[llength [get_pins -quiet u_slice_*/test_mode]] && [llength $test_mode_loads] == 8} {
+    set clean 0
+}
 if {$clean} {
-    puts "eco: no setup, hold or slew miss on the routed layout, nothing to repair"
-    flow_save pingo_gse eco
-    exit
+    puts "$stage: no setup, hold or slew miss on the routed layout, nothing to repair"
+    eco_keep
 }
 
 # A cell's footprint: its master without the Vt flavour. The kit's flavours of a cell share its layout and pins, so
@@ -83,48 +101,101 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 foreach corner {ss ff} {
-    read_spef -corner $corner $out/route.spef
+    read_spef -corner $corner $out/$source.spef
 }
 # The flow's own slew limit of 250 ps (see top_read_sdc) let design repair insert 257 buffers on pd-top-25's routed
 # layout, where sign-off found 26 pins over its 320 ps, and legalizing that many cells in full spine rows moved
 # them by up to 102 um. The routed layout is repaired to 300 ps, the sign-off limit less a margin.
 set_max_transition 300 [current_design]
+if {[llength $test_mode_loads] == 8} {
+    set dbu [$block getDbUnitsPerMicron]
+    set columns {}
+    foreach pin $test_mode_loads {
+        set box [[$block findInst [get_name [get_cells -of_objects $pin]]] getBBox]
+        dict lappend columns [$box xMin] $pin
+    }
+    set column 0
+    set column_inputs {}
+    dict for {x pins} $columns {
+        # midway between the column's two pins, which face the spine
+        set ys {}
+        set xs {}
+        foreach pin $pins {
+            set iterm [[$block findInst [get_name [get_cells -of_objects $pin]]] findITerm test_mode]
+            set box [$iterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        }
+        set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        # the buffer's name and its net's get a number appended
+        set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net test_mode -load_pins $pins -location $location \
+            -buffer_name test_mode_column -net_name test_mode_column]
+        lappend column_inputs [get_pins -of_objects $buffer -filter "direction == input"]
+        incr column
+    }
+    set port [lindex [[$block findBTerm test_mode] getBPins] 0]
+    set box [$port getBBox]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net test_mode -load_pins $column_inputs \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / $dbu - 2.0}]] \
+        -buffer_name test_mode_port -net_name test_mode_port
+    puts "$stage: test_mode buffered, $column column buffers and one at the port"
+}
 repair_design
-top_report eco_design
+top_report ${stage}_design
 
 # The worst setup paths start at gat_ready, which no sizing reaches (see the run records), and repair kept trying
 # them, so each endpoint has a bounded number of passes.
 # Paths into the slices get 50 ps more, as at global route (see flow/pingo_gse/route.tcl).
 set_clock_uncertainty -setup 80 [get_pins u_slice_*/clk]
 # Vt swaps come first, because they change no wire; the passes after them may size and buffer what is left.
-if {[catch {repair_timing -setup -sequence vt_swap -setup_margin 0 -repair_tns 100 -max_passes 50} message]} {
-    puts "eco: setup repair by Vt swaps stopped: $message"
+# Repair times each net that it touches on a placement estimate from then on, and on pd-top-26 one pass of swaps
+# read setup met where the final extraction found -52.4 ps (the crossbar's lane select into the gather heads). A
+# swap leaves the extracted wires exact, so they are read again before every pass.
+for {set pass 1} {$pass <= 6} {incr pass} {
+    read_spef -corner ss $out/$source.spef
+    set wns [sta::worst_slack_scene ss max]
+    puts [format "%s: Vt swap pass %d starts at %.1f ps of setup slack at SS" $stage $pass [expr {$wns * 1e12}]]
+    if {$wns >= 0} {
+        break
+    }
+    if {[catch {repair_timing -setup -sequence vt_swap -setup_margin 0 -repair_tns 100 -max_passes 50} message]} {
+        puts "$stage: setup repair by Vt swaps stopped: $message"
+    }
 }
-top_report eco_vt_swap
+read_spef -corner ss $out/$source.spef
+top_report ${stage}_vt_swap
 if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 50 -skip_buffer_removal} message]} {
-    puts "eco: setup repair stopped: $message"
+    puts "$stage: setup repair stopped: $message"
 }
 unset_clock_uncertainty -setup [get_pins u_slice_*/clk]
-top_report eco_setup
+foreach corner {ss ff} {
+    read_spef -corner $corner $out/$source.spef
+}
+top_report ${stage}_setup
 # The flow's timer read hold at FF within 0.1 ps of the sign-off run on pd-top-25 (-13.7 against -13.8 ps), once
 # the routed parasitics are read for each corner. At a 15 ps margin, repair inserted 1,067 hold buffers there for 24
 # failing endpoints, and the reroute of 2,909 nets did not converge within a session, so the margin is 3 ps.
+# The core inputs get 10 ps more, as an earlier minimum delay for this repair alone: flat timing read sca_data into
+# u_scatter.port_data 8 ps worse at FF than sign-off on pd-top-26's first ECO layout (-4.3 against +3.7 ps), since
+# its port delays count from the mean over the slices' registers too.
+set_input_delay {*}[at_mean_arrival clk] -min -10 [get_ports {rec_data[*] rec_valid gat_ready sca_data[*] \
+    sca_index[*] sca_valid ld_data[*] ld_index[*] ld_valid drn_ready}]
 if {[catch {repair_timing -hold -hold_margin 3 -max_buffer_percent 15} message]} {
-    puts "eco: functional hold repair stopped: $message"
+    puts "$stage: functional hold repair stopped: $message"
 }
 # The scan_en tree is constant in the functional mode, so its slew is repaired under the shift constraints.
 top_read_sdc shift
 set_propagated_clock [all_clocks]
 set_max_transition 300 [current_design]
 if {[catch {repair_design} message]} {
-    puts "eco: shift design repair stopped: $message"
+    puts "$stage: shift design repair stopped: $message"
 }
 if {[catch {repair_timing -hold -hold_margin 3 -max_buffer_percent 15} message]} {
-    puts "eco: shift hold repair stopped: $message"
+    puts "$stage: shift hold repair stopped: $message"
 }
 top_read_sdc
 set_propagated_clock [all_clocks]
-top_report eco_repaired
+top_report ${stage}_repaired
 
 # Only the cells that repair added or gave another footprint are legalized. When legalizing moved the others as well (by up to
 # 105 um in trial K4), a moved register's pin under the routed wires had no access point (DRT-1231).
@@ -157,7 +228,7 @@ dict for {name items} $after {
         incr rerouted
     }
 }
-puts "eco: $rerouted nets to route again"
+puts "$stage: $rerouted nets to route again"
 
 # The detailed router chooses the access points of a row of abutting cells together. Where repair added, resized or
 # moved a cell, the other cells of its row cluster (at its new place and at its old one) can get other access points,
@@ -245,12 +316,13 @@ dict for {y boxes} $touched_rows {
         }
     }
 }
-puts "eco: wires of $cluster_nets more nets of $cluster_insts cells in the changed cells' row clusters taken off"
+puts "$stage: wires of $cluster_nets more nets of $cluster_insts cells in the changed cells' row clusters taken off"
 
 # The nets of the violations that detailed routing left are routed again too.
 set drc_nets 0
-if {[file exists $out/reports/route_drc.rpt]} {
-    set channel [open $out/reports/route_drc.rpt]
+set drc_report $out/reports/${source}_drc.rpt
+if {[file exists $drc_report]} {
+    set channel [open $drc_report]
     foreach line [split [read $channel] "\n"] {
         if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
             foreach source [split [string trim $sources] " "] {
@@ -266,16 +338,16 @@ if {[file exists $out/reports/route_drc.rpt]} {
     }
     close $channel
 }
-puts "eco: wires of $drc_nets more nets of the routed layout's violations taken off"
+puts "$stage: wires of $drc_nets more nets of the routed layout's violations taken off"
 
 # The global router takes every other net's route back from its guides and routes the changed ones.
 set_routing_layers -signal M2-M8 -clock M5-M8
 set_global_routing_layer_adjustment M2-M7 0.15
 set_global_routing_layer_adjustment M8 1.0
 global_route -congestion_iterations 10 -allow_congestion -resistance_aware -verbose \
-    -congestion_report_file $out/reports/congestion_eco.rpt
+    -congestion_report_file $out/reports/congestion_$stage.rpt
 top_routing_layers
 top_guides_to_m7
 # Detailed routing runs in sessions of its own (flow/pingo_gse/eco_route.tcl), each from this database, because a
 # session whose detailed route stopped on DRT-1231 started its next route from the stopped one's state (pd-top-26).
-flow_save pingo_gse eco_repaired
+flow_save pingo_gse ${stage}_repaired

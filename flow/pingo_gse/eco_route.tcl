@@ -1,16 +1,17 @@
-# Detailed routing of the ECO stage, in a session of its own from the repaired database.
+# Detailed routing of an ECO round, in a session of its own from the repaired database.
 # When routing stops on a pin without an access point (DRT-1231), the pin's instance is added to
-# build/pingo_gse/eco_access.txt and the session exits with status 3; the next session takes the wires of every net
-# of each listed instance off and routes again from the repaired database (see mk/top.mk).
+# build/pingo_gse/STAGE_access.txt and the session exits with status 3; the next session takes the wires of every
+# net of each listed instance off and routes again from the repaired database (see mk/top.mk).
 source flow/pingo_gse/top.tcl
-top_load eco_repaired {ss}
-set block [ord::get_db_block]
+set stage [lindex {eco eco2} [expr {([info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1) - 1}]]
 set out build/pingo_gse
+top_load ${stage}_repaired {ss}
+set block [ord::get_db_block]
 top_routing_layers
 
 set listed {}
-if {[file exists $out/eco_access.txt]} {
-    set channel [open $out/eco_access.txt]
+if {[file exists $out/${stage}_access.txt]} {
+    set channel [open $out/${stage}_access.txt]
     set listed [split [string trim [read $channel]] "\n"]
     close $channel
 }
@@ -18,7 +19,7 @@ set cleared 0
 foreach name $listed {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-        error "eco_route: $name in $out/eco_access.txt is not an instance of the repaired database"
+        error "${stage}_route: $name in $out/${stage}_access.txt is not an instance of the repaired database"
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -28,28 +29,34 @@ foreach name $listed {
         }
     }
 }
-puts "eco_route: [llength $listed] instances listed, wires of $cleared of their nets taken off"
+puts "${stage}_route: [llength $listed] instances listed, wires of $cleared of their nets taken off"
 
 utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $route_end_iter -verbose 1} \
+set failed [catch {detailed_route -output_drc $out/reports/${stage}_drc.rpt -droute_end_iter $route_end_iter -verbose 1} \
     message]
 set log [utl::teeStringEnd]
 if {$failed} {
     if {[regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
         set name [file dirname $pin_name]
         if {$name in $listed} {
-            error "eco_route: $pin_name has no access point although its instance's wires were taken off"
+            error "${stage}_route: $pin_name has no access point although its instance's wires were taken off"
         }
-        set channel [open $out/eco_access.txt a]
+        set channel [open $out/${stage}_access.txt a]
         puts $channel $name
         close $channel
-        puts "eco_route: stopped on $pin_name with no access point; its instance is listed for the next session"
+        puts "${stage}_route: stopped on $pin_name with no access point; its instance is listed for the next session"
         exit 3
     }
-    error "eco_route: detailed routing stopped: $message"
+    error "${stage}_route: detailed routing stopped: $message"
 }
-puts "eco_route: [drt::detailed_route_num_drvs] violations after detailed routing"
+puts "${stage}_route: [drt::detailed_route_num_drvs] violations after detailed routing"
 filler_placement $kit_fill_cells
 global_connect
 check_placement
-flow_save pingo_gse eco
+flow_save pingo_gse $stage
+
+# parasitics for the Vt swaps that follow (flow/pingo_gse/eco_vt.tcl)
+# The database is saved first, because extraction drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+write_spef $out/$stage.spef
