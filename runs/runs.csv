@@ -115,3 +115,9 @@ pd-top-26,f0a2a46,pingo_gse,"detailed route (20 iterations at 12 threads, the li
 pd-top-26,f0a2a46,pingo_gse,"ECO stage (repair to -0.1 ps on its own timer; reroute of 453 nets stopped in its fourth start after three DRT-1231 stops)",-0.1,-0.1,0.0,-,"20312 after the first iteration",79846 cells,top_closure_4
 pd-top-26,f0a2a46,pingo_gse,"whole sign-off run, as routed (ECO_SKIP=1): SIGNOFF FAIL (23 passed; failed: routing, drc, lvs, levels; open: slack, electrical)",-91.3,-8106,+1.2,-,"13 router violations; 4647 M4.W.3 on nested SRAMs, 2 M4.AUX.3",cell area 11795,top_closure_4
 signoff-slice-6,f0a2a46,pingo_slice,whole sign-off run on the current RTL (layout of signoff-slice-5): SIGNOFF PASS (28 passed),+12.3,0,+2.4,-,0 (drc pass),cell area 3111,top_closure_4
+pd-top-26-eco-c1,15e3731,pingo_gse,"ECO stage on pd-top-26's route (general repair; 966 nets without wires; stopped in its second route session)",-,-,-,-,6779 at 40% of the first iteration,-,top_closure_5
+pd-top-26-eco-c2,533d38c,pingo_gse,"ECO stage on pd-top-26's route (Vt swaps first, 217; 79 nets rerouted in the third session)",-52.4,-2511.1,0.0,-,0,79829 cells,top_closure_5
+pd-top-26-eco-c2,533d38c,pingo_gse,"whole sign-off run: SIGNOFF OPEN (26 passed; open: drc, slack, electrical)",-52.4,-2369,+3.7,-,4647 (M4.W.3 on nested SRAMs),cell area 11800,top_closure_5
+pd-top-26-eco-d,6d8c629,pingo_gse,"ECO round 1 (Vt passes on re-read parasitics) routed, extracted",-62.6,-675.2,0.0,-,0,79829 cells,top_closure_5
+pd-top-26-eco-d,6d8c629,pingo_gse,"ECO round 1 Vt swaps on its extraction (169 cells, replace_cell)",0.0,0.0,0.0,-,0,79829 cells,top_closure_5
+pd-top-r,15e3731,both,"make signoff from an empty build (clean clone): slice and top through global route identical to signoff-slice-5 and pd-top-26; stopped in its detailed route",-5.0,-5.0,0.0,0,-,79810 cells,top_closure_5
