@@ -341,8 +341,8 @@ APB block, and each reset also in the other domain for the START handshake.
 ``clk`` enters on the west edge at the middle of the spine and ``pclk`` next
 to it. The top's clock insertion, the mean arrival of its registers, is
 planned at 0.60 ns at SS (the plan, Clocking); the slices' registers are
-balanced to it through each slice's clock pin. On the routed top of run
-pd-top-25 the mean register arrival is 0.697 ns at SS (flow timer), and the
+balanced to it through each slice's clock pin. On the routed top of trial
+C2 the mean register arrival is 0.694 ns at SS (sign-off), and the
 block's Liberty views (``make views``) give the latest clock tree path of
 ``clk`` as below. The block needs no clock latency or skew from the chip,
 since every port budget counts from its own registers' mean arrival.
@@ -356,17 +356,17 @@ since every port budget counts from its own registers' mean arrival.
      - earliest clock tree path
      - source
    * - SS (0.63 V, 100 C)
-     - 0.702 ns
-     - 0.385 ns
-     - ``pingo_gse_ss.lib``, run pd-top-25
+     - 0.699 ns
+     - 0.381 ns
+     - ``pingo_gse_ss.lib``, trial C2
    * - TT (0.70 V, 25 C)
-     - 0.540 ns
-     - 0.304 ns
-     - ``pingo_gse_tt.lib``, run pd-top-25
+     - 0.537 ns
+     - 0.301 ns
+     - ``pingo_gse_tt.lib``, trial C2
    * - FF (0.77 V, 0 C)
      - 0.448 ns
-     - 0.257 ns
-     - ``pingo_gse_ff.lib``, run pd-top-25
+     - 0.254 ns
+     - ``pingo_gse_ff.lib``, trial C2
 
 Test
 ====
@@ -379,7 +379,7 @@ the top's ``clk`` flops on chains 32 to 36 (2,815 to 2,821 each) and its
 Shift runs at 100 MHz on both clocks, and every timed port then has half of
 the 10 ns period. The chains invert (the ASAP7 scan flop has only an
 inverted output), and a change of clock along a chain has a lockup latch.
-Chain lengths are those of the routed layout of run pd-top-25
+Chain lengths are those of the routed layout of trial C2
 (``check_floorplan``) and change by a few flops with each synthesis; the scan
 shift simulation passed on every chain of both levels on that layout.
 
@@ -394,18 +394,19 @@ IR drop, and DRC and LVS. Flat timing across both levels, the scan shift
 simulation, the four-state simulation and the floorplan, Vt, withdrawn-macro
 and copy checks are the project's own scripts. One item is open against the
 command itself: at the top it gives the SRAMs inside a hardened slice no
-metal, so their power pin enclosures stand alone and break M4.W.3 (4,233
-markers on run pd-top-25); ``scripts/check_nested_macros.py`` stands in and
+metal, so their power pin enclosures stand alone and break M4.W.3 (4,647
+markers on trial C2); ``scripts/check_nested_macros.py`` stands in and
 finds all of them inside the slices' macros. The state of every check is in
 the README, and every open item in ``signoff/pending``.
 
-On the layout of run pd-top-25 the slice is signed off (``SIGNOFF PASS
-pingo_slice: 28 passed``) and the top is not (``SIGNOFF OPEN pingo_gse: 26
-passed; open: drc, slack, electrical``): setup misses by 89.2 ps at SS on the
-drain's read, one gather output by 22.2 ps, hold by 13.8 ps at FF on 24
-scatter input registers, and 26 pins exceed the slew limit. The block is
-therefore handed over as not signed off, with those misses listed, and with
-flat timing (the project's own script) failing as the README gives.
+On the layout of trial C2 (run pd-top-26's route with its ECO stage) the
+slice is signed off (``SIGNOFF PASS pingo_slice: 28 passed``) and the top is
+not (``SIGNOFF OPEN pingo_gse: 26 passed; open: drc, slack, electrical``):
+setup misses by 52.4 ps at SS on the return crossbar's lane select into the
+gather heads, nine gather outputs by up to 33.0 ps, and 17 pins exceed the
+slew limit; hold is met at every corner. The block is therefore handed over as
+not signed off, with those misses listed, and with flat timing (the project's
+own script) failing as the README gives.
 
 Port budgets
 ============
@@ -420,13 +421,13 @@ has half of the 10 ns period. Every stream output comes from a register,
 so the north edge has no combinational path from an input to an output.
 
 The slack that closure reached at each interface is below, from
-``make interface-slack`` on the hand-off views of run pd-top-25 (plain
+``make interface-slack`` on the hand-off views of trial C2 (plain
 OpenSTA with the handed-off netlist, SPEF and functional SDC): the worst path
 from the interface's inputs and to its outputs, inside the block. A negative
 figure is a miss of the block, not of the budget, which the integrator keeps
 whole. Figures on paths through the SRAMs are estimates. The sign-off run of
-the same layout reads the gather output at -22.2 ps and the scatter inputs'
-hold at -3.4 ps at SS and -13.8 ps at FF.
+the same layout reads the gather outputs at -33.0 ps and meets hold at every
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -440,39 +441,39 @@ hold at -3.4 ps at SS and -13.8 ps at FF.
      - note
    * - records
      - 500 ps
-     - +3.8 / +182.5 ps
-     - +20.4 / +205.3 ps
-     - +5.8 / +113.5 ps
-     -
+     - -3.9 / +230.9 ps
+     - +65.1 / +164.0 ps
+     - +36.6 / +83.4 ps
+     - the inputs miss setup
    * - gather
      - 450 ps
-     - +16.9 / -23.0 ps
-     - +30.3 / +150.5 ps
-     - +6.6 / +84.9 ps
-     - one output (``gat_tag[5]``) misses
+     - +13.9 / -33.4 ps
+     - +101.3 / +150.8 ps
+     - +52.1 / +80.0 ps
+     - outputs behind the select's slew buffer miss
    * - scatter
      - 450 ps
-     - +5.4 / +203.5 ps
-     - -2.5 / +242.3 ps
-     - -13.5 / +145.8 ps
-     - ``sca_data`` input registers miss hold
+     - -5.0 / +290.4 ps
+     - +44.6 / +181.9 ps
+     - +15.4 / +92.4 ps
+     - the inputs miss setup
    * - load
      - 400 ps
-     - +177.8 / +273.4 ps
-     - +26.3 / +194.2 ps
-     - +0.9 / +104.5 ps
-     -
+     - -18.1 / +257.1 ps
+     - +70.6 / +207.0 ps
+     - +28.3 / +113.2 ps
+     - the inputs miss setup
    * - drain
      - 400 ps
-     - +64.0 / +194.9 ps
-     - +99.9 / +143.0 ps
-     - +53.4 / +77.3 ps
+     - +11.7 / +159.6 ps
+     - +161.8 / +154.5 ps
+     - +89.7 / +82.8 ps
      -
    * - APB
      - 4.5 ns
-     - +4,976.8 / +5,262.6 ps
-     - +43.8 / +106.3 ps
-     - +15.7 / +51.9 ps
+     - +5,031.7 / +5,211.3 ps
+     - +48.8 / +109.8 ps
+     - +23.1 / +54.0 ps
      - ``pclk``
 
 Power and IR drop
@@ -491,8 +492,8 @@ power counts 3 mW per ``fakeram_256x64`` and 4 mW per
 
 Measured static drop (estimates, since the macros' power rests on the
 specification's figures and their typical views): the slice 0.341% on VDD and
-0.432% on VSS (signoff-slice-5) against its 0.5%, and the top 1.27% on VDD and
-1.35% on VSS (sign-off of run pd-top-25) against its 2.5%. The sign-off run
+0.432% on VSS (signoff-slice-5) against its 0.5%, and the top 1.38% on VDD and
+1.35% on VSS (sign-off of trial C2) against its 2.5%. The sign-off run
 counts each slice with the 70.1 mW of its own run.
 
 Memory release

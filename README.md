@@ -81,8 +81,10 @@ Open items:
 - drc at the top: 4,647 M4.W.3 markers lie on the SRAMs inside the slices, whose metal the command (1.6d, tried
   again on trial C2) leaves out at the top, a `tool:` row in `signoff/pending`; `scripts/check_nested_macros.py`
   stands in and finds all of them inside the slices' macros.
-- The integration notes and `doc/north_pins.csv` describe pd-top-25; the north pin order is unchanged on trial
-  C2 (`make north-pins-check` passes there), and the notes' figures have not been updated.
+- The integration notes give trial C2's figures; `doc/north_pins.csv` was generated from pd-top-25, whose north
+  pin order trial C2 keeps (`make north-pins-check` passes on it). On C2's hand-off views, `make
+  interface-slack` reads setup misses at SS on the record (-3.9 ps), scatter (-5.0 ps) and load (-18.1 ps)
+  inputs and the gather outputs (-33.4 ps); these interface paths were not read further in this round.
 - Release 1.0 is not marked, because the top is not signed off and the clean rebuild has not been routed.
 
 ## Building and testing
