@@ -49,13 +49,6 @@ puts "${stage}_start: $slew_pins pins over 300 ps of slew"
 if {$slew_pins > 0} {
     set clean 0
 }
-# test_mode is held by case analysis in every mode, so design repair leaves its net alone, and the port drove the
-# eight slices' pins across the die at 374.5 ps of slew in pd-top-26's sign-off. A buffer beside each column of
-# slices, fed by one beside the port, takes the net over.
-set test_mode_loads [get_pins -quiet -of_objects [get_nets test_mode] -filter "direction == input"]
-if {[llength [get_pins -quiet u_slice_*/test_mode]] && [llength $test_mode_loads] == 8} {
-    set clean 0
-}
 if {$clean} {
     puts "$stage: no setup, hold or slew miss on the routed layout, nothing to repair"
     eco_keep
@@ -107,40 +100,13 @@ foreach corner {ss ff} {
 # layout, where sign-off found 26 pins over its 320 ps, and legalizing that many cells in full spine rows moved
 # them by up to 102 um. The routed layout is repaired to 300 ps, the sign-off limit less a margin.
 set_max_transition 300 [current_design]
-if {[llength $test_mode_loads] == 8} {
-    set dbu [$block getDbUnitsPerMicron]
-    set columns {}
-    foreach pin $test_mode_loads {
-        set box [[$block findInst [get_name [get_cells -of_objects $pin]]] getBBox]
-        dict lappend columns [$box xMin] $pin
-    }
-    set column 0
-    set column_inputs {}
-    dict for {x pins} $columns {
-        # midway between the column's two pins, which face the spine
-        set ys {}
-        set xs {}
-        foreach pin $pins {
-            set iterm [[$block findInst [get_name [get_cells -of_objects $pin]]] findITerm test_mode]
-            set box [$iterm getBBox]
-            lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        }
-        set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-        # the buffer's name and its net's get a number appended
-        set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net test_mode -load_pins $pins -location $location \
-            -buffer_name test_mode_column -net_name test_mode_column]
-        lappend column_inputs [get_pins -of_objects $buffer -filter "direction == input"]
-        incr column
-    }
-    set port [lindex [[$block findBTerm test_mode] getBPins] 0]
-    set box [$port getBBox]
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net test_mode -load_pins $column_inputs \
-        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / $dbu - 2.0}]] \
-        -buffer_name test_mode_port -net_name test_mode_port
-    puts "$stage: test_mode buffered, $column column buffers and one at the port"
-}
+# test_mode is held by case analysis in every mode, so design repair left its net from the port to the eight
+# slices' pins alone (374.5 ps of slew in pd-top-26's sign-off). Its case analysis is lifted for this repair. Five
+# buffers placed by hand on trial D, one at the port and one by each column of slices, left the port buffer's net
+# across the die at 1.73 ns.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 top_report ${stage}_design
 
 # The worst setup paths start at gat_ready, which no sizing reaches (see the run records), and repair kept trying
