@@ -116,8 +116,24 @@ pins; setup and hold needed nothing more on its timer, the core inputs' 10 ps in
 Its route stopped once on DRT-1231 at 70% of its first iteration, on the second of the two output FIFO flops; the
 session after it was started with both flops listed.
 
-The second route session with both flops listed ended its first iteration at 542 violations; its later
-iterations, round 2's swaps on its extraction, the final stage and the sign-off run are still to be recorded.
+The second route session, with both flops listed, routed to 0 violations in 6 iterations (542, 87, 52, 19, 7, 0).
+On its extraction one more slew driver changed flavour and setup needed no swap, and the final stage's own
+extraction read every corner met::
+
+    eco2_vt: pass 1 finds 0.2 ps of setup slack at SS
+    eco2_vt: 8 pins over 300 ps of slew
+    final: 79835 cells
+    final: ss setup wns 0.0 tns 0.0 ps        (worst slack max 0.3 ps, min 3.5 ps)
+    final: ff hold wns 0.0 tns 0.0 ps
+
+The hand-placed ``test_mode`` buffers did not work: the port buffer drives one net across the die to the four
+column buffers, whose inputs the final report reads at 1,731, 1,671, 1,133 and 552 ps of slew, and design
+repair does not touch that net either, since it is constant. Every other pin is at 307 ps or less, under the
+sign-off limit of 320 ps. On trial D's final database, design repair with ``test_mode``'s case analysis lifted
+found those 4 pins and fixed them with 3 buffers on the flow's timer (not routed); ``d7f03a2`` repairs the net
+that way in place of the hand-placed buffers.
+
+SIGNOFF_D
 
 .. image:: pictures/pingo_gse_final_26_eco_c2.png
    :width: 100%

@@ -64,9 +64,13 @@ puts "${stage}_vt: $swapped drivers of pins over 300 ps of slew swapped to their
 # Each pass gives every cell on the worst path of each failing endpoint its fastest flavour. Repair's own Vt swap
 # stopped this session in the global router's callback (signal 11 in GRouteDbCbk::instItermsDirty, trial D), so the
 # swaps are made here; registers, clock gates and the slices keep theirs.
+# The passes work to 5 ps, above the 1.5 ps by which sign-off read trial D's worst input path (ld_data[45] into
+# u_load.port_data, -1.2 ps) below the flow's extraction (+0.3 ps).
+set vt_margin 5
 proc eco_vt_swap_paths {} {
     set swapped 0
-    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+            -slack_max $::vt_margin] {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             if {[catch {get_property $pin direction} direction] || $direction ne "output"
@@ -90,7 +94,7 @@ proc eco_vt_swap_paths {} {
 set_clock_uncertainty -setup 80 [get_pins u_slice_*/clk]
 for {set pass 1} {$pass <= 10} {incr pass} {
     set wns [sta::worst_slack_scene ss max]
-    if {$wns >= 0} {
+    if {$wns * 1e12 >= $vt_margin} {
         puts [format "${stage}_vt: pass %d finds %.1f ps of setup slack at SS" $pass [expr {$wns * 1e12}]]
         break
     }
