@@ -122,3 +122,4 @@ pd-top-26-eco-d,6d8c629,pingo_gse,"ECO round 1 (Vt passes on re-read parasitics)
 pd-top-26-eco-d,6d8c629,pingo_gse,"ECO round 1 Vt swaps on its extraction (169 cells, replace_cell)",0.0,0.0,0.0,-,0,79829 cells,top_closure_5
 pd-top-r,15e3731,both,"make signoff from an empty build (clean clone): slice and top through global route identical to signoff-slice-5 and pd-top-26; stopped in its detailed route",-5.0,-5.0,0.0,0,-,79810 cells,top_closure_5
 pd-top-26-eco-d,6d8c629,pingo_gse,"ECO round 2 (test_mode buffers by hand, 1 slew buffer) routed, Vt swaps on its extraction, final stage",+0.3,0.0,+3.5,-,0,79835 cells,top_closure_5
+pd-top-26-eco-d,6d8c629,pingo_gse,"whole sign-off run: SIGNOFF OPEN (26 passed; open: drc, slack, electrical)",-1.2,-1.2,+3.5,-,4647 (M4.W.3 on nested SRAMs),cell area 11801,top_closure_5

@@ -133,7 +133,28 @@ sign-off limit of 320 ps. On trial D's final database, design repair with ``test
 found those 4 pins and fixed them with 3 buffers on the flow's timer (not routed); ``d7f03a2`` repairs the net
 that way in place of the hand-placed buffers.
 
-SIGNOFF_D
+``signoff run signoff/pingo_gse.toml -j 9 --record`` (signoff 1.6d) on trial D's final layout ended at 11:04 in::
+
+    SIGNOFF OPEN pingo_gse (not signed off): 26 passed; open: drc, slack, electrical
+
+    fail setup/func/SS: -0.001163 ns (at least 0), ld_data[45] to u_load.port_data[45]/D; 1 of 38512 endpoints
+        miss, by 0.001163 ns in all
+    fail slew/func/SS: 4 pins over; worst test_mode_column64186/A 1.731 ns (at most 0.32),
+        test_mode_column64187/A 1.671 ns (at most 0.32)
+
+Setup is met at TT (+96.6 ps) and FF (+141.1 ps) and in shift, output setup is met, and hold is met at every
+corner (+20.0 ps at SS, +10.8 ps at TT, +3.5 ps at FF). The one setup miss is an input path that the flow's
+extraction read at +0.3 ps; ``eco_vt.tcl`` now works to 5 ps (``89ab015``). The four slew pins are the
+hand-placed ``test_mode`` buffers. Routing, LVS, clocks (port skew 43.9 ps at SS, clock slew 48.8 ps at TT), IR
+(1.38% VDD, 1.35% VSS), power (598.9 mW) and levels pass, and drc has only the ``tool:`` row's 4,647 ``M4.W.3``
+markers, all of them inside the slices' macros (``check_nested_macros.py``).
+
+The own scripts (``make signoff-own``, 4 threads) passed the withdrawn-macro, Vt (SLVT 2.4% of 247,811 cells
+with the slices), both floorplan checks and the slice's scan shift (the top's scan shift, four-state and case
+checks were still running when this was written), and flat timing failed: func SS setup -31.7 ps on 78 endpoints (the gather outputs, timed against the mean
+over the slices' registers as well) and func FF hold -5.3 ps on 2 endpoints, the same two as on C2. Round 2's
+10 ps of extra core-input hold margin inserted no buffer, and why was not read. ``make views`` on trial D built
+every view and passed 15 of 15 view checks, and ``make north-pins-check`` passed.
 
 .. image:: pictures/pingo_gse_final_26_eco_c2.png
    :width: 100%
@@ -162,44 +183,56 @@ Sign-off figures (signoff 1.6d, ``-j 9``), func mode unless named:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 28 24 24 24
 
    * - item
      - pd-top-26 as routed (f0a2a46)
      - trial C2 (ECO of 533d38c)
+     - trial D (ECO of 6d8c629)
    * - verdict
      - SIGNOFF FAIL, 23 passed
+     - SIGNOFF OPEN, 26 passed
      - SIGNOFF OPEN, 26 passed
    * - router violations, LVS
      - 13, 3 shorts
      - 0, pass
+     - 0, pass
    * - setup at SS, TT, FF
      - -91.3, +88.4, +141.4 ps
      - -52.4, +84.5, +146.3 ps
+     - -1.2, +96.6, +141.1 ps
    * - failing setup endpoints at SS
      - 383
      - 198
+     - 1
    * - output setup at SS
      - -17.9 ps (7)
      - -33.0 ps (9)
+     - met
    * - hold at SS, TT, FF
      - +19.2, +8.9, +1.2 ps
      - +20.0, +10.8, +3.7 ps
+     - +20.0, +10.8, +3.5 ps
    * - pins over the slew limit at SS
      - 6
      - 17
+     - 4 (``test_mode`` buffers)
    * - drc markers besides the ``tool:`` row
      - 2 ``M4.AUX.3``
+     - none
      - none
    * - routed cells
      - 79,810
      - 79,829
+     - 79,835
    * - IR drop, VDD and VSS
      - 1.38%, not read
+     - 1.38%, 1.35%
      - 1.38%, 1.35%
    * - flat timing: setup SS, hold FF
      - -91.3 ps, -5.4 ps (3)
      - -65.1 ps, -4.3 ps (2)
+     - -31.7 ps, -5.3 ps (2)
 
 C2's own scripts (``make signoff-own``, 4 threads) passed the withdrawn-macro, Vt (SLVT 2.3% of 247,805 cells with
 the slices), both floorplan, scan shift, four-state and case checks, and failed flat timing as in the table.
@@ -214,4 +247,6 @@ Not checked
 - Repair's own Vt swap in the ``eco_vt.tcl`` session crashed and was replaced by a swap of whole failing paths,
   which swaps more cells than needed; how many more was not measured.
 - The layer RC scale is a measurement on pd-top-26 only and is not in the flow.
-- The integration notes' figures were not updated to C2 or D.
+- The integration notes give C2's figures; they were not updated to D, and ``make interface-slack`` was not run
+  on D's views.
+- Round 2's extra core-input hold margin inserted no buffer; whether the minimum delay took effect was not read.

@@ -9,7 +9,7 @@ controller and an APB register file. Eight hardened `pingo_slice` partitions eac
 banks (two `fakeram_256x64` each) and two accumulator banks (two `fakeregfile_128x64` each), 64 SRAMs in all. The
 target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) under the memory release that withdraws `fakeram_256x128`.
 
-![Routed top level (trial C2, pd-top-26 with its ECO): upper slice row mirrored, spine, lower row](runs/pictures/pingo_gse_final_26_eco_c2.png)
+![Routed top level (trial D, pd-top-26 with two ECO rounds): upper slice row mirrored, spine, lower row](runs/pictures/pingo_gse_final_26_eco_d.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst); review findings
 and the runs that cover them are in [doc/design_review.rst](doc/design_review.rst), integration notes in
@@ -18,74 +18,73 @@ and the runs that cover them are in [doc/design_review.rst](doc/design_review.rs
 ## Targets and measured results
 
 **`pingo_slice` is signed off; `pingo_gse` is not.** The slice's whole sign-off run ends in `SIGNOFF PASS
-pingo_slice: 28 passed` (signoff-slice-6, the RTL of f0a2a46, layout of signoff-slice-5). The top's best signed
-layout is trial C2: pd-top-26's routed database (layout stages of f0a2a46 at 12 threads) with the ECO stage of
-533d38c, whose Vt swaps and 79 rerouted nets removed pd-top-26's 13 router violations. Its sign-off run ends in
-`SIGNOFF OPEN pingo_gse (not signed off): 26 passed; open: drc, slack, electrical`, with no check failed: routing,
-LVS, clocks, IR and levels pass, drc has only the `tool:` row's markers, and setup (-52.4 ps) and 17 slew pins
-are open (runs/Top closure, fifth round). Trial D runs the ECO scripts of 6d8c629 on the same database, Vt
-swaps on extracted parasitics in two rounds; its first round measured -62.6 ps on its own extraction and +0.2 ps
-after 169 swaps on it, and its second round and sign-off are recorded in the same run record. `make signoff` at
-this commit builds pd-top-26's layout stages with both ECO rounds of the committed scripts, which trial D ran in
-part by hand (the record says which); a clean build of 15e3731 repeated the slice and the top through global
-route exactly and has not been routed yet.
+pingo_slice: 28 passed` (signoff-slice-6, the RTL of f0a2a46, layout of signoff-slice-5). The top's best layout is
+trial D: pd-top-26's routed database (layout stages of f0a2a46 at 12 threads) with two ECO rounds of the scripts of
+6d8c629, Vt swaps on extracted parasitics and 120 rerouted nets (runs/Top closure, fifth round). Its sign-off run
+ends in `SIGNOFF OPEN pingo_gse (not signed off): 26 passed; open: drc, slack, electrical`, with no check failed:
+setup misses by 1.2 ps on one input path at SS, four pins of hand-placed `test_mode` buffers exceed the slew
+limit, and drc has only the `tool:` row's markers. Trial D ran the ECO scripts partly by hand (the record says
+which). `make signoff` at this commit builds pd-top-26's layout stages and both ECO rounds of the committed
+scripts, which since repair `test_mode` with its case analysis lifted and swap to a 5 ps margin; that build has
+not been run. A clean build of 15e3731 repeated the slice and the top through global route exactly.
 
 | target | value | measured | run, commit |
 |---|---|---|---|
 | clock, slice | 1.0 GHz at SS | setup +12.3 ps (func SS), hold +2.4 ps (func and shift FF), both modes and all corners met | signoff-slice-5, fecfdbc |
-| clock, top | 1.0 GHz at SS | setup -52.4 ps at func SS (198 endpoints, the crossbar's lane select into the gather heads), +84.5 ps at TT, +146.3 ps at FF; output setup -33.0 ps at SS (9 gather outputs); hold met: +20.0 ps at SS, +10.8 ps at TT, +3.7 ps at FF; shift met | trial C2 sign-off, 533d38c (layout stages of f0a2a46) |
+| clock, top | 1.0 GHz at SS | setup -1.2 ps at func SS (1 endpoint, `ld_data[45]` into `u_load.port_data[45]`), +96.6 ps at TT, +141.1 ps at FF; output setup met; hold met: +20.0 ps at SS, +10.8 ps at TT, +3.5 ps at FF; shift met | trial D sign-off, 6d8c629 scripts (layout stages of f0a2a46) |
 | clock, top, global route | 1.0 GHz at SS | flow timer: -5.0 ps at SS after setup repair to a 40 ps margin (90 ps into the slices), hold met, overflow 0 | pd-top-26, f0a2a46; the same figures from the clean build of 15e3731 |
-| clock, top, ECO on extracted parasitics | 1.0 GHz at SS | flow timer on the extraction: -91.3 ps routed, -62.6 ps after round 1's route, +0.2 ps after round 1's 169 Vt swaps (with the slices' 50 ps); round 2 and its sign-off in the run record | trial D, 6d8c629 scripts on pd-top-26 |
-| clock insertion, top | planned 0.60 ns mean register arrival at SS (the plan, Clocking) | mean register arrival 0.694 ns at SS, 0.528 ns at TT, 0.434 ns at FF (sign-off) | trial C2 sign-off, 533d38c |
-| port skew, top | 50 ps | 43.8 ps at SS, 30.9 ps at TT, 23.6 ps at FF over 4,121 port registers (pass) | trial C2 sign-off, 533d38c |
-| clock slew, top | 60 ps at TT | 48.8 ps, no pin over (pass) | trial C2 sign-off, 533d38c |
+| clock, top, ECO | 1.0 GHz at SS | flow timer on the extraction: -91.3 ps routed; -62.6 ps after round 1's route and +0.2 ps after its 169 Vt swaps; +0.3 ps after round 2 (final stage) | trial D, 6d8c629 scripts on pd-top-26 |
+| clock insertion, top | planned 0.60 ns mean register arrival at SS (the plan, Clocking) | mean register arrival 0.694 ns at SS, 0.528 ns at TT, 0.434 ns at FF (sign-off) | trial D sign-off |
+| port skew, top | 50 ps | 43.9 ps at SS, 31.0 ps at TT, 23.7 ps at FF over 4,121 port registers (pass) | trial D sign-off |
+| clock slew, top | 60 ps at TT | 48.8 ps, no pin over (pass) | trial D sign-off |
 | sustained rate, benchmark mesh | at least 0.8 elements/cycle | 0.9764 at depth 8; 0.9764 at 4 and 0.7374 at 2 with `make bench-depth` | sign-off bench of both levels, fecfdbc; `make bench-depth` at 774161a |
 | gather latency | at most 8 cycles | 7 | sign-off bench of both levels, fecfdbc |
 | slice size | about 23,000 cells | 13,438 at synthesis, 20,997 routed (`check_vt`) | signoff-slice-5, fecfdbc |
-| top size | about 18,000 cells (36,000 in the limits, held to 1.5 times at synthesis) | 46,162 at synthesis, 79,829 routed (open, review P1) | trial C2 sign-off, 533d38c |
-| SLVT share | at most 28% of cells | slice 2.9% of 20,997 cells; top with its eight slices 2.3% of 247,805 cells, routed (`check_vt`) | signoff-slice-5; trial C2, 533d38c |
+| top size | about 18,000 cells (36,000 in the limits, held to 1.5 times at synthesis) | 46,162 at synthesis, 79,835 routed (open, review P1) | trial D sign-off |
+| SLVT share | at most 28% of cells | slice 2.9% of 20,997 cells; top with its eight slices 2.4% of 247,811 cells, routed (`check_vt`) | signoff-slice-5; trial D |
 | slice starting utilization | 54% | 53.7% | floorplan of pd-slice-2 |
 | plain channels | at most 12 um | 8 um (slice macro channels), 4.32 um (between slices) | floorplans of pd-slice-2 and pd-top-24 |
 | die | at most 146,480 um2 (outline at RTL freeze) | slice 136.08 x 90.18 um, top 561.60 x 260.82 um (146,477 um2) | floorplans of pd-slice-2 and pd-top-24 |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.341% VDD, 0.432% VSS; top 1.38% VDD, 1.35% VSS (both estimates: typical-only macro views) | signoff-slice-5; trial C2 sign-off, 533d38c |
-| withdrawn macro | 0 instances | 0 in every netlist under build/ and in the four hand-off netlists (`make views`, 15 of 15 view checks pass) | trial C2, 533d38c |
-| DRC, LVS | no error beyond a stock block's | slice: pass; top: LVS pass, routing pass (0 violations), 4,647 M4.W.3 markers, all on the slices' SRAMs (a fault of the sign-off command, listed; `check_nested_macros.py` finds 4,647 of 4,647 inside the slices' macros) | signoff-slice-5; trial C2 sign-off, 533d38c |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.341% VDD, 0.432% VSS; top 1.38% VDD, 1.35% VSS (both estimates: typical-only macro views) | signoff-slice-5; trial D sign-off |
+| withdrawn macro | 0 instances | 0 in every netlist under build/ and in the four hand-off netlists (`make views`, 15 of 15 view checks pass) | trial D |
+| DRC, LVS | no error beyond a stock block's | slice: pass; top: LVS pass, routing pass (0 violations), 4,647 M4.W.3 markers, all on the slices' SRAMs (a fault of the sign-off command, listed; `check_nested_macros.py` finds 4,647 of 4,647 inside the slices' macros) | signoff-slice-5; trial D sign-off |
 | coverage | 90% of lines and branches | slice 100% and 100%; top 99.7% of 643 lines and 99.7% of 302 branches, one exclusion (two lines of `gse_sweep.v` not reached) | sign-off runs of both levels, fecfdbc |
 
 Figures that rest on the SRAMs' typical-only views (SRAM timing, macro power, IR) are estimates. `make signoff`
 pins 12 threads (`SIGNOFF_THREADS`); every layout stage above ran at that count.
 
 Closed: the slice (SIGNOFF PASS); the top's routing, LVS, clocks (tree, clock slew, port skew), power grid, IR,
-equivalence, gate-level simulation, bench, coverage and placement checks; the withdrawn-macro, Vt, floorplan,
-copy, scan shift and four-state checks; the hand-off views of trial C2 with all 15 view checks; the routed ECO
-stage, which now routes its change to 0 violations.
+equivalence, gate-level simulation, bench, coverage and placement checks and its output setup and hold at every
+corner; the withdrawn-macro, Vt, floorplan and copy checks on trial D, and the scan shift and four-state checks
+on trial C2 (on D they were still running when this was written); the hand-off views of trial D with all 15 view
+checks; the routed ECO stage, which routes its change to 0 violations.
 
 Open items:
 
-- The top's setup: -52.4 ps at func SS on 198 endpoints in trial C2's sign-off (the return crossbar's lane
-  select into the gather heads, the drain's take into its buffer) and -33.0 ps on 9 gather outputs. The ECO had
-  judged its Vt swaps on placement estimates of the nets that they touched; the committed scripts read the
-  extraction again before every pass and swap once more on the routed change's own extraction (trial D).
-- Electrical: 17 pins over the slew limit at SS in trial C2 (worst 390 ps against 320 ps, on the gather
-  select's broadcast, and `test_mode` at 374.6 ps, whose net case analysis kept from every repair). The second
-  ECO round buffers `test_mode` and repairs slew on the first round's extraction.
-- Flat timing (own script) on trial C2 fails: func SS setup -65.1 ps (407 endpoints, the gather outputs, which
-  it times against the mean over the slices' registers as well) and func FF hold -4.3 ps on 2 endpoints
-  (`sca_data` into `u_scatter.port_data`, and a slice's return register); shift SS passes.
-- DRT-1231 in the ECO route: the same two output FIFO flops (`value[4]` and `value[30]` of lane 2 and 5) stop the
-  router's first iteration in every ECO route, although their nets keep their wires and `pin_access` finds an
-  access point on each pin; each stop costs one more route session of 10 to 30 minutes.
+- The top's setup: -1.2 ps at func SS on one input path (`ld_data[45]` into `u_load.port_data[45]`) in trial D's
+  sign-off, which the flow's extraction read at +0.3 ps. The ECO's last Vt swaps now work to 5 ps.
+- Electrical: 4 pins over the slew limit in trial D, the inputs of its four hand-placed `test_mode` column
+  buffers (up to 1.73 ns), whose feed from the port buffer crosses the die. The committed ECO repairs `test_mode`'s
+  net with its case analysis lifted instead; on trial D's database that fixed the 4 pins with 3 buffers on the
+  flow's timer, not yet routed or signed off.
+- Flat timing (own script) on trial D fails: func SS setup -31.7 ps (78 endpoints, the gather outputs, which it
+  times against the mean over the slices' registers as well) and func FF hold -5.3 ps on 2 endpoints
+  (`sca_data[552]` into `u_scatter.port_data[552]`, and a slice's return register); shift SS passes. The ECO's
+  10 ps of extra core-input hold margin inserted no buffer, and why was not read.
+- DRT-1231 in the ECO route: the same two output FIFO flops (`value[4]` of entry 0 lane 2 and `value[30]` of entry 1
+  lane 5) stop the router's first iteration in every ECO route, although `pin_access` finds an access point on
+  each pin; each stop costs one more route session of 10 to 30 minutes.
 - The global route's estimate on the top: long nets' wire capacitance is 1.185 times the estimate; scaling the
   routing layers' R and C by that in the measurement moves the median slack change to -1.8 ps, but the scale is
   not yet in the flow.
 - drc at the top: 4,647 M4.W.3 markers lie on the SRAMs inside the slices, whose metal the command (1.6d, tried
-  again on trial C2) leaves out at the top, a `tool:` row in `signoff/pending`; `scripts/check_nested_macros.py`
-  stands in and finds all of them inside the slices' macros.
-- The integration notes give trial C2's figures; `doc/north_pins.csv` was generated from pd-top-25, whose north
-  pin order trial C2 keeps (`make north-pins-check` passes on it). On C2's hand-off views, `make
-  interface-slack` reads setup misses at SS on the record (-3.9 ps), scatter (-5.0 ps) and load (-18.1 ps)
-  inputs and the gather outputs (-33.4 ps); these interface paths were not read further in this round.
-- Release 1.0 is not marked, because the top is not signed off and the clean rebuild has not been routed.
+  again on trials C2 and D) leaves out at the top, a `tool:` row in `signoff/pending`;
+  `scripts/check_nested_macros.py` stands in and finds all of them inside the slices' macros.
+- The integration notes give trial C2's figures (pd-top-26's route with the ECO of 533d38c); `doc/north_pins.csv`
+  was generated from pd-top-25, whose north pin order trials C2 and D keep (`make north-pins-check` passes on
+  both). On C2's hand-off views, `make interface-slack` reads setup misses at SS on the record (-3.9 ps),
+  scatter (-5.0 ps) and load (-18.1 ps) inputs and the gather outputs (-33.4 ps); it was not run on trial D.
+- Release 1.0 is not marked, because the top is not signed off and the committed flow has not been built in full.
 
 ## Building and testing
 
