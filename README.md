@@ -55,9 +55,8 @@ pins 12 threads (`SIGNOFF_THREADS`); every layout stage above ran at that count.
 
 Closed: the slice (SIGNOFF PASS); the top's routing, LVS, clocks (tree, clock slew, port skew), power grid, IR,
 equivalence, gate-level simulation, bench, coverage and placement checks and its output setup and hold at every
-corner; the withdrawn-macro, Vt, floorplan and copy checks on trial D, and the scan shift and four-state checks
-on trial C2 (on D they were still running when this was written); the hand-off views of trial D with all 15 view
-checks; the routed ECO stage, which routes its change to 0 violations.
+corner; the withdrawn-macro, Vt, floorplan, copy, scan shift and four-state checks on trial D; the hand-off views
+of trial D with all 15 view checks; the routed ECO stage, which routes its change to 0 violations.
 
 Open items:
 
