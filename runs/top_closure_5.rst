@@ -249,3 +249,7 @@ Not checked
 - The integration notes give C2's figures; they were not updated to D, and ``make interface-slack`` was not run
   on D's views.
 - Round 2's extra core-input hold margin inserted no buffer; whether the minimum delay took effect was not read.
+- ``d7f03a2``'s repair of ``test_mode`` (and ``89ab015``'s 5 ps margin) were not routed or signed off in this
+  round. A second round with them on trial D's first round (trial E) was started at 10:33; its repair inserted 7
+  cells and changed 9 nets, and its route stopped once more on DRT-1231, on a third output FIFO flop (entry 2, lane
+  6, ``value[64]``, pin SI), in its second iteration. It had not ended when this round was closed.
