@@ -160,6 +160,19 @@ every view and passed 15 of 15 view checks, and ``make north-pins-check`` passed
 
 Trial C2's routed top (``make top-final``): the two slice rows, the spine between them and the north strip.
 
+How trial D was run
+-------------------
+
+Trial D was run in its own tree from pd-top-26's ``route.odb``, at 12 threads, command by command as
+``mk/top.mk`` runs the two rounds, but with scripts that changed during the run. Round 1's repair and route
+sessions used ``eco.tcl`` with the Vt passes on re-read parasitics and without the later ``test_mode`` and
+core-input hold changes, and ``eco_route.tcl`` of ``533d38c``, which does not extract; the extraction was made
+by a separate session with the same commands that ``6d8c629``'s ``eco_route.tcl`` runs after saving. Round 1's
+``eco_vt.tcl`` ran five times, as described above, before the version of ``6d8c629`` worked. Round 2, its route
+sessions, its ``eco_vt.tcl`` and the final stage used the scripts of ``6d8c629``; the second flop was added to
+each round's list of instances by hand ahead of a session. ``make signoff`` at ``6d8c629`` would therefore not
+rebuild trial D exactly: its round 1 would also buffer ``test_mode`` and repair the core inputs' hold.
+
 Other measurements
 ------------------
 

@@ -19,14 +19,15 @@ and the runs that cover them are in [doc/design_review.rst](doc/design_review.rs
 
 **`pingo_slice` is signed off; `pingo_gse` is not.** The slice's whole sign-off run ends in `SIGNOFF PASS
 pingo_slice: 28 passed` (signoff-slice-6, the RTL of f0a2a46, layout of signoff-slice-5). The top's best layout is
-trial D: pd-top-26's routed database (layout stages of f0a2a46 at 12 threads) with two ECO rounds of the scripts of
-6d8c629, Vt swaps on extracted parasitics and 120 rerouted nets (runs/Top closure, fifth round). Its sign-off run
-ends in `SIGNOFF OPEN pingo_gse (not signed off): 26 passed; open: drc, slack, electrical`, with no check failed:
-setup misses by 1.2 ps on one input path at SS, four pins of hand-placed `test_mode` buffers exceed the slew
-limit, and drc has only the `tool:` row's markers. Trial D ran the ECO scripts partly by hand (the record says
-which). `make signoff` at this commit builds pd-top-26's layout stages and both ECO rounds of the committed
-scripts, which since repair `test_mode` with its case analysis lifted and swap to a 5 ps margin; that build has
-not been run. A clean build of 15e3731 repeated the slice and the top through global route exactly.
+trial D: pd-top-26's routed database (layout stages of f0a2a46 at 12 threads) with two ECO rounds, Vt swaps on
+extracted parasitics and 120 rerouted nets (runs/Top closure, fifth round). Its sign-off run ends in `SIGNOFF OPEN
+pingo_gse (not signed off): 26 passed; open: drc, slack, electrical`, with no check failed: setup misses by 1.2 ps
+on one input path at SS, four pins of hand-placed `test_mode` buffers exceed the slew limit, and drc has only the
+`tool:` row's markers. Trial D's swaps on its extractions and its second round are the scripts of 6d8c629, and its
+first round's repair ran an earlier version of them, by hand (the record says which). `make signoff` at this
+commit builds pd-top-26's layout stages and both ECO rounds of the committed scripts, which since repair
+`test_mode` with its case analysis lifted and swap to a 5 ps margin; that build has not been run. A clean build of
+15e3731 repeated the slice and the top through global route exactly.
 
 | target | value | measured | run, commit |
 |---|---|---|---|
