@@ -149,11 +149,12 @@ hand-placed ``test_mode`` buffers. Routing, LVS, clocks (port skew 43.9 ps at SS
 (1.38% VDD, 1.35% VSS), power (598.9 mW) and levels pass, and drc has only the ``tool:`` row's 4,647 ``M4.W.3``
 markers, all of them inside the slices' macros (``check_nested_macros.py``).
 
-The own scripts (``make signoff-own``, 4 threads) passed the withdrawn-macro, Vt (SLVT 2.4% of 247,811 cells
-with the slices), both floorplan, scan shift (both levels) and four-state checks, and flat timing failed: func SS setup -31.7 ps on 78 endpoints (the gather outputs, timed against the mean
-over the slices' registers as well) and func FF hold -5.3 ps on 2 endpoints, the same two as on C2. Round 2's
-10 ps of extra core-input hold margin inserted no buffer, and why was not read. ``make views`` on trial D built
-every view and passed 15 of 15 view checks, and ``make north-pins-check`` passed.
+The own scripts (``make signoff-own``, 4 threads) passed the withdrawn-macro, Vt (SLVT 2.4% of 247,811 cells with
+the slices), both floorplan, scan shift (both levels), four-state and case checks, and flat timing failed: func SS setup
+-31.7 ps on 78 endpoints (the gather outputs, timed against the mean over the slices' registers as well) and func FF
+hold -5.3 ps on 2 endpoints, the same two as on C2. Round 2's 10 ps of extra core-input hold margin inserted no
+buffer, and why was not read. ``make views`` on trial D built every view and passed 15 of 15 view checks, and ``make
+north-pins-check`` passed.
 
 .. image:: pictures/pingo_gse_final_26_eco_c2.png
    :width: 100%
