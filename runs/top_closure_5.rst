@@ -250,7 +250,8 @@ Sign-off figures (signoff 1.6d, ``-j 9``), func mode unless named:
 C2's own scripts (``make signoff-own``, 4 threads) passed the withdrawn-macro, Vt (SLVT 2.3% of 247,805 cells with
 the slices), both floorplan, scan shift, four-state and case checks, and failed flat timing as in the table.
 ``make views`` on C2 built every view and passed 15 of 15 view checks, and ``make north-pins-check`` passed.
-``make ci`` in a fresh clone of ``6d8c629`` (3 flow threads) passed 17 of 17 steps.
+``make ci`` in a fresh clone of ``6d8c629`` (3 flow threads) passed 17 of 17 steps, and again in a fresh clone of
+``116640a``, which holds every flow change of this round.
 
 Not checked
 -----------
