@@ -99,6 +99,10 @@ check-cases:
 		FLAT_TOP_SPEF=tests/cases/flat_timing_missing.spef $(FLAT_STA); \
 	expect "setup misses by 116.1 ps at 5 endpoints" env $(FLAT_CASE_ENV) \
 		FLAT_SDC=tests/cases/flat_timing_period_bad.sdc $(FLAT_STA); \
+	expect "port delays of clk count from u_slice_0/stage/CLK, a register inside u_slice_0" env $(FLAT_CASE_ENV) \
+		FLAT_SDC=tests/cases/flat_timing_reference_bad.sdc $(FLAT_STA); \
+	expect "tests/cases/flat_sdc_missing.odb does not exist" env $(FLAT_CASE_ENV) FLAT_SLICE_LIBERTY=tests/cases/flat_sdc_missing.lib \
+		FLAT_TOP_DB=tests/cases/flat_sdc_missing.odb FLAT_RESOLVED_SDC=$(CI_OUT)/flat_sdc_missing.sdc $(FLAT_SDC_OPENROAD); \
 	exit $$failed
 
 # sign-off steps of CI

@@ -134,6 +134,33 @@ if {[llength $warnings]} {
     fail "$sdc_path: [llength $warnings] warnings, the first: [lindex $warnings 0]"
 }
 set_propagated_clock [all_clocks]
+
+# port delay references
+# Port budgets count from the top level's own registers, as at sign-off, where the slices are abstracts. A
+# reference inside a slice counts them from a different clock arrival.
+set references {}
+foreach key [array names ::clock_arrival::chosen] {
+    dict set references {*}[split $key ,] 1
+}
+set channel [open $sdc_path]
+set sdc_text [read $channel]
+close $channel
+set referenced_lines [regexp -all -line -inline {^.*-reference_pin.*$} $sdc_text]
+foreach line $referenced_lines {
+    if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\].*\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+        stop "$sdc_path: a reference pin that this script does not read: $line"
+    }
+    dict set references $clock $pin 1
+}
+dict for {clock pins} $references {
+    foreach pin [dict keys $pins] {
+        foreach instance $slice_instances {
+            if {[string match $instance/* $pin]} {
+                fail "port delays of $clock count from $pin, a register inside $instance, not one of the top level's own"
+            }
+        }
+    }
+}
 elapsed "constraints"
 
 # slice constraints out of the top SDC's reach
@@ -242,8 +269,8 @@ dict for {check values} $results {
 }
 puts $channel ""
 puts $channel "parasitics: $annotation"
-foreach key [lsort [array names ::clock_arrival::chosen]] {
-    puts $channel "port delays of [lindex [split $key ,] 0] count from [lindex [split $key ,] 1]"
+dict for {clock pins} $references {
+    puts $channel "port delays of $clock count from [join [lsort [dict keys $pins]] {, }]"
 }
 close $channel
 

@@ -67,10 +67,15 @@ Open items:
   buffers (up to 1.73 ns), whose feed from the port buffer crosses the die. The committed ECO repairs `test_mode`'s
   net with its case analysis lifted instead; on trial D's database that fixed the 4 pins with 3 buffers on the
   flow's timer, not yet routed or signed off.
-- Flat timing (own script) on trial D fails: func SS setup -31.7 ps (78 endpoints, the gather outputs, which it
-  times against the mean over the slices' registers as well) and func FF hold -5.3 ps on 2 endpoints
-  (`sca_data[552]` into `u_scatter.port_data[552]`, and a slice's return register); shift SS passes. The ECO's
-  10 ps of extra core-input hold margin inserted no buffer, and why was not read.
+- Flat timing (own script) on trial D fails on paths between the top's registers and the slices' registers:
+  func SS setup -9.3 ps on 29 endpoints and func FF hold -0.7 ps on 1 (`u_slice_6/ret_data_reg[51]` into
+  `u_return`); shift SS passes. The worst path, a scatter lane register into `u_slice_7` pin `sc_data[96]`, reads
+  +54.9 ps at sign-off, because the slice's Liberty abstract holds scalar checks written at an ideal input slew
+  and without the on-chip variation inside the slice: its setup on `sc_data[96]` is -99.6 ps at 0 ps of input
+  slew and -48.4 ps at 250 ps, and the top drives that pin at 249 ps. The script's earlier figures (setup
+  -31.7 ps on 78 gather outputs) came from counting port delays from the mean over the slices' registers as well;
+  it now counts them from the register that the sign-off run picks, and reads the sign-off run's netlists and
+  extraction.
 - DRT-1231 in the ECO route: the same two output FIFO flops (`value[4]` of entry 0 lane 2 and `value[30]` of entry 1
   lane 5) stop the router's first iteration in every ECO route, although `pin_access` finds an access point on
   each pin; each stop costs one more route session of 10 to 30 minutes.
