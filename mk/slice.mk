@@ -45,7 +45,8 @@ SLICE_ABSTRACT_CORNERS := ss tt ff
 slice-abstract: $(SLICE)/abstract/pingo_slice.lef $(foreach corner,$(SLICE_ABSTRACT_CORNERS),$(SLICE)/abstract/pingo_slice_$(corner).lib)
 
 $(HASH_DIR)/slice-abstract.sha256: $(SLICE)/final.odb FORCE
-	$(call content_stamp,$(SLICE)/final.odb flow/pingo_slice/abstract.tcl $(SLICE_FLOW) $(SLICE_SDC))
+	$(call content_stamp,$(SLICE)/final.odb flow/pingo_slice/abstract.tcl flow/pingo_slice/abstract_merge.py \
+		$(SLICE_FLOW) $(SLICE_SDC))
 
 # the ss session writes the LEF too
 $(SLICE)/abstract/pingo_slice.lef: $(SLICE)/abstract/pingo_slice_ss.lib

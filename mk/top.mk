@@ -108,6 +108,7 @@ $(HASH_DIR)/top-$(1).sha256: $(TOP)/$(2).odb $(TOP)/eco_mode.txt FORCE
 $(TOP)/$(1).odb: $(HASH_DIR)/top-$(1).sha256
 	@mkdir -p $(TOP_LOGS)
 	rm -f $(TOP)/$(1).odb $(TOP)/$(1)_repaired.odb $(TOP)/$(1).spef $(TOP)/$(1)_access.txt $(TOP_LOGS)/$(1)_route_*.log
+	@if [ -f $(TOP)/$(2)_access.txt ]; then cp $(TOP)/$(2)_access.txt $(TOP)/$(1)_access.txt; fi
 	ECO_ROUND=$(3) $(TOP_OPENROAD) flow/pingo_gse/eco.tcl > $(TOP_LOGS)/$(1).log 2>&1 \
 		|| { tail -30 $(TOP_LOGS)/$(1).log; exit 1; }
 	@if [ -f $(TOP)/$(1)_repaired.odb ]; then \

@@ -111,8 +111,8 @@ top_report ${stage}_design
 
 # The worst setup paths start at gat_ready, which no sizing reaches (see the run records), and repair kept trying
 # them, so each endpoint has a bounded number of passes.
-# Paths into the slices get 50 ps more, as at global route (see flow/pingo_gse/route.tcl).
-set_clock_uncertainty -setup 80 [get_pins u_slice_*/clk]
+# Paths into the slices take the margin of the global route stage (top_slice_setup_uncertainty).
+set_clock_uncertainty -setup $top_slice_setup_uncertainty [get_pins u_slice_*/clk]
 # Vt swaps come first, because they change no wire; the passes after them may size and buffer what is left.
 # Repair times each net that it touches on a placement estimate from then on, and on pd-top-26 one pass of swaps
 # read setup met where the final extraction found -52.4 ps (the crossbar's lane select into the gather heads). A

@@ -91,7 +91,7 @@ proc eco_vt_swap_paths {} {
     return $swapped
 }
 
-set_clock_uncertainty -setup 80 [get_pins u_slice_*/clk]
+set_clock_uncertainty -setup $top_slice_setup_uncertainty [get_pins u_slice_*/clk]
 for {set pass 1} {$pass <= 10} {incr pass} {
     set wns [sta::worst_slack_scene ss max]
     if {$wns * 1e12 >= $vt_margin} {

@@ -5,6 +5,7 @@
 # A measurement, not a check.
 source flow/pingo_gse/top.tcl
 top_load route {ss}
+top_scale_layer_rc
 set ::clock_tree_built 1
 top_read_sdc
 set_propagated_clock [all_clocks]

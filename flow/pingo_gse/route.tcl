@@ -1,5 +1,6 @@
 source flow/pingo_gse/top.tcl
 top_load cts {ss ff}
+top_scale_layer_rc
 set ::clock_tree_built 1
 top_read_sdc
 set_propagated_clock [all_clocks]
@@ -116,13 +117,10 @@ route_legalize
 # Detailed routing starts only with hold repaired and setup close, so the routed ECO makes small changes alone.
 # Setup repair is bounded by passes: on trial E, before the resistance-aware layers, it gained 5 ps in 20 minutes.
 top_report global_route_design
-# The margin covers the route's loss against the global route's estimate: 5% more wire capacitance on the slice's
-# long nets and up to 48 ps of setup at its endpoints (make slice-rc-correlation), and more on the top's longer nets.
-# Paths into the slices get 50 ps more, as clock uncertainty on the slices' clock pins for this repair alone: flat
-# timing of pd-top-25 read u_load.bc_data[116] to u_slice_4's u_gather.load_data[116] at -107.8 ps, where the top's
-# sign-off read the same path to the slice's pin at -55.0 ps on the slice's timing view.
-set_clock_uncertainty -setup 80 [get_pins u_slice_*/clk]
-if {[catch {repair_timing -setup -setup_margin 40 -repair_tns 50 -max_passes 5 -skip_buffer_removal} message]} {
+# The estimate takes the routing layers' scale (top_scale_layer_rc), and the margin covers the spread of the route's
+# loss around it: the worst endpoint lost 65.7 ps in the measurement where the median lost 1.8 ps.
+set_clock_uncertainty -setup $top_slice_setup_uncertainty [get_pins u_slice_*/clk]
+if {[catch {repair_timing -setup -setup_margin 20 -repair_tns 50 -max_passes 5 -skip_buffer_removal} message]} {
     puts "route: setup repair stopped: $message"
 }
 unset_clock_uncertainty -setup [get_pins u_slice_*/clk]

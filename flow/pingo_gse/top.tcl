@@ -15,6 +15,27 @@ proc top_load {stage {corners ss}} {
     source $::kit_rc_script
 }
 
+# The top's long nets extract at 1.185 times the wire capacitance of the global route's estimate (pd-top-26, make
+# top-rc-correlation), against 1.054 on the slice. Scaling the routing layers' resistance and capacitance by that
+# moved the median slack change from estimate to extraction from -45.8 to -1.8 ps in the same measurement. The
+# global route stage and the correlation take the scale; the clock stage keeps the kit's values, against which
+# the tree's taps were balanced.
+proc top_scale_layer_rc {{scale 1.185}} {
+    set channel [open $::kit_rc_script]
+    set text [read $channel]
+    close $channel
+    set scaled 0
+    foreach {line layer resistance capacitance} [regexp -all -inline -line \
+            {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)$} $text] {
+        set_layer_rc -layer $layer -resistance [expr {$resistance * $scale}] \
+            -capacitance [expr {$capacitance * $scale}]
+        incr scaled
+    }
+    if {$scaled != 6} {
+        error "top_scale_layer_rc: $scaled of the routing layers M2 to M7 found in $::kit_rc_script"
+    }
+}
+
 # The flow times the functional mode. Its scan_en tree would not close at the core period, so the chains' hold is
 # repaired in a separate pass under the shift constraints after the clock tree is built.
 # A second read_sdc in a session only adds to the first, so the case analysis of the mode before is taken off. Clocks
@@ -45,6 +66,11 @@ proc top_slice_insertion {} {
     }
     return $insertion
 }
+
+# Paths into the slices are repaired with this setup uncertainty on the slices' clock pins, 10 ps over the SDC's.
+# The slice's timing view holds its checks at the input slew limit and with the derates inside the slice, and the
+# 10 ps cover the rest of the difference to flat timing.
+set top_slice_setup_uncertainty 40
 
 proc top_scan_enable_pins {} {
     return [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "direction == input && name == SE"]

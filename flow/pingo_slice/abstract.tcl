@@ -26,4 +26,18 @@ if {$stage eq "final"} {
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers build/pingo_slice/abstract/pingo_slice.lef
 }
-write_timing_model -library_name pingo_slice_$corner build/pingo_slice/abstract/pingo_slice_$corner.lib
+# models at both ends of the input slew
+# The top's slice clock buffers drive clk at about 23 ps at SS. The data inputs are written at 0 ps for the hold
+# checks and at the top's limit for them for the setup checks; abstract_merge.py joins the two.
+set clock_slew 25
+set input_slew_limit 150
+set data_inputs [all_inputs -no_clocks]
+set_input_transition $clock_slew [get_ports clk]
+set_input_transition 0 $data_inputs
+set model build/pingo_slice/abstract/models/pingo_slice_$corner
+file mkdir [file dirname $model]
+write_timing_model -library_name pingo_slice_$corner ${model}_hold.lib
+set_input_transition $input_slew_limit $data_inputs
+write_timing_model -library_name pingo_slice_$corner ${model}_setup.lib
+exec python3 flow/pingo_slice/abstract_merge.py --setup ${model}_setup.lib --hold ${model}_hold.lib \
+    --slew $input_slew_limit --derate 0.05 --out build/pingo_slice/abstract/pingo_slice_$corner.lib >@ stdout
