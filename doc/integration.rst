@@ -77,7 +77,12 @@ session also reads the slice views of the same corner. The views give the
 ports' setup and hold arcs, the outputs' clock-to-output and the clock
 insertion delay to the port registers at SS (0.63 V, 100 C), TT (0.70 V,
 25 C) and FF (0.77 V, 0 C). The slice's views come from the flow's abstract
-stage and the top's from ``make views``. Arcs through the SRAMs at SS and FF
+stage and the top's from ``make views``. Each slice view is joined from two
+models of its corner, its setup checks from one written at 250 ps of input
+slew and its hold checks from one written at 0 ps, with each check moved by
+the 5% derate on the slice's paths behind it, because ``write_timing_model``
+gives scalar checks at one slew and leaves the derates out. Every data input
+of the slice carries a ``max_transition`` of 250 ps. Arcs through the SRAMs at SS and FF
 rest on their typical views and are estimates (see Estimates).
 
 The kit has one set of extraction rules, so each level has one SPEF, and it

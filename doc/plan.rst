@@ -836,6 +836,25 @@ the fanout of ``gat_ready`` and the register setup is decided by the
 layout's timing report. The APB ports have 4.5 ns of the 10 ns ``pclk``
 period, and in ``shift`` every timed port has half the period.
 
+The top times each slice through its Liberty view, which ``write_timing_model``
+writes with one scalar setup and hold check for each input, at the input slew
+of its session and without the derates. Both would make the view optimistic
+against flat timing: on trial D a pin driven at 249 ps read +54.9 ps in the
+top's sign-off and -9.3 ps flat, and the setup check on that pin is
+-99.6 ps at an ideal slew and -48.4 ps at 250 ps. The view is therefore
+joined from two models of each corner. Its setup checks come from one written
+at 250 ps on every data input, the top's own slew limit, and its hold checks
+from one written at 0 ps, with ``clk`` at 25 ps (the top's slice clock
+buffers drive it at about 23 ps at SS). Each check then moves by 5% of the
+slice's paths behind it, which is bounded by the latest register insertion
+*L* and the check *S* itself, 0.05 (2 *L* + *S*) for setup and
+0.05 (2 *L* - *H*) for hold (up to 36.6 and 22.6 ps at SS, *L* = 261.6 ps).
+Every data input carries a ``max_transition`` of 250 ps, the slew that the
+view was written at. The setup checks are pessimistic for a pin that the top
+drives faster, by about 20 ps at 100 ps of slew. A limit of 150 ps made the
+top's placement insert 4,219 buffers at the slice pins and add 30% of wire,
+and the global route then overflowed (pd-top-27).
+
 Control flops (valid bits, states, counters, pointers, handshake levels and
 configuration) have a synchronous reset, because no ASAP7 scan flop has an
 asynchronous one. Only the reset synchronizers' own flops are

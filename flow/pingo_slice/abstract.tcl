@@ -28,9 +28,10 @@ if {$corner eq "ss"} {
 }
 # models at both ends of the input slew
 # The top's slice clock buffers drive clk at about 23 ps at SS. The data inputs are written at 0 ps for the hold
-# checks and at the top's limit for them for the setup checks; abstract_merge.py joins the two.
+# checks and at the top's slew limit (top_read_sdc) for the setup checks; abstract_merge.py joins the two. A limit
+# of 150 ps at the slice pins made the top's placement insert 4,219 buffers and add 30% of wire (pd-top-27).
 set clock_slew 25
-set input_slew_limit 150
+set input_slew_limit 250
 set data_inputs [all_inputs -no_clocks]
 set_input_transition $clock_slew [get_ports clk]
 set_input_transition 0 $data_inputs
