@@ -848,7 +848,7 @@ from one written at 0 ps, with ``clk`` at 25 ps (the top's slice clock
 buffers drive it at about 23 ps at SS). Each check then moves by 5% of the
 slice's paths behind it, which is bounded by the latest register insertion
 *L* and the check *S* itself, 0.05 (2 *L* + *S*) for setup and
-0.05 (2 *L* - *H*) for hold (up to 36.6 and 22.6 ps at SS, *L* = 261.6 ps).
+0.05 (2 *L* - *H*) for hold (up to 37.2 and 22.6 ps at SS, *L* = 261.6 ps).
 Every data input carries a ``max_transition`` of 250 ps, the slew that the
 view was written at. The setup checks are pessimistic for a pin that the top
 drives faster, by about 20 ps at 100 ps of slew. A limit of 150 ps made the

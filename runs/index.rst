@@ -26,3 +26,4 @@ Records
 - `Top closure, third round: a drain buffer, drn_ready at the drain, scan enable slew <top_closure_3.rst>`_
 - `Top closure, fourth round: a shifting drain buffer, margins for the route and for flat timing <top_closure_4.rst>`_
 - `Top closure, fifth round: a routed ECO that Vt-swaps on extracted parasitics <top_closure_5.rst>`_
+- `Top closure, sixth round: flat timing against the sign-off references, a slice view at the top's slew limit <top_closure_6.rst>`_

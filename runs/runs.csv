@@ -123,3 +123,8 @@ pd-top-26-eco-d,6d8c629,pingo_gse,"ECO round 1 Vt swaps on its extraction (169 c
 pd-top-r,15e3731,both,"make signoff from an empty build (clean clone): slice and top through global route identical to signoff-slice-5 and pd-top-26; stopped in its detailed route",-5.0,-5.0,0.0,0,-,79810 cells,top_closure_5
 pd-top-26-eco-d,6d8c629,pingo_gse,"ECO round 2 (test_mode buffers by hand, 1 slew buffer) routed, Vt swaps on its extraction, final stage",+0.3,0.0,+3.5,-,0,79835 cells,top_closure_5
 pd-top-26-eco-d,6d8c629,pingo_gse,"whole sign-off run: SIGNOFF OPEN (26 passed; open: drc, slack, electrical)",-1.2,-1.2,+3.5,-,4647 (M4.W.3 on nested SRAMs),cell area 11801,top_closure_5
+pd-top-26-eco-d,1bfb1a8,both,"flat timing with the sign-off references and extraction (func SS setup, func FF hold)",-9.3,-91.6,-0.7,-,-,-,top_closure_6
+pd-top-27,37a3be3,pingo_gse,placement (slice view at 150 ps),-13.7,-104.1,-2.4,-,-,69622 cells,top_closure_6
+pd-top-27,37a3be3,pingo_gse,clock tree,-27.2,-422.9,0.0,-,-,80957 cells,top_closure_6
+pd-top-27,37a3be3,pingo_gse,"global route: overflow 3865, stopped before repair",-391.1,-526694.5,-65.7,3865,-,80957 cells,top_closure_6
+pd-top-28,502eca7,pingo_gse,placement (slice view at 250 ps),0.0,0,0.0,-,-,63151 cells,top_closure_6

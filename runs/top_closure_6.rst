@@ -1,0 +1,104 @@
+Top closure, sixth round: flat timing against the sign-off references, a slice view at the top's slew limit
+=============================================================================================================
+
+Trial D (runs/Top closure, fifth round) signed off OPEN with one setup endpoint at -1.2 ps, and flat timing
+failed by -31.7 ps at func SS and -5.3 ps of hold at FF. This round read why flat timing and sign-off disagree,
+corrected the flat script where it timed a different constraint, corrected the slice's timing view where the
+view was optimistic, and started the release candidate build on the corrected flow. Slack is in ps at SS with 5%
+OCV and 30 ps setup uncertainty unless a corner is named.
+
+Port delays in flat timing
+--------------------------
+
+Every port budget counts from the mean clock arrival of the registers, which ``at_mean_arrival`` of the sign-off
+installation resolves to the register nearest that mean. In the top's sign-off the slices are Liberty cells and
+only the top's own registers count. In the flat netlist the same procedure counted the slices' registers as well,
+which arrive earlier, and picked ``u_slice_2/u_beat_buffer.data_first[240]/CLK`` at 704.9 ps (early) against the
+sign-off's ``u_output_fifo.g_entry[0].g_lane[2].value[32]/CLK`` at 738.7 ps. The worst gather output of trial D
+read::
+
+    sign-off:  gat_index[41]   data required 1258.7   arrival 1256.6   slack   2.2 (MET)
+    flat:      gat_index[41]   data required 1224.9   arrival 1256.6   slack -31.7 (VIOLATED)
+
+The 78 gather outputs that failed flat timing failed on that difference alone. ``scripts/flat_sdc.tcl`` (commit
+``1bfb1a8``) now writes each mode's constraints for each corner on the routed top with the slices' abstracts, as
+sign-off reads them, and ``flat_timing.tcl`` times the flat netlist with that file and fails on a reference inside
+a slice (``tests/cases/flat_timing_reference_bad.sdc``). Both read the sign-off run's netlists and its extraction
+of each corner, where they had read the flow's single extraction.
+
+The slice's timing view against flat timing
+-------------------------------------------
+
+With the references corrected, trial D's flat timing fails on 29 paths between a top register and a slice
+register at func SS, worst -9.3 ps, and on one slice-to-top hold path at FF (-0.7 ps,
+``u_slice_6/ret_data_reg[51]`` into ``u_return.g_input[6].value[51]``). The worst setup path, from scatter lane 1
+into ``u_slice_7``'s ``sc_data[96]``, reads +54.9 ps in the top's sign-off. Flat timing shows where the 64 ps go:
+the top drives the pin at 249 ps, which slows the slice's first hold buffer (``hold6333``, ``BUFx2_ASAP7_75t_R``)
+to 129.4 ps with its wire, and the slice's capture clock takes the early derate over 209.4 ps inside the slice.
+The view has neither. ``write_timing_model`` writes one scalar check for each input, at the input slew of its
+session (0 ps, since the SDC has no driving cell), and leaves the derates out::
+
+    sc_data[96] setup, SS view:  input slew 0 ps  -99.6 ps    250 ps  -48.4 ps    0 ps without derates  -99.6 ps
+
+On trial D's routed top, 1,472 of the 8,912 slice input pins were over 150 ps (mean 113.8 ps, worst 292.9 ps).
+The flow's 50 ps of extra setup uncertainty on the slices' clock pins, at global route and in the ECO, had stood
+for this error since pd-top-25 (-107.8 ps flat against -55.0 ps in sign-off); it covered most pins and missed the
+slowest.
+
+``37a3be3`` writes each corner's view from two models. The setup checks come from one written with every data
+input at a slew limit and the hold checks from one at 0 ps, both with ``clk`` at 25 ps, the slew of the top's
+slice clock buffers. ``flow/pingo_slice/abstract_merge.py`` joins them and moves each check by the derate on the
+slice's paths behind it, 0.05 (2 *L* + *S*) for a setup check *S* and 0.05 (2 *L* - *H*) for a hold check *H*,
+with *L* the slice's latest register insertion in the view. Each data input gets the slew limit as its
+``max_transition``, which the top's repair and sign-off then hold it to::
+
+    abstract_merge: 1112 inputs, max_transition 150 ps, insertion 261.6 ps, margins up to 36.6 ps setup and 22.6 ps hold
+    abstract_merge: 1112 inputs, max_transition 150 ps, insertion 190.3 ps, margins up to 26.4 ps setup and 15.8 ps hold
+    abstract_merge: 1112 inputs, max_transition 150 ps, insertion 151.2 ps, margins up to 20.7 ps setup and 12.1 ps hold
+
+The three lines are SS, TT and FF. Timed with the new SS view and no repair, trial D's routed top reads -6.5 ps on
+58 endpoints and hold +20.0 ps, and ``sc_data[96]``'s path +1.8 ps at its 249 ps (the view assumes 150 ps). The
+extra setup uncertainty on the slices' clock pins drops from 50 to 10 ps.
+
+The first limit, 150 ps, did not route. Run pd-top-27 (``make signoff`` at ``37a3be3``, below) found 2,674 slew
+violations in the last design repair of its placement, against 93 on pd-top-26, and inserted 4,219 buffers, which
+took the placement from 1.71 to 2.22 m of half-perimeter wire. Its global route overflowed on 3,865 edges and the
+stage stopped before detailed routing, as it is written to above 1,000::
+
+    M2   57.95%   1223        M4   63.03%   653        M6   56.54%   1965        total 3865
+    route: 3865 overflow after global route, so detailed routing is not started
+
+``502eca7`` sets the limit to 250 ps, the slew to which the top's repair already works (``top_read_sdc``), so the
+view asks for no repair of its own, and its setup checks are pessimistic for pins that the top drives faster
+instead, by about 20 ps at 100 ps::
+
+    abstract_merge: 1112 inputs, max_transition 250 ps, insertion 261.6 ps, margins up to 37.2 ps setup and 22.6 ps hold
+
+With it the placement of pd-top-28 has 63,151 cells and setup met, as pd-top-26's (63,181).
+
+The global route's estimate
+---------------------------
+
+The same commit scales the M2 to M7 layer resistance and capacitance by 1.185 in the global route stage and in
+``make top-rc-correlation``, as measured on pd-top-26 (median estimate-to-extraction slack change -1.8 ps against
+-45.8 ps), and lowers that stage's setup margin from 40 to 20 ps, which now covers the spread around the median
+(worst -65.7 ps in the measurement) rather than the median itself. The clock stage keeps the kit's values, against
+which its taps are balanced. The second ECO round starts with the first round's list of instances without an
+access point. The scale alone does not cost routing: the first global route of pd-top-26's clock tree database
+with it (3 threads, beside pd-top-28) ended with no overflow and 2.089 m of wire, against 2.109 m without it.
+
+The release candidate build
+---------------------------
+
+Runs pd-top-27 and pd-top-28 are ``make signoff`` at 12 threads in a clean clone of ``37a3be3`` and of
+``502eca7``, whose ``build/`` held the slice stages of the clean build of ``15e3731`` (pd-top-r), which have the
+same inputs by content. The slice's abstract and every top stage were built anew.
+
+Not checked
+-----------
+
+- The margins that ``abstract_merge.py`` adds bound each check from the latest register's insertion, not from the
+  path that sets the check, so they are larger than the derate on most pins; by how much was not measured.
+- Whether 150 ps is the best slew limit for the slice pins was not tried against other values.
+- The output arcs of the slice view are derated at the top like any cell's, which matched flat timing to 7 ps on
+  the one path read (``u_slice_0/u_accumulate.clearing`` into a scatter clock gate); no other was read.
