@@ -141,11 +141,6 @@ top_report ${stage}_setup
 # The flow's timer read hold at FF within 0.1 ps of the sign-off run on pd-top-25 (-13.7 against -13.8 ps), once
 # the routed parasitics are read for each corner. At a 15 ps margin, repair inserted 1,067 hold buffers there for 24
 # failing endpoints, and the reroute of 2,909 nets did not converge within a session, so the margin is 3 ps.
-# The core inputs get 10 ps more, as an earlier minimum delay for this repair alone: flat timing read sca_data into
-# u_scatter.port_data 8 ps worse at FF than sign-off on pd-top-26's first ECO layout (-4.3 against +3.7 ps), since
-# its port delays count from the mean over the slices' registers too.
-set_input_delay {*}[at_mean_arrival clk] -min -10 [get_ports {rec_data[*] rec_valid gat_ready sca_data[*] \
-    sca_index[*] sca_valid ld_data[*] ld_index[*] ld_valid drn_ready}]
 if {[catch {repair_timing -hold -hold_margin 3 -max_buffer_percent 15} message]} {
     puts "$stage: functional hold repair stopped: $message"
 }

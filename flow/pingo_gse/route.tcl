@@ -133,15 +133,15 @@ top_report global_route_setup
 # legalizer's first move stopped pd-top-21 with a segmentation fault in the router's callback.
 global_route -start_incremental
 estimate_parasitics -placement
-# The core inputs get 35 ps more hold margin than the rest, as an earlier minimum delay for this repair alone. The
+# The core inputs get 15 ps more hold margin than the rest, as an earlier minimum delay for this repair alone. The
 # routed clock reaches the port registers later against the mean register arrival than the estimate does: on
 # pd-top-25, sca_data into u_scatter.port_data met hold at FF to -1.8 ps at global route and missed by 13.8 ps in
 # sign-off, where the input's minimum delay of 0 counts from a register at the mean arrival and the port register
-# was clocked 65 ps after it. Flat timing counts the same delay from the mean over the slices' registers as well,
-# which are clocked earlier, and missed the same path by 33.8 ps: the margin covers both.
+# was clocked 65 ps after it. The margin was 35 ps while flat timing counted port delays from the slices' registers
+# too (see scripts/flat_sdc.tcl).
 set route_core_inputs [get_ports {rec_data[*] rec_valid gat_ready sca_data[*] sca_index[*] sca_valid ld_data[*] \
     ld_index[*] ld_valid drn_ready}]
-set_input_delay {*}[at_mean_arrival clk] -min -35 $route_core_inputs
+set_input_delay {*}[at_mean_arrival clk] -min -15 $route_core_inputs
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10} message]} {
     puts "route: hold repair stopped: $message"
 }

@@ -75,13 +75,13 @@ Open items:
   slew and -48.4 ps at 250 ps, and the top drives that pin at 249 ps. The script's earlier figures (setup
   -31.7 ps on 78 gather outputs) came from counting port delays from the mean over the slices' registers as well;
   it now counts them from the register that the sign-off run picks, and reads the sign-off run's netlists and
-  extraction.
+  extraction. The slice view now takes its setup checks at the top's 250 ps slew limit and its hold checks at
+  0 ps, each with the derates inside the slice (502eca7); the build of the top on it (pd-top-28) is the release
+  candidate, see below.
 - DRT-1231 in the ECO route: the same two output FIFO flops (`value[4]` of entry 0 lane 2 and `value[30]` of entry 1
   lane 5) stop the router's first iteration in every ECO route, although `pin_access` finds an access point on
-  each pin; each stop costs one more route session of 10 to 30 minutes.
-- The global route's estimate on the top: long nets' wire capacitance is 1.185 times the estimate; scaling the
-  routing layers' R and C by that in the measurement moves the median slack change to -1.8 ps, but the scale is
-  not yet in the flow.
+  each pin; each stop costs one more route session of 10 to 30 minutes. The second round now starts with the
+  first round's list of such instances.
 - drc at the top: 4,647 M4.W.3 markers lie on the SRAMs inside the slices, whose metal the command (1.6d, tried
   again on trials C2 and D) leaves out at the top, a `tool:` row in `signoff/pending`;
   `scripts/check_nested_macros.py` stands in and finds all of them inside the slices' macros.
@@ -110,7 +110,7 @@ Debian's `rumur`.
 | `make interface-slack` | the worst slack of each interface at SS and FF, from the hand-off views in plain OpenSTA (for the integration notes) |
 | `make slice-rc-correlation`, `make top-rc-correlation` | the global route's parasitics estimate against the extraction on the routed slice or top (a measurement for the run records) |
 | `make power-sources` | the IR source points of both levels, from their floorplans, into `signoff/*.power.toml` |
-| `make flat-timing` | flat timing of both routed netlists in OpenSTA, each slice copy's SPEF by `read_spef -path`, SS and FF in both modes |
+| `make flat-timing` | after the sign-off runs: flat timing of both levels' sign-off netlists in OpenSTA, each slice copy's SPEF by `read_spef -path`, SS and FF in both modes, with the port delays counted from the sign-off run's references |
 | `make scan-shift` | a shift through every scan chain of the routed netlists in Icarus |
 | `make four-state` | the RTL from an all-X start in Icarus: no control output unknown after both resets |
 | `make bench` | every testbench run on the RTL |
