@@ -1,6 +1,15 @@
 source flow/pingo_gse/top.tcl
 top_load cts {ss ff}
 top_scale_layer_rc
+# The signal wire of the placement estimate, on which this stage repairs hold, takes the same scale. Unscaled,
+# pd-top-28's hold repair put four hold buffers on sca_data[321] that the scaled global route estimate then read
+# at -58.2 ps of setup.
+if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} [exec cat $kit_rc_script] \
+        -> route_wire_resistance route_wire_capacitance]} {
+    error "route: no signal wire RC in $kit_rc_script"
+}
+set_wire_rc -signal -resistance [expr {$route_wire_resistance * 1.185}] \
+    -capacitance [expr {$route_wire_capacitance * 1.185}]
 set ::clock_tree_built 1
 top_read_sdc
 set_propagated_clock [all_clocks]

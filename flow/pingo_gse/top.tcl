@@ -19,17 +19,11 @@ proc top_load {stage {corners ss}} {
 # top-rc-correlation), against 1.054 on the slice. Scaling the routing layers' resistance and capacitance by that
 # moved the median slack change from estimate to extraction from -45.8 to -1.8 ps in the same measurement. The
 # global route stage and the correlation take the scale; the clock stage keeps the kit's values, against which
-# the tree's taps were balanced. The signal wire of the placement estimate, on which the stage repairs hold, takes
-# it too: unscaled, pd-top-28's hold repair put four hold buffers on sca_data[321] that the scaled global route
-# estimate then read at -58.2 ps of setup.
+# the tree's taps were balanced.
 proc top_scale_layer_rc {{scale 1.185}} {
     set channel [open $::kit_rc_script]
     set text [read $channel]
     close $channel
-    if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} $text -> resistance capacitance]} {
-        error "top_scale_layer_rc: no signal wire RC in $::kit_rc_script"
-    }
-    set_wire_rc -signal -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
     set scaled 0
     foreach {line layer resistance capacitance} [regexp -all -inline -line \
             {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)$} $text] {
