@@ -128,3 +128,6 @@ pd-top-27,37a3be3,pingo_gse,placement (slice view at 150 ps),-13.7,-104.1,-2.4,-
 pd-top-27,37a3be3,pingo_gse,clock tree,-27.2,-422.9,0.0,-,-,80957 cells,top_closure_6
 pd-top-27,37a3be3,pingo_gse,"global route: overflow 3865, stopped before repair",-391.1,-526694.5,-65.7,3865,-,80957 cells,top_closure_6
 pd-top-28,502eca7,pingo_gse,placement (slice view at 250 ps),0.0,0,0.0,-,-,63151 cells,top_closure_6
+pd-top-28,502eca7,pingo_gse,clock tree,0.0,0,0.0,-,-,75705 cells,top_closure_6
+pd-top-28,502eca7,pingo_gse,"global route (before repair, layer RC scaled)",-72.7,-16725.9,-0.8,0,-,75705 cells,top_closure_6
+pd-top-28,502eca7,pingo_gse,"global route (after repair; hold buffers on core inputs; detailed route stopped at its start)",-58.2,-311.9,-0.7,0,-,80091 cells,top_closure_6

@@ -90,9 +90,54 @@ with it (3 threads, beside pd-top-28) ended with no overflow and 2.089 m of wire
 The release candidate build
 ---------------------------
 
-Runs pd-top-27 and pd-top-28 are ``make signoff`` at 12 threads in a clean clone of ``37a3be3`` and of
-``502eca7``, whose ``build/`` held the slice stages of the clean build of ``15e3731`` (pd-top-r), which have the
-same inputs by content. The slice's abstract and every top stage were built anew.
+Runs pd-top-27, pd-top-28 and pd-top-29 are ``make signoff`` at 12 threads in a clean clone of ``37a3be3``,
+``502eca7`` and ``c2e9504``, whose ``build/`` held the slice stages of the clean build of ``15e3731`` (pd-top-r),
+which have the same inputs by content. pd-top-27 built the slice's abstract and every top stage anew and stopped at
+its global route (above). pd-top-28 built them again on the 250 ps view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - setup SS
+     - hold
+     - note
+   * - placement
+     - 63,151
+     - met
+     - met
+     - pd-top-26: 63,181, met
+   * - clock tree
+     - 75,705
+     - met
+     - met
+     - mean register arrival 651.6 ps, north port registers 686.6 to 708.4 ps, clock pin slew 57.8 ps
+   * - global route, before repair
+     - 75,705
+     - -72.7 ps, tns -16,725.9
+     - FF -0.8 ps
+     - overflow 0; on the scaled estimate (pd-top-26 read -12.8 ps unscaled); the scheduler's slot valid and the
+       drain's spare valid
+   * - global route, after repair
+     - 80,091
+     - -58.2 ps, tns -311.9
+     - FF -0.7 ps
+     - ``sca_data[321]`` into ``u_scatter.port_data[321]`` through four hold buffers, then ``ld_data`` paths to
+       -21.7 ps and ``gat_ready`` at -17.1 ps
+
+The stage repairs setup on the scaled global route estimate and hold on the placement estimate, whose signal wire
+was not scaled, so the hold repair saw less wire delay than the global route then read. It put 250 ps of hold
+buffers on ``sca_data[321]``::
+
+    input external delay 450.0 1181.5;  hold62444 61.5, hold56539 82.1, hold62445 65.9, input559 42.9, hold62446 43.2
+    data arrival 1641.6, data required 1583.4, slack -58.2 (VIOLATED)
+
+The detailed route was stopped at its start. ``35b1128`` and ``c2e9504`` scale the placement estimate's signal wire
+in the global route stage as well, lower the core inputs' extra hold margin there from 35 to 15 ps (the part that
+covered flat timing's references is gone) and drop the ECO's extra 10 ps, which covered flat timing's references
+alone. pd-top-29 takes pd-top-28's placement and clock tree, whose inputs are unchanged, and repeats the global
+route stage.
 
 Not checked
 -----------
