@@ -131,3 +131,4 @@ pd-top-28,502eca7,pingo_gse,placement (slice view at 250 ps),0.0,0,0.0,-,-,63151
 pd-top-28,502eca7,pingo_gse,clock tree,0.0,0,0.0,-,-,75705 cells,top_closure_6
 pd-top-28,502eca7,pingo_gse,"global route (before repair, layer RC scaled)",-72.7,-16725.9,-0.8,0,-,75705 cells,top_closure_6
 pd-top-28,502eca7,pingo_gse,"global route (after repair; hold buffers on core inputs; detailed route stopped at its start)",-58.2,-311.9,-0.7,0,-,80091 cells,top_closure_6
+pd-top-29,c2e9504,pingo_gse,"global route (after repair; hold on the scaled placement estimate, 1,093 hold buffers)",+17.0,0,-0.7,0,-,77294 cells,top_closure_6

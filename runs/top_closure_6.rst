@@ -137,7 +137,19 @@ The detailed route was stopped at its start. ``35b1128`` and ``c2e9504`` scale t
 in the global route stage as well, lower the core inputs' extra hold margin there from 35 to 15 ps (the part that
 covered flat timing's references is gone) and drop the ECO's extra 10 ps, which covered flat timing's references
 alone. pd-top-29 takes pd-top-28's placement and clock tree, whose inputs are unchanged, and repeats the global
-route stage.
+route stage. Its hold repair found 922 endpoints and inserted 1,093 hold buffers, and the stage ended with setup
+met (+17.0 ps at SS on the scaled estimate), hold met at SS, one endpoint at -0.7 ps at FF (a slice's return
+register into ``u_return``), no overflow and 77,294 cells (pd-top-28: 80,091; pd-top-26: 79,810 at -5.0 ps)::
+
+    global_route: 77294 cells
+    global_route: ss setup wns 0.0 tns 0.0 ps
+    global_route: ff hold wns -0.7 tns -0.7 ps
+    global_route: clk mean register arrival 688.7 ps at SS
+    global_route: north port registers clocked from 712.5 to 747.9 ps at SS
+    global_route: worst clock pin slew 64.1 ps at SS (u_output_fifo.g_entry[1].g_lane[2].value[73]/CLK)
+    route: setup slack 17.0 ps at SS after global route
+
+Its detailed route started at 15:29.
 
 Not checked
 -----------

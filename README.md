@@ -23,11 +23,13 @@ trial D: pd-top-26's routed database (layout stages of f0a2a46 at 12 threads) wi
 extracted parasitics and 120 rerouted nets (runs/Top closure, fifth round). Its sign-off run ends in `SIGNOFF OPEN
 pingo_gse (not signed off): 26 passed; open: drc, slack, electrical`, with no check failed: setup misses by 1.2 ps
 on one input path at SS, four pins of hand-placed `test_mode` buffers exceed the slew limit, and drc has only the
-`tool:` row's markers. Trial D's swaps on its extractions and its second round are the scripts of 6d8c629, and its
-first round's repair ran an earlier version of them, by hand (the record says which). `make signoff` at this
-commit builds pd-top-26's layout stages and both ECO rounds of the committed scripts, which since repair
-`test_mode` with its case analysis lifted and swap to a 5 ps margin; that build has not been run. A clean build of
-15e3731 repeated the slice and the top through global route exactly.
+`tool:` row's markers. Flat timing of trial D, now counted from the sign-off run's references, fails by 9.3 ps on
+paths into the slices, which the slice's timing view read as met.
+
+Since then the slice's timing view holds its checks at the top's slew limit and with the derates inside the slice,
+and the top's global route stage times on wire estimates scaled to the route (runs/Top closure, sixth round).
+`make signoff` at c2e9504 in a clean clone (pd-top-29, 12 threads) is the release candidate; it had not finished
+when these figures were written, and the table below gives trial D's figures until it does.
 
 | target | value | measured | run, commit |
 |---|---|---|---|
@@ -89,7 +91,8 @@ Open items:
   was generated from pd-top-25, whose north pin order trials C2 and D keep (`make north-pins-check` passes on
   both). On C2's hand-off views, `make interface-slack` reads setup misses at SS on the record (-3.9 ps),
   scatter (-5.0 ps) and load (-18.1 ps) inputs and the gather outputs (-33.4 ps); it was not run on trial D.
-- Release 1.0 is not marked, because the top is not signed off and the committed flow has not been built in full.
+- Release 1.0 is not marked, because the top is not signed off; the release candidate build at c2e9504 (pd-top-29)
+  had not finished.
 
 ## Building and testing
 
