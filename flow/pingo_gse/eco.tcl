@@ -141,6 +141,11 @@ top_report ${stage}_setup
 # The flow's timer read hold at FF within 0.1 ps of the sign-off run on pd-top-25 (-13.7 against -13.8 ps), once
 # the routed parasitics are read for each corner. At a 15 ps margin, repair inserted 1,067 hold buffers there for 24
 # failing endpoints, and the reroute of 2,909 nets did not converge within a session, so the margin is 3 ps.
+# The slices' clock-to-output takes an early derate of 0.90 for this repair alone. Their FF view is written with the
+# clock pin at 25 ps of slew, where the top drives it at about 12 ps at FF, and trial D's flat timing read
+# u_slice_6's ret_data[51] into u_return 9.4 ps earlier than that view did (-0.7 against +8.7 ps of hold). The
+# extra 5% of the view's 200 ps arcs put 4 endpoints of trial D under the margin.
+set_timing_derate -early -cell_delay 0.90 [get_cells u_slice_*]
 if {[catch {repair_timing -hold -hold_margin 3 -max_buffer_percent 15} message]} {
     puts "$stage: functional hold repair stopped: $message"
 }
@@ -154,6 +159,7 @@ if {[catch {repair_design} message]} {
 if {[catch {repair_timing -hold -hold_margin 3 -max_buffer_percent 15} message]} {
     puts "$stage: shift hold repair stopped: $message"
 }
+set_timing_derate -early -cell_delay 0.95 [get_cells u_slice_*]
 top_read_sdc
 set_propagated_clock [all_clocks]
 top_report ${stage}_repaired
