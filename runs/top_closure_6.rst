@@ -151,11 +151,26 @@ register into ``u_return``), no overflow and 77,294 cells (pd-top-28: 80,091; pd
 
 Its detailed route started at 15:29.
 
+Hold out of the slices
+----------------------
+
+The new FF view was read on trial D's routed top in the same way as the SS view. It meets hold (+4.0 ps worst),
+but it reads the one slice-to-top path that fails flat timing at +8.7 ps, against +3.5 ps on the old view and
+-0.7 ps flat. Flat timing puts ``u_slice_6/ret_data[51]`` 199 ps after the slice's clock pin at FF, and the view
+205.0 ps: the view is written with the clock pin at 25 ps of slew, the SS figure, and the top drives it at about
+12 ps at FF, so the slice's registers are clocked later in the view than on the top. ``a3e5e6f`` gives the
+slices' clock-to-output an early derate of 0.90 during the ECO's hold repair; on trial D that puts 4 endpoints
+under the 3 ps hold margin. The checkout of pd-top-29 moved from ``c2e9504`` to ``a3e5e6f`` during its detailed
+route; the two differ in ``eco.tcl`` alone, which no stage before the ECO reads.
+
 Not checked
 -----------
 
 - The margins that ``abstract_merge.py`` adds bound each check from the latest register's insertion, not from the
   path that sets the check, so they are larger than the derate on most pins; by how much was not measured.
 - Whether 150 ps is the best slew limit for the slice pins was not tried against other values.
-- The output arcs of the slice view are derated at the top like any cell's, which matched flat timing to 7 ps on
-  the one path read (``u_slice_0/u_accumulate.clearing`` into a scatter clock gate); no other was read.
+- The output arcs of the slice view are derated at the top like any cell's, which matched flat timing to 7 ps of
+  setup on the one path read (``u_slice_0/u_accumulate.clearing`` into a scatter clock gate); no other was read.
+- The slice views are written with the clock pin at 25 ps at every corner, the SS slew; the FF view should take
+  the FF slew (about 12 ps), which makes its clock-to-output earlier. The ECO's 0.90 derate stands in for that
+  until the views are written again, which rebuilds the top.
