@@ -397,7 +397,10 @@ timing in both modes at SS, TT and FF with 5% OCV, port budgets and skew,
 slew, capacitance and fanout, placement, routing, the power grid and static
 IR drop, and DRC and LVS. Flat timing across both levels, the scan shift
 simulation, the four-state simulation and the floorplan, Vt, withdrawn-macro
-and copy checks are the project's own scripts. One item is open against the
+and copy checks are the project's own scripts. Flat timing reads the sign-off
+run's netlists and extraction and counts the port delays from the same
+registers as the sign-off run, so it differs from the sign-off run only where
+the slice's timing view differs from the slice's own netlist. One item is open against the
 command itself: at the top it gives the SRAMs inside a hardened slice no
 metal, so their power pin enclosures stand alone and break M4.W.3 (4,647
 markers on trial C2); ``scripts/check_nested_macros.py`` stands in and
