@@ -163,12 +163,18 @@ slices' clock-to-output an early derate of 0.90 during the ECO's hold repair; on
 under the 3 ps hold margin. The checkout of pd-top-29 moved from ``c2e9504`` to ``a3e5e6f`` during its detailed
 route; the two differ in ``eco.tcl`` alone, which no stage before the ECO reads.
 
+``make ci`` in fresh clones of ``1586b8f`` and ``a3e5e6f`` (3 flow threads), the latter holding every flow change
+of this round, passed 17 of 17 steps each, with the flat timing cases of ``1bfb1a8``.
+
 Not checked
 -----------
 
 - The margins that ``abstract_merge.py`` adds bound each check from the latest register's insertion, not from the
   path that sets the check, so they are larger than the derate on most pins; by how much was not measured.
-- Whether 150 ps is the best slew limit for the slice pins was not tried against other values.
+- Slew limits between 150 and 250 ps for the slice pins were not tried.
+- Why the two output FIFO flops have no access point in every ECO route is still not known. On trial D their nets
+  are the same and keep their wires from the route to the repaired database, and neither flop is moved or swapped,
+  so the stop lies in the router's pin access of the ECO session, which computed access for 4,957 pins only.
 - The output arcs of the slice view are derated at the top like any cell's, which matched flat timing to 7 ps of
   setup on the one path read (``u_slice_0/u_accumulate.clearing`` into a scatter clock gate); no other was read.
 - The slice views are written with the clock pin at 25 ps at every corner, the SS slew; the FF view should take
