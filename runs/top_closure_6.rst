@@ -151,6 +151,20 @@ register into ``u_return``), no overflow and 77,294 cells (pd-top-28: 80,091; pd
 
 Its detailed route started at 15:29.
 
+Its detailed route followed pd-top-26's closely and then stalled on a small cluster on M2 to M4::
+
+    iteration        0       1       2      3      4   ...   13   14   15   16
+    pd-top-29    50645   16420   13625    991    436         44   44   44   44
+    pd-top-26    54420   18280   15662   1189    308    ...   (0 at the end)
+
+    Viol/Layer   M2  V2  M3  V3  M4  V4:  Short 9 2 3 0 2 0, eolKeepOut 3 0 0 0 9 0, Metal Spacing 0 0 6 0 4 0
+
+It was in its 17th of 20 iterations when this round was closed (17:40). The ECO stage takes the wires of the
+routed violations' nets off and routes them again, so the make goes on to it from there. The placement of
+pd-top-28, which pd-top-29 keeps:
+
+.. image:: pictures/pingo_gse_place_28.png
+
 Hold out of the slices
 ----------------------
 

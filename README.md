@@ -28,8 +28,11 @@ paths into the slices, which the slice's timing view read as met.
 
 Since then the slice's timing view holds its checks at the top's slew limit and with the derates inside the slice,
 and the top's global route stage times on wire estimates scaled to the route (runs/Top closure, sixth round).
-`make signoff` at c2e9504 in a clean clone (pd-top-29, 12 threads) is the release candidate; it had not finished
-when these figures were written, and the table below gives trial D's figures until it does.
+`make signoff` in a clean clone at 12 threads (pd-top-29: started at c2e9504, checkout moved to a3e5e6f before its
+ECO stage, the two differing in `eco.tcl` alone) is the release candidate. Its global route met setup by 17.0 ps
+with no overflow, and its detailed route was at 44 violations in its 17th of 20 iterations when these figures
+were written; the ECO rounds, the sign-off runs and the own scripts had not run. The table below gives trial D's
+figures until that build ends.
 
 | target | value | measured | run, commit |
 |---|---|---|---|
@@ -37,6 +40,7 @@ when these figures were written, and the table below gives trial D's figures unt
 | clock, top | 1.0 GHz at SS | setup -1.2 ps at func SS (1 endpoint, `ld_data[45]` into `u_load.port_data[45]`), +96.6 ps at TT, +141.1 ps at FF; output setup met; hold met: +20.0 ps at SS, +10.8 ps at TT, +3.5 ps at FF; shift met | trial D sign-off, 6d8c629 scripts (layout stages of f0a2a46) |
 | clock, top, global route | 1.0 GHz at SS | flow timer: -5.0 ps at SS after setup repair to a 40 ps margin (90 ps into the slices), hold met, overflow 0 | pd-top-26, f0a2a46; the same figures from the clean build of 15e3731 |
 | clock, top, ECO | 1.0 GHz at SS | flow timer on the extraction: -91.3 ps routed; -62.6 ps after round 1's route and +0.2 ps after its 169 Vt swaps; +0.3 ps after round 2 (final stage) | trial D, 6d8c629 scripts on pd-top-26 |
+| flat timing, both levels (own script) | met in both modes at SS and FF | func SS setup -9.3 ps (29 paths between top and slice registers), func FF hold -0.7 ps (1), shift SS met, shift FF hold -0.7 ps | trial D with the script of 1bfb1a8 |
 | clock insertion, top | planned 0.60 ns mean register arrival at SS (the plan, Clocking) | mean register arrival 0.694 ns at SS, 0.528 ns at TT, 0.434 ns at FF (sign-off) | trial D sign-off |
 | port skew, top | 50 ps | 43.9 ps at SS, 31.0 ps at TT, 23.7 ps at FF over 4,121 port registers (pass) | trial D sign-off |
 | clock slew, top | 60 ps at TT | 48.8 ps, no pin over (pass) | trial D sign-off |
@@ -91,7 +95,7 @@ Open items:
   was generated from pd-top-25, whose north pin order trials C2 and D keep (`make north-pins-check` passes on
   both). On C2's hand-off views, `make interface-slack` reads setup misses at SS on the record (-3.9 ps),
   scatter (-5.0 ps) and load (-18.1 ps) inputs and the gather outputs (-33.4 ps); it was not run on trial D.
-- Release 1.0 is not marked, because the top is not signed off; the release candidate build at c2e9504 (pd-top-29)
+- Release 1.0 is not marked, because the top is not signed off; the release candidate build at a3e5e6f (pd-top-29)
   had not finished.
 
 ## Building and testing
