@@ -132,4 +132,4 @@ pd-top-28,502eca7,pingo_gse,clock tree,0.0,0,0.0,-,-,75705 cells,top_closure_6
 pd-top-28,502eca7,pingo_gse,"global route (before repair, layer RC scaled)",-72.7,-16725.9,-0.8,0,-,75705 cells,top_closure_6
 pd-top-28,502eca7,pingo_gse,"global route (after repair; hold buffers on core inputs; detailed route stopped at its start)",-58.2,-311.9,-0.7,0,-,80091 cells,top_closure_6
 pd-top-29,c2e9504,pingo_gse,"global route (after repair; hold on the scaled placement estimate, 1,093 hold buffers)",+17.0,0,-0.7,0,-,77294 cells,top_closure_6
-pd-top-29,a3e5e6f,pingo_gse,"detailed route in progress at the round's close: 44 violations (M2 to M4) at iterations 13 to 16 of 20",-,-,-,-,44,-,top_closure_6
+pd-top-29,a3e5e6f,pingo_gse,"detailed route (20 iterations; extraction, flow timer)",-44.9,-1978.1,-5.9,-,6,77294 cells,top_closure_6

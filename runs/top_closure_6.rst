@@ -159,8 +159,18 @@ Its detailed route followed pd-top-26's closely and then stalled on a small clus
 
     Viol/Layer   M2  V2  M3  V3  M4  V4:  Short 9 2 3 0 2 0, eolKeepOut 3 0 0 0 9 0, Metal Spacing 0 0 6 0 4 0
 
-It was in its 17th of 20 iterations when this round was closed (17:40). The ECO stage takes the wires of the
-routed violations' nets off and routes them again, so the make goes on to it from there. The placement of
+It ended its 20 iterations at 18:05 with 6 violations, which the ECO stage takes the wires off and routes
+again. On its extraction the flow's timer reads setup -44.9 ps at SS (tns -1,978.1 ps) and hold -5.9 ps at FF,
+against pd-top-26's -91.3 ps (tns -8,137.0 ps) and met, so the loss from global route to route fell from 86 to
+62 ps with the scaled estimate::
+
+    route: 6 violations after detailed routing
+    route: ss setup wns -44.9 tns -1978.1 ps
+    route: ff hold wns -5.9 tns -36.2 ps
+    route: clk mean register arrival 696.2 ps at SS
+    route: worst clock pin slew 67.3 ps at SS (u_output_fifo.g_entry[4].g_lane[3].value[71]/CLK)
+
+The make went on to the first ECO round at 18:05; it had not ended when this round was closed. The placement of
 pd-top-28, which pd-top-29 keeps:
 
 .. image:: pictures/pingo_gse_place_28.png

@@ -30,8 +30,9 @@ Since then the slice's timing view holds its checks at the top's slew limit and 
 and the top's global route stage times on wire estimates scaled to the route (runs/Top closure, sixth round).
 `make signoff` in a clean clone at 12 threads (pd-top-29: started at c2e9504, checkout moved to a3e5e6f before its
 ECO stage, the two differing in `eco.tcl` alone) is the release candidate. Its global route met setup by 17.0 ps
-with no overflow, and its detailed route was at 44 violations in its 17th of 20 iterations when these figures
-were written; the ECO rounds, the sign-off runs and the own scripts had not run. The table below gives trial D's
+with no overflow, and its detailed route ended with 6 violations and setup at -44.9 ps on the flow's timer
+(pd-top-26: -91.3 ps); its ECO rounds, sign-off runs and own scripts had not ended when these figures were
+written. The table below gives trial D's
 figures until that build ends.
 
 | target | value | measured | run, commit |
