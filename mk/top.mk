@@ -15,7 +15,7 @@ else
 TOP_SLICE_VIEWS := $(wildcard build/pingo_slice/abstract/pingo_slice.lef build/pingo_slice/abstract/pingo_slice_*.lib)
 endif
 
-.PHONY: top-synth top-slice-pins top-floorplan top-place top-cts top-global_route top-route top-eco top-eco2 top-final \
+.PHONY: top-synth top-slice-pins top-floorplan top-place top-cts top-global_route top-route top-eco top-eco2 top-eco_clock top-final \
 	top-ir
 
 # synthesis, with the slice as a black box
@@ -112,18 +112,8 @@ $(TOP)/$(1).odb: $(HASH_DIR)/top-$(1).sha256
 	ECO_ROUND=$(3) $(TOP_OPENROAD) flow/pingo_gse/eco.tcl > $(TOP_LOGS)/$(1).log 2>&1 \
 		|| { tail -30 $(TOP_LOGS)/$(1).log; exit 1; }
 	@if [ -f $(TOP)/$(1)_repaired.odb ]; then \
-		attempt=1; \
-		while :; do \
-			status=0; \
-			ECO_ROUND=$(3) $(TOP_OPENROAD) flow/pingo_gse/eco_route.tcl > $(TOP_LOGS)/$(1)_route_$$$$attempt.log 2>&1 \
-				|| status=$$$$?; \
-			grep '^$(1)_route:' $(TOP_LOGS)/$(1)_route_$$$$attempt.log; \
-			if [ $$$$status -eq 0 ]; then break; fi; \
-			if [ $$$$status -ne 3 ] || [ $$$$attempt -ge $(ECO_ROUTE_ATTEMPTS) ]; then \
-				tail -30 $(TOP_LOGS)/$(1)_route_$$$$attempt.log; rm -f $(TOP)/$(1).odb; exit 1; \
-			fi; \
-			attempt=$$$$((attempt + 1)); \
-		done; \
+		flow/pingo_gse/route_sessions.sh $(ECO_ROUTE_ATTEMPTS) $(TOP_LOGS)/$(1)_route $(1)_route \
+			env ECO_ROUND=$(3) $(TOP_OPENROAD) flow/pingo_gse/eco_route.tcl || { rm -f $(TOP)/$(1).odb; exit 1; }; \
 		ECO_ROUND=$(3) $(TOP_OPENROAD) flow/pingo_gse/eco_vt.tcl > $(TOP_LOGS)/$(1)_vt.log 2>&1 \
 			|| { tail -30 $(TOP_LOGS)/$(1)_vt.log; rm -f $(TOP)/$(1).odb; exit 1; }; \
 		grep '^$(1)_vt' $(TOP_LOGS)/$(1)_vt.log; \
@@ -133,7 +123,29 @@ endef
 
 $(eval $(call top_eco_round,eco,route,1))
 $(eval $(call top_eco_round,eco2,eco,2))
-$(eval $(call top_stage,final,final,$(TOP)/eco2.odb,flow/pingo_gse/stream.py flow/pingo_gse/picture.py \
+
+# Clock nets that the ECO rounds' routes detoured (flow/pingo_gse/clock_detours.py) are routed again alone
+# (flow/pingo_gse/eco_clock.tcl), in sessions like an ECO round's route.
+top-eco_clock: $(TOP)/eco_clock.odb
+
+$(HASH_DIR)/top-eco_clock.sha256: $(TOP)/eco2.odb FORCE
+	$(call content_stamp,$(TOP)/eco2.odb $(TOP)/eco2.spef $(TOP)/route.odb flow/pingo_gse/eco_clock.tcl \
+		flow/pingo_gse/clock_detours.py $(TOP_SLICE_VIEWS) $(TOP_FLOW) $(TOP_SDC))
+
+$(TOP)/eco_clock.odb: $(HASH_DIR)/top-eco_clock.sha256
+	@mkdir -p $(TOP_LOGS)
+	rm -f $(TOP)/eco_clock.odb $(TOP)/eco_clock.spef $(TOP)/eco_clock_nets.txt $(TOP)/eco_clock_access.txt \
+		$(TOP_LOGS)/eco_clock_route_*.log
+	@if [ -f $(TOP)/eco2_access.txt ]; then cp $(TOP)/eco2_access.txt $(TOP)/eco_clock_access.txt; fi
+	DETOUR_BEFORE=$(TOP)/route.odb DETOUR_AFTER=$(TOP)/eco2.odb DETOUR_OUT=$(TOP)/eco_clock_nets.txt \
+		openroad -python -no_splash -exit -threads 1 flow/pingo_gse/clock_detours.py > $(TOP_LOGS)/clock_detours.log 2>&1 \
+		|| { cat $(TOP_LOGS)/clock_detours.log; exit 1; }
+	@grep '^clock_detours:' $(TOP_LOGS)/clock_detours.log
+	flow/pingo_gse/route_sessions.sh $(ECO_ROUTE_ATTEMPTS) $(TOP_LOGS)/eco_clock_route eco_clock \
+		$(TOP_OPENROAD) flow/pingo_gse/eco_clock.tcl || { rm -f $(TOP)/eco_clock.odb; exit 1; }
+	@test -s $(TOP)/eco_clock.odb && test -s $(TOP)/eco_clock.spef
+
+$(eval $(call top_stage,final,final,$(TOP)/eco_clock.odb,flow/pingo_gse/stream.py flow/pingo_gse/picture.py \
 	$(wildcard build/pingo_slice/final.gds)))
 
 # static drop estimate on the placed grid, with the slices at the grid's design load
