@@ -224,7 +224,8 @@ findings are P1 to P7.
      - synthesis size check, the placed count of each top layout run
      - open: 37,747 cells at synthesis and 62,304 routed in run pd-top-6
        (62,690 in pd-top-5); 46,162 at synthesis and 77,445 routed in
-       pd-top-29, with the scan, lane copies and retiming registers
+       pd-top-29, with the scan, lane copies and retiming registers, and
+       77,465 routed in pd-top-30
    * - P2
      - Queue depth 8 gives no rate over depth 4 on the benchmark (0.976 at
        both with two beat registers) and adds about 2,000 cells per slice.
@@ -412,12 +413,13 @@ requirements and the changed plan alone, and gave cases C1 to C14.
        the path. The margin is still small and is read from each stage's
        report.
      - timing of ``gat_ready`` after the clock tree and global route
-     - passed at sign-off on pd-top-29 (below); earlier: -128.1 ps at
+     - passed at sign-off on pd-top-30 (below); earlier: -128.1 ps at
        pd-top-10's clock tree, through a
        chain of 14 repair buffers, and -151.6 ps at pd-top-11's; with the
        two-register head (H1 to H4) ``gat_ready`` reaches only the control
        copies, and met after repair on pd-top-22's global route; passed at
        sign-off on pd-top-29 (setup met at every corner, +2.0 ps at SS)
+       and on pd-top-30 (+4.0 ps at SS; gather outputs +12.2 ps)
    * - C8
      - Port skew is not only the skew between the lanes' taps. A column's
        gated and ungated trees may differ by a buffer, and the taps are
@@ -427,13 +429,14 @@ requirements and the changed plan alone, and gave cases C1 to C14.
        and latest arrival are reported at each stage, and balancing them as
        one group is left for the next run if the report needs it.
      - port register arrivals in each stage report, sign-off port skew
-     - passed at sign-off on pd-top-29 (below); earlier: within 29 to 66 ps
+     - passed at sign-off on pd-top-30 (below); earlier: within 29 to 66 ps
        after the clock tree (pd-top-8, pd-top-10,
        pd-top-12), 146 to 162 ps after global route before the trees were
        balanced again there (pd-top-7, pd-top-10), 64 ps after it
        (pd-top-12); 37 ps after the clock tree and 21 ps after global route
        on pd-top-22, with resistance-aware layers; passed at sign-off on
-       pd-top-29: 23.7 ps at SS, 18.0 ps at TT, 14.5 ps at FF
+       pd-top-29: 23.7 ps at SS, 18.0 ps at TT, 14.5 ps at FF, and on
+       pd-top-30: 23.8 ps at SS, 18.5 ps at TT, 17.1 ps at FF
    * - C9
      - The drain reads the head at the east end, so 96 to 672 wires from
        the lane regions cross the spine west of lane 7's region, which the
@@ -480,13 +483,16 @@ requirements and the changed plan alone, and gave cases C1 to C14.
      - The clock step and the routed top report the worst clock pin slew
        at TT, and the bound is set from those figures.
      - clock pin slew after the clock step and routing
-     - passed at sign-off on pd-top-29 (below); earlier: the worst register
+     - passed at sign-off on pd-top-30 (below); earlier: the worst register
        clock pin had 144.9 ps at SS after
        pd-top-11's clock tree, from registers in the north strip; with the
        strip kept free, 58.7 ps after pd-top-12's clock tree and 77.1 ps
        after its global route; 59.6 ps after pd-top-22's clock tree and
        58.8 ps after its global route; TT is measured only by sign-off,
-       which read 44.2 ps at TT on pd-top-29 (passed)
+       which read 44.2 ps at TT on pd-top-29 and 45.5 ps on pd-top-30
+       (passed), after the eco_clock stage routed again the five clock gate
+       nets that its first ECO round had detoured (82.5 ps at TT before, on
+       a probe; runs/Top closure, eighth round)
    * - C15
      - Found by the check for C2. When ``rst_n`` falls in the cycle after
        done is set, a ``pclk`` edge can still see done, and ``CYCLES`` is

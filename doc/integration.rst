@@ -347,7 +347,7 @@ APB block, and each reset also in the other domain for the START handshake.
 to it. The top's clock insertion, the mean arrival of its registers, is
 planned at 0.60 ns at SS (the plan, Clocking); the slices' registers are
 balanced to it through each slice's clock pin. On the routed top of run
-pd-top-29 (``make signoff`` at a3e5e6f) the mean register arrival is
+pd-top-30 (``make signoff`` at 794f2c4) the mean register arrival is
 0.695 ns at SS, 0.529 ns at TT and 0.435 ns at FF (sign-off), and the
 block's Liberty views (``make views``) give the clock tree paths of
 ``clk`` as below. The block needs no clock latency or skew from the chip,
@@ -364,15 +364,15 @@ since every port budget counts from its own registers' mean arrival.
    * - SS (0.63 V, 100 C)
      - 0.701 ns
      - 0.387 ns
-     - ``pingo_gse_ss.lib``, pd-top-29
+     - ``pingo_gse_ss.lib``, pd-top-30
    * - TT (0.70 V, 25 C)
      - 0.536 ns
      - 0.306 ns
-     - ``pingo_gse_tt.lib``, pd-top-29
+     - ``pingo_gse_tt.lib``, pd-top-30
    * - FF (0.77 V, 0 C)
-     - 0.444 ns
+     - 0.446 ns
      - 0.257 ns
-     - ``pingo_gse_ff.lib``, pd-top-29
+     - ``pingo_gse_ff.lib``, pd-top-30
 
 Test
 ====
@@ -385,7 +385,7 @@ the top's ``clk`` flops on chains 32 to 36 (2,815 to 2,821 each) and its
 Shift runs at 100 MHz on both clocks, and every timed port then has half of
 the 10 ns period. The chains invert (the ASAP7 scan flop has only an
 inverted output), and a change of clock along a chain has a lockup latch.
-Chain lengths are those of the routed layout of run pd-top-29
+Chain lengths are those of the routed layout of run pd-top-30
 (``check_floorplan``) and change by a few flops with each synthesis; the scan
 shift simulation passed on every chain of both levels on that layout.
 
@@ -404,23 +404,23 @@ registers as the sign-off run, so it differs from the sign-off run only where
 the slice's timing view differs from the slice's own netlist. One item is open against the
 command itself: at the top it gives the SRAMs inside a hardened slice no
 metal, so their power pin enclosures stand alone and break M4.W.3 (4,647
-markers on pd-top-29); ``scripts/check_nested_macros.py`` stands in and
+markers on pd-top-30); ``scripts/check_nested_macros.py`` stands in and
 finds all of them inside the slices' macros. The state of every check is in
 the README, and every open item in ``signoff/pending``.
 
-On the layout of run pd-top-29 (``make signoff`` at a3e5e6f, 12 threads) the
+On the layout of run pd-top-30 (``make signoff`` at 794f2c4, 12 threads) the
 slice is signed off (``SIGNOFF PASS pingo_slice: 28 passed``, and 29 passed
-with ``--release``) and the top is not (``SIGNOFF FAIL pingo_gse: 25 passed;
-failed: routing, slack; open: drc, electrical``). Setup and hold are met in
-both modes at SS, TT and FF (setup +2.0 ps and hold +8.2 ps at SS, hold
-+3.1 ps at FF); slack failed only on a stale row of ``signoff/pending``.
-What is open: one M3 spacing violation of the route beside a supply via
-stack, five pins over their slew limit on three scatter data nets (up to
-421 ps against 320 ps, and up to 278 ps on slice pins against the slice
-view's 250 ps), and the ``tool:`` row of drc. Flat timing, the project's
-own script, passes in both modes at SS and FF on this layout. The block is
-therefore handed over as not signed off, with those items listed in the
-README and in ``signoff/pending``.
+with ``--release``) and the top is not: its run ends in ``SIGNOFF OPEN
+pingo_gse (not signed off): 28 passed; open: drc``, where every check but
+drc passes and drc is open only on the ``tool:`` row above. Setup and hold
+are met in both modes at SS, TT and FF (setup +4.0 ps and hold +8.5 ps at
+SS, hold +3.1 ps at FF), and routing, slew and clock slew pass. Flat timing,
+the project's own script, passes in both modes at SS and FF on this layout.
+The block is therefore handed over as not signed off, with the drc row
+listed in the README and in ``signoff/pending``. These views and figures
+are release 1.0 (commit 794f2c4): ``signoff run --release`` passes on the
+slice (29 passed) and fails on the top on drc alone, since a release allows
+no open item.
 
 Port budgets
 ============
@@ -435,13 +435,13 @@ has half of the 10 ns period. Every stream output comes from a register,
 so the north edge has no combinational path from an input to an output.
 
 The slack that closure reached at each interface is below, from
-``make interface-slack`` on the hand-off views of run pd-top-29 (plain
+``make interface-slack`` on the hand-off views of run pd-top-30 (plain
 OpenSTA with the handed-off netlist, SPEF and functional SDC): the worst path
 from the interface's inputs and to its outputs, inside the block. Every figure
 is met; a negative figure would be a miss of the block, not of the budget,
 which the integrator keeps whole. Figures on paths through the SRAMs are
-estimates. The sign-off run of the same layout reads setup at +2.0 ps at SS
-(a gather output) and meets hold at every corner.
+estimates. The sign-off run of the same layout reads setup at +4.0 ps at SS
+(+12.2 ps on a gather output) and meets hold at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -455,33 +455,33 @@ estimates. The sign-off run of the same layout reads setup at +2.0 ps at SS
      - note
    * - records
      - 500 ps
-     - +38.9 / +218.6 ps
-     - +19.0 / +172.3 ps
-     - +4.1 / +91.9 ps
+     - +40.1 / +217.4 ps
+     - +20.4 / +171.0 ps
+     - +5.0 / +90.9 ps
      -
    * - gather
      - 450 ps
-     - +28.6 / +1.4 ps
-     - +36.3 / +150.5 ps
-     - +7.7 / +84.9 ps
+     - +29.6 / +12.3 ps
+     - +37.7 / +149.1 ps
+     - +8.7 / +83.7 ps
      - the outputs are the block's closest interface
    * - scatter
      - 450 ps
-     - +31.5 / +208.1 ps
-     - +24.7 / +247.6 ps
-     - +3.8 / +148.6 ps
+     - +32.8 / +206.9 ps
+     - +25.8 / +246.2 ps
+     - +3.5 / +147.7 ps
      -
    * - load
      - 400 ps
-     - +200.8 / +291.3 ps
-     - +33.6 / +171.3 ps
-     - +6.5 / +89.0 ps
+     - +202.0 / +290.1 ps
+     - +35.0 / +169.9 ps
+     - +7.5 / +88.0 ps
      -
    * - drain
      - 400 ps
-     - +31.8 / +165.2 ps
-     - +129.7 / +151.0 ps
-     - +65.2 / +80.0 ps
+     - +33.0 / +164.1 ps
+     - +131.0 / +149.6 ps
+     - +66.2 / +79.1 ps
      -
    * - APB
      - 4.5 ns
@@ -506,8 +506,8 @@ power counts 3 mW per ``fakeram_256x64`` and 4 mW per
 
 Measured static drop (estimates, since the macros' power rests on the
 specification's figures and their typical views): the slice 0.341% on VDD and
-0.432% on VSS (pd-top-29) against its 0.5%, and the top 1.26% on VDD and
-1.35% on VSS (sign-off of pd-top-29) against its 2.5%. The sign-off run
+0.432% on VSS (pd-top-30) against its 0.5%, and the top 1.26% on VDD and
+1.35% on VSS (sign-off of pd-top-30) against its 2.5%. The sign-off run
 counts each slice with the 70.1 mW of its own run.
 
 Memory release

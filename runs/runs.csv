@@ -139,3 +139,7 @@ pd-top-29,a3e5e6f,pingo_slice,"whole sign-off run in make signoff: SIGNOFF PASS 
 pd-top-29,a3e5e6f,pingo_gse,"whole sign-off run in make signoff: SIGNOFF FAIL (25 passed; failed: routing, slack (stale pending row); open: drc, electrical); timing met in both modes at every corner",+2.0,0,+3.1,-,1 router; 4647 (M4.W.3 on nested SRAMs),77445 cells,top_closure_7
 pd-top-29,a3e5e6f,both,"own scripts in make signoff: flat timing (func and shift, SS and FF), withdrawn macro, Vt, floorplans, scan shift, four-state",+2.0,0,+2.4,-,-,-,top_closure_7
 pd-top-29-eco-f,0284267,pingo_gse,"third ECO round by hand on pd-top-29's second-round database (3 slew buffers, 151 nets around the violation taken off; route 0 violations; extraction before its Vt swaps, then 566 swaps; not signed off)",-93.6,-7390.4,-42.2,-,0,77448 cells,top_closure_7
+pd-top-30-eco,a37d35a,pingo_gse,"make signoff, ECO rounds from pd-top-29's routed database with 0284267 and 2ae6bd6: round 1 (31 slew and 106 hold buffers, 115 nets around 6 violations, 5 route sessions, 0 violations), round 2 (3 far-load slew buffers, 27 hold buffers, 1 session, 0 violations); clock slew 118.3 ps at SS on one detoured clock gate net",+5.2,0,0.0,-,0,77465 cells,top_closure_8
+pd-top-30-eco_clock,e727c88,pingo_gse,"eco_clock stage: 5 detoured clock gate nets routed again (1 session, 0 violations); worst clock pin slew 118.3 -> 67.3 ps at SS",0.0,0,0.0,-,0,77465 cells,top_closure_8
+pd-top-30,794f2c4,pingo_slice,"whole sign-off run in make signoff: SIGNOFF PASS (28 passed); signoff run --release: SIGNOFF PASS (29 passed)",+12.3,0,+2.4,-,0,20997 cells,top_closure_8
+pd-top-30,794f2c4,pingo_gse,"whole sign-off run in make signoff: SIGNOFF OPEN (28 passed; open: drc, the tool row alone); timing, routing, slew and clocks pass",+4.0,0,+3.1,-,0 router; 4647 (M4.W.3 on nested SRAMs),77465 cells,top_closure_8
