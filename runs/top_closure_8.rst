@@ -27,8 +27,8 @@ them::
     eco: wires of 249 more nets of 248 cells in the changed cells' row clusters taken off
     eco: wires of 115 more nets of the routed layout's 6 violations and of 141 cells within 2 um of them taken off
 
-Its route took five sessions (00:50 to 02:11): the first four stopped on the same four scan enable pins as in
-pd-top-29 (``u_output_fifo.g_entry[5].g_lane[4].value[32]/SE``, ``u_scheduler.slot_record[542]/SE``,
+Its route took five sessions (00:50 to 02:11): the first four stopped on the same scan enable pins as the first four of
+pd-top-29's five (``u_output_fifo.g_entry[5].g_lane[4].value[32]/SE``, ``u_scheduler.slot_record[542]/SE``,
 ``u_scheduler.slot_record[972]/SE``, ``u_scatter.port_data[567]/SE``), and the fifth ended with 0 violations,
 where pd-top-29's first round had ended with 1 (the M3 spacing beside the M5 VDD strap at x 333.1 um). On that
 route's extraction::
@@ -40,11 +40,13 @@ route's extraction::
     eco_vt: pass 1 starts at -92.8 ps of setup slack at SS and swaps 130 cells
     eco_vt: 48 pins over 300 ps of slew
 
+pd-top-29's first round had read -72.2 ps and 7 pins over 300 ps at the same point.
+
 Round 2 found 10 slew violations, and after design repair four nets still over the limit, three of which got a
 buffer halfway to their far loads (``net61649``, pd-top-29's worst slew net, among them); its hold repair
 inserted 27 buffers. Its route took one session and ended with 0 violations; on its extraction setup and hold were
 met at SS and FF (setup +5.2 ps after the Vt pass), with 2 pins over 300 ps of slew (the sign-off limit is 320 ps)
-and the clock pin slew unchanged at 118.3 ps::
+and the worst clock pin slew still at 118.3 ps::
 
     eco2: 4 nets over the slew limit after design repair, 3 buffered
     eco2_route: 0 violations after detailed routing
@@ -57,7 +59,7 @@ A clock net detoured by the first round's route
 
 pd-top-29's rounds had kept the worst clock pin slew at 67.3 ps at SS. In this run it rose to 118.6 ps after the
 first round's route, on the 12 registers of one clock gate beside the M5 strap at x 333 um. The routed wire
-lengths of round 1's database against pd-top-29's, read with odb in a scratch session, name the cause: the clock
+lengths of round 1's database against pd-top-29's, read with odb in a scratch session, locate it: the clock
 gate net ``u_output_fifo.g_entry[0].g_lane[5].lane_clock_part_3`` (an ``ICGx5_ASAP7_75t_R`` at (334.6, 136.9) um
 and 12 registers within a box of 11 by 27 um) went from 48.7 to 129.6 um of wire, 91.8 um of it on M7, and four
 more clock gate nets beside it from about 18 um to 60 to 83 um. Of all clock pins only that net's 12 read over
@@ -86,7 +88,7 @@ margin; into them, an earlier capture clock helps hold and costs setup, where th
     eco_clock: ff hold wns 0.0 tns 0.0 ps
     eco_clock: worst clock pin slew 67.3 ps at SS (u_output_fifo.g_entry[4].g_lane[3].value[71]/CLK)
 
-The four listed instances are the first round's, carried as into the second round.
+The four listed instances are the first round's, carried over as into the second round.
 
 The sign-off runs
 -----------------
