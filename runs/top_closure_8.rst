@@ -228,3 +228,10 @@ What was not run or read
   router's iterations.
 - The eco_clock stage has been run once, on this layout; it has not been seen to repair a net that a later round
   would detour again.
+
+CI
+--
+
+``make ci`` in a fresh clone of ``e727c88`` at ``FLOW_THREADS=3``: 17 passed, 0 failed.
+
+``make ci`` in a fresh clone of ``80ebac8`` at ``FLOW_THREADS=8``: 17 passed, 0 failed.
