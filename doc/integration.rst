@@ -292,7 +292,7 @@ Clocks and resets
      - notes
    * - ``clk``
      - 1.0 GHz in ``func``, 100 MHz in ``shift``
-     - the port budgets are referred to ``clk`` at the block's pin
+     - the port budgets count from the mean clock arrival of the block's registers (below)
    * - ``pclk``
      - 100 MHz
      - asynchronous to ``clk``, no phase relation needed
@@ -381,7 +381,7 @@ All 38 scan chains come out at the west edge as ``scan_in[37:0]`` and
 ``scan_out[37:0]``: slice *s* chain *c* on ``4s + c`` (chains 0 to 31, 1,000
 or 1,001 flops each in the slice and a retiming flop at each end at the top),
 the top's ``clk`` flops on chains 32 to 36 (2,815 to 2,821 each) and its
-``pclk`` flops on chain 37 (104). ``scan_en`` selects shift and ``test_mode`` forces the clock gates on.
+``pclk`` flops on chain 37 (104). ``scan_en`` selects shift and enables every clock gate, and ``test_mode`` drives no logic.
 Shift runs at 100 MHz on both clocks, and every timed port then has half of
 the 10 ns period. The chains invert (the ASAP7 scan flop has only an
 inverted output), and a change of clock along a chain has a lockup latch.

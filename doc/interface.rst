@@ -15,7 +15,8 @@ Conventions
 Every stream uses the same handshake. A transfer happens at a rising ``clk``
 edge at which valid and ready are both 1. Once a valid is raised it stays high,
 with its data unchanged, until the transfer. The walker keeps this rule on its
-outputs and requires it on its inputs. Every stream output comes from a
+outputs and requires it on its inputs. While ``rst_n`` is low, a source may
+drop its valid. Every stream output comes from a
 register, or from a 2:1 select of two registers by a third (the gather port),
 so no ready output depends on a valid input within a cycle.
 
@@ -321,7 +322,8 @@ sends all 2,048 nodes in ascending node order, one per cycle while
 ``drn_ready`` is high, and leaves every accumulator at +0. The core sets the
 done flag and returns to IDLE at the first edge after the last drain transfer
 at which every slice is idle, with its last +0 written. ``STATUS.ready`` rises
-one ``clk`` cycle after done, so ``CYCLES`` is captured on the APB side no
+one ``clk`` cycle after done, and no ``STATUS`` read after a drain shows ready
+1 with done 0, so ``CYCLES`` is captured on the APB side no
 later than the edge at which the next START can be accepted. With a count of 0
 the sweep ends at once and the drain runs. Gather and drain never overlap.
 
@@ -333,7 +335,8 @@ been taken by every slice and every slice is idle. That edge is the one at
 which the sweep's last accumulator write is taken by the RAM, and the
 counter then holds. ``CYCLES`` is therefore the number of edges from the
 first record transfer to the last accumulator write, both included, and the
-drain is left out. A sweep that accepts no record gives 0, whether its count
+drain is left out. A sweep whose first record is accepted after its last
+accumulator write gives 1. A sweep that accepts no record gives 0, whether its count
 is 0 or it accepts scatter beats only. The counter wraps after
 2\ :sup:`32` cycles. ``CYCLES`` is readable once ``STATUS.done`` is 1 and
 holds until the next sweep finishes.
@@ -360,7 +363,8 @@ node's value. The record completes as one gather transfer after its last
 round. Records leave the gather port in the order in which they issued.
 
 Each record has a pass counter, which starts at 0 when the record enters the
-window, counts up at every edge that issues a younger record and stops at 8.
+window, counts up at every edge that issues the first round of a younger record and
+stops at 8.
 An older record has always counted at least as many passes as a younger one,
 so the record whose counter reaches 8 is the oldest. Its color becomes the
 effective color and it issues next. No record is therefore passed over by
@@ -368,8 +372,9 @@ more than 8 younger records.
 
 ``rec_ready`` is registered. It is high while the sweep is open, fewer than
 ``count`` records have been accepted, and the window has a slot that was
-empty before the last edge and was not filled at it. A slot freed by an issue
-can therefore take a new record two edges after that issue at the earliest.
+empty before the last edge and was not filled at it. A slot is freed at the
+edge that issues its record's first round. A slot freed by an issue can
+therefore take a new record two edges after that issue at the earliest.
 
 The gather latency of a record is the number of cycles from the edge that
 accepts it on ``rec_*`` to the edge of its gather transfer. With
@@ -804,10 +809,11 @@ before it, or not at all, never twice.
      - as above, and the buffer select returns to 0 whatever the swap had
        made it (see the outcome of ``rst_n`` alone)
      - as above
-   * - acknowledge raised, write not yet completed
+   * - acknowledge raised, ``apb_pready`` not yet raised
      - as above
      - as above
-   * - write completed, acknowledge not yet dropped
+   * - ``apb_pready`` raised with ``apb_pslverr`` 0, or write completed,
+       acknowledge not yet dropped
      - the sweep is lost, the next START is accepted once ``ready`` is 1
      - the START has been performed and the sweep runs
 
