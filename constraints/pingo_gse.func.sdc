@@ -83,8 +83,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # reset inputs
-# rst_n and presetn are asynchronous. Each enters through reset synchronizers that assert at once and release on
-# their own clock, and gates the ready, valid and APB handshake outputs directly, so the path is bounded to one core
-# period and has no hold relation.
+# rst_n and presetn are asynchronous and reach only the reset synchronizers, which assert at once and release on
+# their own clock. A synchronizer gates the ready, valid and APB handshake outputs directly, so the path is bounded to
+# one core period. Its fall lands anywhere in a cycle and one flop takes it before any logic, so there is no hold
+# relation.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

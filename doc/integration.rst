@@ -295,7 +295,8 @@ Clocks and resets
      - the port budgets count from the mean clock arrival of the block's registers (below)
    * - ``pclk``
      - 100 MHz
-     - asynchronous to ``clk``, no phase relation needed
+     - asynchronous to ``clk``, no phase relation needed, at most a third
+       of the ``clk`` frequency in ``func`` (interface specification, Resets)
    * - ``rst_n``
      - low for at least 40 ns
      - asserted and released at any time, both clocks running
@@ -338,10 +339,12 @@ domain's reset falls.
 The reasons for the minimum lengths and the exact outcome of each reset in
 every phase are in the interface specification, Resets.
 ``rst_n`` is synchronized three times in the ``clk`` domain: once for the
-core, whose output reaches every unit and slice through a register stage,
-and once for each group of ready and valid ports (centre and east), so the
-ports fall as soon as ``rst_n`` falls. ``presetn`` is synchronized for the
-APB block, and each reset also in the other domain for the START handshake.
+core, whose output is taken by one flop and reaches every unit and slice
+through a register stage from it, and once for each group of ready and valid
+ports (centre and east), so the ports fall as soon as ``rst_n`` falls.
+``presetn`` is synchronized for the APB block, and each reset also in the
+other domain for the START handshake, each through one more flop before it
+enters logic. Every control register therefore takes a reset at one edge.
 
 ``clk`` enters on the west edge at the middle of the spine and ``pclk`` next
 to it. The top's clock insertion, the mean arrival of its registers, is

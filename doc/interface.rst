@@ -503,7 +503,7 @@ the idle gather buffer. ``ld_ready`` is low while ``rst_n`` is asserted and
 during the swap, and high otherwise, so loads are accepted in every other
 phase, CLEAR included. It falls at the edge that takes a START and rises 8
 edges later, so no load is accepted in the 8 cycles of the swap. After
-``rst_n`` it rises at the fourth or fifth ``clk`` edge after ``rst_n`` rises.
+``rst_n`` it rises at the fifth or sixth ``clk`` edge after ``rst_n`` rises.
 Of two loads into one node before a START, the later one stays.
 
 ``STATUS.bank`` names the active buffer, which gathers read. It is 0 after
@@ -644,9 +644,11 @@ ended by ``rst_n``.
 synchronizers, so they follow the core within 3 ``pclk`` edges. These
 synchronizers have no reset and keep running through ``presetn``, so
 ``STATUS`` shows the core's levels from the first access after ``presetn``.
-``STATUS.ready`` is also forced to 0 while the APB side's copy of ``rst_n``
-is asserted, which it is as soon as ``rst_n`` falls. ``apb_irq`` is
-``CTRL.irq_enable`` and ``STATUS.done``.
+``STATUS.ready`` and ``STATUS.done`` are also forced to 0 while the APB
+side's copy of ``rst_n`` is asserted, from the first ``pclk`` edge after
+``rst_n`` falls (see Resets), so an access decoded at the second edge or
+later reads them as 0. A drain that ends as ``rst_n`` falls therefore shows
+no done. ``apb_irq`` is ``CTRL.irq_enable`` and ``STATUS.done``.
 
 ``CYCLES`` is loaded from the core at the first ``pclk`` edge at which
 ``STATUS.done`` would read 1 after reading 0, and at the first edge after the
@@ -666,14 +668,14 @@ access phase.
 If the APB side's copy of ``rst_n`` is asserted while the write is held, the
 request is dropped and ``apb_pready`` rises with ``apb_pslverr`` 1 at the
 next ``pclk`` edge, even if the acknowledge is seen at that edge, and
-``STATUS.error`` is set. The transfer completes within 3 ``pclk`` edges after
+``STATUS.error`` is set. The transfer completes within 4 ``pclk`` edges after
 ``rst_n`` falls.
 
 Any other write to ``START`` with bit 0 set is refused. It completes without
 wait states with ``apb_pslverr`` 1, ``STATUS.error`` is set at the edge that
 decodes it, and nothing else changes. This covers a START in any phase other
-than IDLE, while ``rst_n`` is asserted, and while the previous acknowledge is
-still seen high.
+than IDLE, while the APB side's copy of ``rst_n`` is asserted, and while the
+previous acknowledge is still seen high.
 
 Requests that meet
 ==================
@@ -735,6 +737,30 @@ is asserted. Every ready and valid output, ``apb_pready`` and ``apb_irq`` is
 forced low by its domain's reset as soon as it is asserted, so no transfer
 completes at a clock edge at which the reset of that port's domain is low.
 
+Inside the walker each reset reaches its registers at one clock edge, taken
+by a single flop after its synchronizer. The edges below count from the
+first edge of the clock named after the reset falls, and each is one edge
+later when the reset falls just before that first edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - reset falls
+     - asserted inside the walker
+   * - ``rst_n``
+     - every control register on ``clk`` in the top and the slices is reset
+       at the third ``clk`` edge, and the APB side's copy of ``rst_n`` is
+       asserted from the first ``pclk`` edge
+   * - ``presetn``
+     - the APB registers are reset at the second ``pclk`` edge, and the
+       core takes no START request from the second ``clk`` edge
+
+``COUNT`` is therefore cleared only after the core has stopped taking the
+request, so a START that the core takes as ``presetn`` falls copies the count
+written before it. This needs ``clk`` to run at least three times as fast as
+``pclk``, as it does in ``func``.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 24 64
@@ -744,14 +770,15 @@ completes at a clock edge at which the reset of that port's domain is low.
      - reason
    * - ``rst_n``
      - 40 ns, the longer of 8 ``clk`` and 4 ``pclk`` cycles
-     - covers the core's reset synchronizer, the register stage that carries
-       the reset to the slices and to the top's units (every control
-       register on ``clk`` is reset from the second or third ``clk`` edge),
-       the pipelines, and two ``pclk`` edges to clear the APB side of the
+     - covers the core's reset synchronizer, the two register stages that
+       carry the reset to the slices and to the top's units (every control
+       register on ``clk`` is reset from the third or fourth ``clk`` edge),
+       the pipelines, and three ``pclk`` edges to clear the APB side of the
        START handshake
    * - ``presetn``
      - 40 ns, 4 ``pclk`` cycles
-     - covers the APB reset synchronizer and the core side of the handshake
+     - covers the APB reset synchronizer, the flop that carries its fall to
+       the APB registers, and the core side of the handshake
 
 When both are asserted together each must meet its own length.
 
@@ -766,10 +793,12 @@ When both are asserted together each must meet its own length.
        cleared again (CLEAR), then the core is IDLE with done 0 and
        ``STATUS.bank`` 0. The gather buffers keep their contents, except that
        a load accepted in the last 3 ``clk`` cycles before ``rst_n`` falls may
-       or may not be written. ``STATUS.ready`` falls at once. A held START
-       write completes with ``apb_pslverr`` 1 and sets ``STATUS.error`` (see
-       APB registers). ``CTRL``, ``COUNT`` and ``CYCLES`` keep their values,
-       and ``apb_irq`` falls when the cleared done reaches ``STATUS``.
+       or may not be written, and a load that was not accepted is never
+       written. ``STATUS.ready`` and ``STATUS.done`` read 0, and ``apb_irq``
+       is low, while the APB side's copy of ``rst_n`` is asserted. A held
+       START write completes with ``apb_pslverr`` 1 and sets
+       ``STATUS.error`` (see APB registers). ``CTRL``, ``COUNT`` and
+       ``CYCLES`` keep their values.
        ``rst_n`` sets the buffer select to 0 whatever it was, so the next
        START makes buffer 1 active. Data loaded before the reset is used by
        that START only if it went into buffer 1, that is, if it was loaded
@@ -793,7 +822,8 @@ When both are asserted together each must meet its own length.
 
 A reset can meet a START write in any phase of the handshake. In every case
 the core is left either having performed the START with the count written
-before it, or not at all, never twice.
+before it, or not at all, never twice. The phase for ``rst_n`` is the one at
+the ``pclk`` edge from which the APB side's copy of ``rst_n`` is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -822,7 +852,7 @@ After a reset is released:
 * ``rst_n``: ``rec_ready``, ``sca_ready``, ``gat_valid`` and ``drn_valid``
   stay low, ``ld_ready`` rises as given in Load, and a START is refused until
   ``STATUS.ready`` is 1 at the end of CLEAR.
-* ``presetn``: the APB side leaves reset at the second or third ``pclk`` edge
+* ``presetn``: the APB side leaves reset at the third or fourth ``pclk`` edge
   after ``presetn`` rises (edge *R*). An access that is under way at *R* is
   decoded at *R* + 1 and completes normally at *R* + 2, so one whose setup
   phase ends at *R* gets exactly one wait state. An access whose setup phase

@@ -170,26 +170,34 @@ entries, which leaves one spare. The top holds:
   ignores a request that is still high when either side leaves reset until it
   has seen the request low.
 * Reset synchronizers (asynchronous assertion, two-stage release) for each
-  reset in each domain, and one register stage that carries the core reset
-  from its synchronizer to its loads. The stage has one flop for each slice,
-  for each lane of the output FIFO and of the scatter port, for each slice
-  input of the return crossbar, and for the scheduler, the drain, the return
-  control, the FIFO's credit counter, the FIFO label, the scatter control
-  and the load port, 39 flops in all, each placed by its loads and kept
-  apart in synthesis. The control registers of the top and of the slices
-  are therefore reset from the second ``clk`` edge after ``rst_n`` falls (the
-  third for a far flop when ``rst_n`` falls within its wire delay of an
-  edge), and leave reset one edge after the synchronizer releases. The sweep
-  controller alone takes the synchronizer's output directly. Otherwise a
-  drain that ends in the cycle before ``rst_n`` falls would set done for one
-  cycle into the unreset status synchronizers of the APB block and load
-  ``CYCLES``. The ready and valid ports are gated by two more
-  synchronizers of ``rst_n`` beside their pins, one at the centre group and
-  one at the east end, so they still fall as soon as ``rst_n`` falls, after
-  their gate and wire delay. Each releases within an edge of the core's,
-  while every ready register is still held at 0. A transfer that a unit takes internally in the cycle
-  in which the ports are already gated is cleared by the reset one edge
-  later.
+  reset in each domain. A synchronizer's output falls at any point in a
+  cycle, so wherever one enters logic a single flop of its clock takes it
+  first, and every register behind that flop sees the fall at the same
+  edge. The flop has most of a cycle to settle before its loads sample it.
+  There are four: the core reset, the APB reset, ``rst_n`` in the APB
+  domain and ``presetn`` in the core domain.
+* One register stage that carries the core reset from its flop to its
+  loads. The stage has one flop for each slice, for each lane of the output
+  FIFO and of the scatter port, for each slice input of the return
+  crossbar, and for the scheduler, the drain, the return control, the FIFO's
+  credit counter, the FIFO label, the scatter control, the load port and the
+  sweep controller, 40 flops in all, each placed by its loads and kept apart
+  in synthesis. The control registers of the top and of the slices are
+  therefore all reset at the third ``clk`` edge after ``rst_n`` falls (the
+  fourth when it falls just before the first), and leave reset two edges
+  after the synchronizer releases. The ready and valid ports are gated by
+  two more synchronizers of ``rst_n`` beside their pins, one at the centre
+  group and one at the east end, so they still fall as soon as ``rst_n``
+  falls, after their gate and wire delay. Each releases within an edge of
+  the core's, before any unit leaves reset, so every ready register is still
+  0. A transfer that a unit takes internally after the ports are gated is
+  cleared by the reset. The load port has three register stages before the
+  slices, one more than its data path needs, so that a load taken that way
+  reaches a slice only after the slice's reset and is never written.
+* The APB block takes ``STATUS.ready`` and ``STATUS.done`` as 0 while its
+  copy of ``rst_n`` is asserted, so that a done that the sweep controller
+  sets in the cycles before its reset never reaches ``STATUS``, ``CYCLES``
+  or ``apb_irq``.
 
 Slice
 -----

@@ -64,7 +64,7 @@ check-cases:
 	expect "module fakeram_256x128_stub is defined" \
 		python3 scripts/check_withdrawn.py tests/cases/withdrawn_renamed_bad.v; \
 	expect "unparsed text" python3 scripts/check_withdrawn.py tests/cases/netlist_unparsed_bad.v; \
-	expect "check_copies: FAIL, 110 registers missing" python3 scripts/check_copies.py tests/cases/copies_merged_bad.v; \
+	expect "check_copies: FAIL, 115 registers missing" python3 scripts/check_copies.py tests/cases/copies_merged_bad.v; \
 	expect "unparsed text" python3 scripts/check_copies.py tests/cases/netlist_unparsed_bad.v; \
 	expect pass python3 scripts/check_vt.py tests/cases/vt_good.v; \
 	expect "SLVT 30.0% is over 28%" python3 scripts/check_vt.py tests/cases/vt_slvt_bad.v; \

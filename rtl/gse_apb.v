@@ -73,8 +73,10 @@ wire known = at_ctrl | at_count | at_start | at_status | at_cycles;
 
 wire unused_pwdata = &{1'b0, apb_pwdata[31:24]};
 
+// Ready and done read 0 while the core is in reset, so that a drain that ends as rst_n falls sets no done.
 wire ready_level = ready_sync & core_alive;
-wire [31:0] status = {27'd0, bank_sync, error, done_sync, running_sync, ready_level};
+wire done_level = done_sync & core_alive;
+wire [31:0] status = {27'd0, bank_sync, error, done_level, running_sync, ready_level};
 
 reg [31:0] read_value;
 
@@ -142,12 +144,12 @@ always @(posedge pclk) begin
         done_seen <= 1'b0;
         cycles <= 32'd0;
     end else begin
-        done_seen <= done_sync;
-        if (done_sync && !done_seen)
+        done_seen <= done_level;
+        if (done_level && !done_seen)
             cycles <= core_cycles;
     end
 end
 
-assign irq = irq_enable & done_sync;
+assign irq = irq_enable & done_level;
 
 endmodule

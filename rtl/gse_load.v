@@ -15,18 +15,25 @@ reg ready_q;
 reg port_valid;
 reg [10:0] port_index;
 reg [127:0] port_data;
+reg stage_valid;
+reg [10:0] stage_index;
+reg [127:0] stage_data;
 
 assign ld_ready_q = ready_q;
 
+// A load taken after rst_n has gated ld_ready must not reach a gather buffer. The slices are reset up to four edges
+// after rst_n falls, so a load takes three edges from the port to the slices' input registers.
 always @(posedge clk) begin
     if (!rst_n) begin
         ready_q <= 1'b0;
         port_valid <= 1'b0;
+        stage_valid <= 1'b0;
         bc_valid <= 1'b0;
     end else begin
         ready_q <= load_open_next;
         port_valid <= ld_valid & ready_q;
-        bc_valid <= port_valid;
+        stage_valid <= port_valid;
+        bc_valid <= stage_valid;
     end
 end
 
@@ -38,8 +45,10 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    bc_index <= port_index;
-    bc_data <= port_data;
+    stage_index <= port_index;
+    stage_data <= port_data;
+    bc_index <= stage_index;
+    bc_data <= stage_data;
 end
 
 endmodule

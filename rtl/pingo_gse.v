@@ -53,7 +53,8 @@ reset_sync u_reset_core (
 
 // The ready and valid ports are gated by synchronizers of their own beside their pins: the core's one stands at the
 // middle of the spine and reached ld_ready at the east end through 250 um (-220.0 ps on pd-top-7's global route).
-// Each asserts with rst_n at once, and releases within an edge of core_rst_n, while every ready register is still 0.
+// Each asserts with rst_n at once and releases within an edge of core_rst_n, before any unit leaves reset, so every
+// ready register is still 0.
 wire port_centre_rst_n;
 wire port_east_rst_n;
 
@@ -87,6 +88,27 @@ reset_sync u_reset_apb_in_core (
     .rst_sync_n(apb_alive)
 );
 
+// reset assertion sampling
+// A synchronizer's output falls at any point in a cycle. Each one that enters logic is first taken by a single flop
+// of its own clock, so every register behind it sees the fall at the same edge. The flop has most of a cycle to
+// settle before its loads sample it.
+reg core_reset_q;
+reg apb_reset_q;
+reg core_alive_q;
+reg apb_alive_q;
+
+(* keep *)
+always @(posedge clk) begin
+    core_reset_q <= core_rst_n;
+    apb_alive_q <= apb_alive;
+end
+
+(* keep *)
+always @(posedge pclk) begin
+    apb_reset_q <= apb_rst_n;
+    core_alive_q <= core_alive;
+end
+
 // one distribution flop per slice, placed at its pins
 // The keep attribute stops synthesis from merging the eight into one flop that drives every slice across the die.
 reg [7:0] slice_rst_n;
@@ -96,15 +118,14 @@ generate
     for (reset_index = 0; reset_index < 8; reset_index = reset_index + 1) begin : g_slice_reset
         (* keep *)
         always @(posedge clk) begin
-            slice_rst_n[reset_index] <= core_rst_n;
+            slice_rst_n[reset_index] <= core_reset_q;
         end
     end
 endgenerate
 
 // one distribution flop for each unit of the top, and for each lane or slice input of the wide units
-// A single flop loaded every clk unit across the die. The ready and valid ports are still gated by core_rst_n
-// itself, which falls as soon as rst_n does. The sweep controller takes core_rst_n directly, so that a done that it
-// would set in the cycle after rst_n falls never reaches the unreset status synchronizers in the APB block.
+// A single flop loaded every clk unit across the die. The ready and valid ports are still gated by their own
+// synchronizers, which fall as soon as rst_n does.
 reg [7:0] return_rst_n;
 reg [7:0] fifo_rst_n;
 reg [7:0] scatter_rst_n;
@@ -115,28 +136,29 @@ reg fifo_control_rst_n;
 reg fifo_label_rst_n;
 reg scatter_control_rst_n;
 reg load_rst_n;
-wire sweep_rst_n = core_rst_n;
+reg sweep_rst_n;
 
 generate
     for (reset_index = 0; reset_index < 8; reset_index = reset_index + 1) begin : g_lane_reset
         (* keep *)
         always @(posedge clk) begin
-            return_rst_n[reset_index] <= core_rst_n;
-            fifo_rst_n[reset_index] <= core_rst_n;
-            scatter_rst_n[reset_index] <= core_rst_n;
+            return_rst_n[reset_index] <= core_reset_q;
+            fifo_rst_n[reset_index] <= core_reset_q;
+            scatter_rst_n[reset_index] <= core_reset_q;
         end
     end
 endgenerate
 
 (* keep *)
 always @(posedge clk) begin
-    scheduler_rst_n <= core_rst_n;
-    drain_rst_n <= core_rst_n;
-    return_control_rst_n <= core_rst_n;
-    fifo_control_rst_n <= core_rst_n;
-    fifo_label_rst_n <= core_rst_n;
-    scatter_control_rst_n <= core_rst_n;
-    load_rst_n <= core_rst_n;
+    scheduler_rst_n <= core_reset_q;
+    drain_rst_n <= core_reset_q;
+    return_control_rst_n <= core_reset_q;
+    fifo_control_rst_n <= core_reset_q;
+    fifo_label_rst_n <= core_reset_q;
+    scatter_control_rst_n <= core_reset_q;
+    load_rst_n <= core_reset_q;
+    sweep_rst_n <= core_reset_q;
 end
 
 // scan chains of the top are stitched after synthesis
@@ -197,7 +219,7 @@ wire path_empty = scheduler_idle & ~return_busy & fifo_empty;
 gse_sweep u_sweep (
     .clk(clk),
     .rst_n(sweep_rst_n),
-    .apb_alive(apb_alive),
+    .apb_alive(apb_alive_q),
     .start_request(start_request_sync),
     .slice_idle(slice_idle),
     .rec_fire(rec_fire),
@@ -409,8 +431,8 @@ sync_2ff u_sync_start (
 
 gse_apb u_apb (
     .pclk(pclk),
-    .rst_n(apb_rst_n),
-    .core_alive(core_alive),
+    .rst_n(apb_reset_q),
+    .core_alive(core_alive_q),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite(apb_pwrite),

@@ -6,14 +6,14 @@ import sys
 import netlist
 
 # registers that the plan keeps apart in synthesis: the core reset's distribution flops, the output FIFO's nine
-# control copies, the eight sca_ready copies, the scatter lanes' copies of the slice valid bits and the three
-# synchronizers of rst_n in the clk domain
+# control copies, the eight sca_ready copies, the scatter lanes' copies of the slice valid bits, the three
+# synchronizers of rst_n in the clk domain and the flops that take the synchronizers' falls
 EXPECTED = {"distribution flops": [f"slice_rst_n[{index}]" for index in range(8)]}
 EXPECTED["distribution flops"] += [f"{vector}[{index}]" for vector in ("return_rst_n", "fifo_rst_n", "scatter_rst_n")
                                    for index in range(8)]
 EXPECTED["distribution flops"] += [f"{name}_rst_n" for name in ("scheduler", "drain", "return_control",
                                                                 "fifo_control", "fifo_label", "scatter_control",
-                                                                "load")]
+                                                                "load", "sweep")]
 EXPECTED["FIFO control copies"] = [f"u_output_fifo.g_control[{copy}].{register}"
                                    for copy in range(9)
                                    for register in ("write_slot_q", "read_slot_q", "stored_q", "select_q",
@@ -22,6 +22,7 @@ EXPECTED["sca_ready copies"] = [f"u_scatter.lane_ready_q[{lane}]" for lane in ra
 EXPECTED["scatter lane valid copies"] = [f"u_scatter.g_lane[{lane}].slice_valid" for lane in range(8)]
 EXPECTED["core reset synchronizers"] = [f"u_reset_{name}.{stage}" for name in ("core", "port_centre", "port_east")
                                         for stage in ("first", "second")]
+EXPECTED["reset sampling flops"] = ["core_reset_q", "apb_reset_q", "core_alive_q", "apb_alive_q"]
 
 FLOP = re.compile(r"^(SDF|DFF)")
 

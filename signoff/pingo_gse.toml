@@ -32,7 +32,7 @@ sdc = ["constraints/pingo_gse.shift.sdc"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-reason = "asynchronous reset inputs; each domain releases them through its own two-stage reset synchronizer"
+reason = "asynchronous reset inputs; each domain asserts them at once through its own reset synchronizer, whose fall one flop of that clock takes before any logic, and releases them after the two stages"
 
 [[crossing]]
 scheme = "synchroniser"

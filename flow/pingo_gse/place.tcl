@@ -59,9 +59,10 @@ foreach port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
     repair_tie_fanout -separation 1 $port
 }
 
-# core reset synchronizer
-# Its output gates the ready and valid ports along the whole north edge within their budgets, while rst_n reaches it
-# under a bound of a whole period, so it stands at the middle of the spine rather than beside the west pins.
+# core reset synchronizer and the flop that takes its fall
+# The flop drives the 40 distribution flops across the whole die within a period, while rst_n reaches the
+# synchronizer under a bound of a whole period, so both stand at the middle of the spine rather than beside the west
+# pins.
 set spine_rows {}
 foreach row [$block getRows] {
     set y [lindex [$row getOrigin] 1]
@@ -72,7 +73,7 @@ foreach row [$block getRows] {
 set spine_rows [lsort -integer -unique $spine_rows]
 set x [expr {[$die xMax] / 2 - ([$die xMax] / 2) % $site_width}]
 set y [lindex $spine_rows [expr {[llength $spine_rows] / 2}]]
-foreach name {u_reset_core.first u_reset_core.second} {
+foreach name {u_reset_core.first u_reset_core.second core_reset_q} {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "place: no $name"
