@@ -995,7 +995,8 @@ check the parts of the design that read and write shared state:
   second bank, the clear and the drain.
 * The sweep-control model has the APB side, the core and one slice, with the
   START request and acknowledge, two-flop synchronizers that may miss a change
-  once, and either reset at any step. A message that a state does not expect
+  once, the flop behind each reset synchronizer, ``clk`` at least three times
+  as fast as ``pclk``, and either reset at any step. A message that a state does not expect
   is an error. It checks that a START is performed at most once per accepted
   write and never without one, that a write completing with ``apb_pslverr`` 0
   was performed, and that the handshake returns to idle after any reset. It

@@ -1,9 +1,8 @@
--- clk and pclk edges interleave freely, so every ratio of the clocks is
--- covered. expected_*, start_executed and pclk_since_* are checker state
--- with no hardware behind them.
+-- expected_*, start_executed and pclk_since_* are checker state with no
+-- hardware behind them.
 
 const
-  RESET_CLK_EDGES: 8;
+  CLK_PER_PCLK: 3;
   RESET_PCLK_EDGES: 4;
   STATUS_EDGES: 4;
 
@@ -11,9 +10,9 @@ type
   state_t: enum { CLEARING, IDLE, SWAP, SWEEP, DRAIN };
   swap_t: enum { LOADS, BANKS };
   release_t: 0..2;
-  clk_count_t: 0..RESET_CLK_EDGES;
   pclk_count_t: 0..RESET_PCLK_EDGES;
   status_count_t: 0..STATUS_EDGES;
+  ratio_count_t: 0..CLK_PER_PCLK;
 
   sync_t: record
     first: boolean;
@@ -25,14 +24,29 @@ var
   -- pins
   rst_n: boolean;
   presetn: boolean;
-  rst_n_clk_edges: clk_count_t;
   rst_n_pclk_edges: pclk_count_t;
-  presetn_clk_edges: clk_count_t;
   presetn_pclk_edges: pclk_count_t;
 
-  -- pclk domain
+  -- clock ratio
+  clk_since_pclk: ratio_count_t;
+
+  -- reset synchronizers and the flops that take their fall
+  -- The flops are true while released, as in the RTL. A *_late flag is set
+  -- when the fall comes just before the next edge, which then misses it.
+  core_reset: release_t;
+  core_reset_q: boolean;
+  core_reset_late: boolean;
+  presetn_in_clk: release_t;
+  apb_alive_q: boolean;
+  apb_alive_late: boolean;
   apb_reset: release_t;
+  apb_reset_q: boolean;
+  apb_reset_late: boolean;
   core_reset_in_pclk: release_t;
+  core_alive_q: boolean;
+  core_alive_late: boolean;
+
+  -- pclk domain
   request: boolean;
   write_held: boolean;
   count: boolean;
@@ -42,8 +56,9 @@ var
   done_sync: sync_t;
 
   -- clk domain
-  core_reset: release_t;
-  presetn_in_clk: release_t;
+  -- unit_rst_n stands for sweep_rst_n and every slice_rst_n, which are loaded
+  -- from core_reset_q at the same edge.
+  unit_rst_n: boolean;
   request_sync: sync_t;
   acknowledge: boolean;
   state: state_t;
@@ -51,7 +66,6 @@ var
   bank_sel: boolean;
   done: boolean;
   count_copy: boolean;
-  slice_reset: boolean;
   slice_bank: boolean;
   slice_cleared: boolean;
 
@@ -85,33 +99,30 @@ begin
   return stage = 2;
 end;
 
-function core_ready(): boolean;
+procedure release_step(var stage: release_t; pin: boolean);
 begin
-  return released(core_reset) & state = IDLE;
+  if pin & stage < 2 then
+    stage := stage + 1;
+  endif;
 end;
 
+-- The synchronizer output rises only at an edge of its own clock, so only
+-- its fall can be missed.
+procedure take_reset(var flop: boolean; var late: boolean; stage: release_t);
+begin
+  flop := released(stage) | late;
+  late := false;
+end;
+
+-- the core's done as the properties see it, 0 from the fall of rst_n
 function core_done(): boolean;
 begin
   return released(core_reset) & done;
 end;
 
-function slice_idle(): boolean;
+function status_done(): boolean;
 begin
-  return !slice_reset & slice_cleared;
-end;
-
-procedure count_reset_edges_clk();
-begin
-  if !rst_n then
-    if rst_n_clk_edges < RESET_CLK_EDGES then
-      rst_n_clk_edges := rst_n_clk_edges + 1;
-    endif;
-  endif;
-  if !presetn then
-    if presetn_clk_edges < RESET_CLK_EDGES then
-      presetn_clk_edges := presetn_clk_edges + 1;
-    endif;
-  endif;
+  return done_sync.second & core_alive_q;
 end;
 
 procedure count_reset_edges_pclk();
@@ -128,27 +139,18 @@ begin
   endif;
 end;
 
-procedure release_step(var stage: release_t; pin: boolean);
-begin
-  if pin & stage < 2 then
-    stage := stage + 1;
-  endif;
-end;
-
 procedure clk_edge(late: boolean; progress: boolean);
 var
   in_reset: boolean;
   apb_in_reset: boolean;
   request_seen: boolean;
   slice_was_idle: boolean;
-  slice_reset_next: boolean;
   done_before: boolean;
 begin
-  in_reset := !released(core_reset);
-  apb_in_reset := !released(presetn_in_clk);
+  in_reset := !unit_rst_n;
+  apb_in_reset := !apb_alive_q;
   request_seen := request_sync.second;
-  slice_was_idle := slice_idle();
-  slice_reset_next := in_reset;
+  slice_was_idle := slice_cleared;
   done_before := core_done();
 
   -- unexpected request
@@ -163,8 +165,8 @@ begin
     sample(request_sync, request, late);
   endif;
 
-  -- slices, one register stage behind the core
-  if slice_reset then
+  -- slice, reset at the same edge as the core
+  if in_reset then
     slice_cleared := false;
     slice_bank := false;
   else
@@ -173,7 +175,6 @@ begin
       slice_cleared := true;
     endif;
   endif;
-  slice_reset := slice_reset_next;
 
   if in_reset then
     state := CLEARING;
@@ -241,9 +242,16 @@ begin
     pclk_since_done_change := 0;
   endif;
 
+  -- reset distribution
+  unit_rst_n := core_reset_q;
+  take_reset(core_reset_q, core_reset_late, core_reset);
+  take_reset(apb_alive_q, apb_alive_late, presetn_in_clk);
   release_step(core_reset, rst_n);
   release_step(presetn_in_clk, presetn);
-  count_reset_edges_clk();
+
+  if clk_since_pclk < CLK_PER_PCLK then
+    clk_since_pclk := clk_since_pclk + 1;
+  endif;
 end;
 
 procedure pclk_edge(late_acknowledge: boolean; late_ready: boolean; late_done: boolean;
@@ -252,10 +260,13 @@ var
   in_reset: boolean;
   core_in_reset: boolean;
   acknowledge_before: boolean;
+  ready_before: boolean;
 begin
-  in_reset := !released(apb_reset);
-  core_in_reset := !released(core_reset_in_pclk);
+  in_reset := !apb_reset_q;
+  core_in_reset := !core_alive_q;
   acknowledge_before := acknowledge_sync.second;
+  ready_before := ready_sync.second & core_alive_q;
+  clk_since_pclk := 0;
   if presetn & pclk_since_presetn < STATUS_EDGES then
     pclk_since_presetn := pclk_since_presetn + 1;
   endif;
@@ -263,19 +274,18 @@ begin
     pclk_since_done_change := pclk_since_done_change + 1;
   endif;
 
+  -- status levels from the core, without reset
+  sample(ready_sync, state = IDLE, late_ready);
+  sample(done_sync, done, late_done);
+
   if in_reset then
     request := false;
     write_held := false;
     count := false;
     status_error := false;
     clear_sync(acknowledge_sync, acknowledge);
-    clear_sync(ready_sync, core_ready());
-    clear_sync(done_sync, core_done());
+    expected_start := false;
   else
-    -- status levels from the core
-    sample(ready_sync, core_ready(), late_ready);
-    sample(done_sync, core_done(), late_done);
-
     -- handshake, cleared by a core reset
     if core_in_reset then
       clear_sync(acknowledge_sync, acknowledge);
@@ -298,7 +308,7 @@ begin
         request := false;
       endif;
     elsif start then
-      if ready_sync.second & !core_in_reset & !request & !acknowledge_before then
+      if ready_before & !acknowledge_before then
         request := true;
         write_held := true;
         expected_start := true;
@@ -310,36 +320,48 @@ begin
     elsif write_count then
       count := count_value;
     endif;
-
-    -- status check after presetn
-    if pclk_since_presetn >= STATUS_EDGES & pclk_since_done_change >= 3 then
-      assert done_sync.second = core_done() "STATUS.done differs from the core's done";
-    endif;
   endif;
 
+  -- reset distribution
+  take_reset(apb_reset_q, apb_reset_late, apb_reset);
+  take_reset(core_alive_q, core_alive_late, core_reset_in_pclk);
   release_step(apb_reset, presetn);
   release_step(core_reset_in_pclk, rst_n);
   count_reset_edges_pclk();
+
+  -- status check after presetn
+  if pclk_since_presetn >= STATUS_EDGES & pclk_since_done_change >= 3 then
+    assert status_done() = core_done() "STATUS.done differs from the core's done";
+  endif;
 end;
 
 startstate "power-up in both resets"
 begin
   rst_n := false;
   presetn := false;
-  rst_n_clk_edges := 0;
   rst_n_pclk_edges := 0;
-  presetn_clk_edges := 0;
   presetn_pclk_edges := 0;
+  clk_since_pclk := CLK_PER_PCLK;
 
+  core_reset := 0;
+  core_reset_q := false;
+  core_reset_late := false;
+  presetn_in_clk := 0;
+  apb_alive_q := false;
+  apb_alive_late := false;
   apb_reset := 0;
+  apb_reset_q := false;
+  apb_reset_late := false;
   core_reset_in_pclk := 0;
+  core_alive_q := false;
+  core_alive_late := false;
+
   request := false;
   write_held := false;
   count := false;
   status_error := false;
 
-  core_reset := 0;
-  presetn_in_clk := 0;
+  unit_rst_n := false;
   clear_sync(request_sync, request);
   acknowledge := false;
   state := CLEARING;
@@ -347,12 +369,11 @@ begin
   bank_sel := false;
   done := false;
   undefine count_copy;
-  slice_reset := true;
   slice_bank := false;
   slice_cleared := false;
   clear_sync(acknowledge_sync, acknowledge);
-  clear_sync(ready_sync, core_ready());
-  clear_sync(done_sync, core_done());
+  clear_sync(ready_sync, false);
+  clear_sync(done_sync, done);
 
   expected_start := false;
   expected_count := false;
@@ -370,16 +391,19 @@ ruleset late: boolean; progress: boolean do
   end;
 endruleset;
 
+-- A pclk edge needs CLK_PER_PCLK clk edges since the previous one. The core
+-- must stop taking the request before either reset ends the write on the APB
+-- side, and with two clk edges a START can follow a write ended by rst_n.
 ruleset late_acknowledge: boolean; late_ready: boolean; late_done: boolean do
   rule "pclk edge"
-    true
+    clk_since_pclk = CLK_PER_PCLK
   ==>
   begin
     pclk_edge(late_acknowledge, late_ready, late_done, false, false, false);
   end;
 
   rule "pclk edge, START write"
-    presetn & !write_held
+    clk_since_pclk = CLK_PER_PCLK & presetn & !write_held
   ==>
   begin
     pclk_edge(late_acknowledge, late_ready, late_done, true, false, false);
@@ -387,7 +411,7 @@ ruleset late_acknowledge: boolean; late_ready: boolean; late_done: boolean do
 
   ruleset value: boolean do
     rule "pclk edge, COUNT write"
-      presetn & !write_held
+      clk_since_pclk = CLK_PER_PCLK & presetn & !write_held
     ==>
     begin
       pclk_edge(late_acknowledge, late_ready, late_done, false, true, value);
@@ -396,46 +420,49 @@ ruleset late_acknowledge: boolean; late_ready: boolean; late_done: boolean do
 endruleset;
 
 -- resets are asynchronous and may fall between any two edges
-rule "rst_n falls"
-  rst_n
-==>
-begin
-  rst_n := false;
-  rst_n_clk_edges := 0;
-  rst_n_pclk_edges := 0;
-  core_reset := 0;
-  core_reset_in_pclk := 0;
-  pclk_since_done_change := 0;
-end;
+ruleset clk_late: boolean; pclk_late: boolean do
+  rule "rst_n falls"
+    rst_n
+  ==>
+  begin
+    rst_n := false;
+    rst_n_pclk_edges := 0;
+    core_reset_late := clk_late & released(core_reset);
+    core_alive_late := pclk_late & released(core_reset_in_pclk);
+    core_reset := 0;
+    core_reset_in_pclk := 0;
+    pclk_since_done_change := 0;
+  end;
 
+  rule "presetn falls"
+    presetn
+  ==>
+  begin
+    presetn := false;
+    presetn_pclk_edges := 0;
+    apb_reset_late := pclk_late & released(apb_reset);
+    apb_alive_late := clk_late & released(presetn_in_clk);
+    apb_reset := 0;
+    presetn_in_clk := 0;
+    pclk_since_presetn := 0;
+  end;
+endruleset;
+
+-- At the clock ratio 4 pclk edges span at least 9 clk edges, more than the 8
+-- that the core needs, so the clk edges of a reset are not counted.
 rule "rst_n rises"
-  !rst_n & rst_n_clk_edges = RESET_CLK_EDGES & rst_n_pclk_edges = RESET_PCLK_EDGES
+  !rst_n & rst_n_pclk_edges = RESET_PCLK_EDGES
 ==>
 begin
   rst_n := true;
-  undefine rst_n_clk_edges;
   undefine rst_n_pclk_edges;
 end;
 
-rule "presetn falls"
-  presetn
-==>
-begin
-  presetn := false;
-  presetn_clk_edges := 0;
-  presetn_pclk_edges := 0;
-  apb_reset := 0;
-  presetn_in_clk := 0;
-  pclk_since_presetn := 0;
-  expected_start := false;
-end;
-
 rule "presetn rises"
-  !presetn & presetn_clk_edges = RESET_CLK_EDGES & presetn_pclk_edges = RESET_PCLK_EDGES
+  !presetn & presetn_pclk_edges = RESET_PCLK_EDGES
 ==>
 begin
   presetn := true;
-  undefine presetn_clk_edges;
   undefine presetn_pclk_edges;
 end;
 
@@ -449,16 +476,22 @@ liveness "the core reaches IDLE with the handshake at rest"
   state = IDLE & released(core_reset) & !request & !acknowledge & !write_held;
 
 cover "START write about to complete"
-  write_held & acknowledge_sync.second & released(core_reset_in_pclk);
+  write_held & acknowledge_sync.second & core_alive_q;
 
 cover "held START write meets a core reset"
-  write_held & !released(core_reset_in_pclk);
+  write_held & !core_alive_q;
 
 cover "swap under way while the APB side is in reset"
-  state = SWAP & !released(presetn_in_clk);
+  state = SWAP & !apb_alive_q;
 
 cover "STATUS shows done"
-  done_sync.second & released(apb_reset);
+  status_done() & apb_reset_q;
 
 cover "START refused"
   status_error;
+
+cover "START about to be taken after presetn falls"
+  !presetn & unit_rst_n & apb_alive_q & state = IDLE & request_sync.second & !acknowledge;
+
+cover "drain under way after rst_n falls"
+  !rst_n & unit_rst_n & state = DRAIN;
