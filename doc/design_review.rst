@@ -338,12 +338,13 @@ requirements and the changed plan alone, and gave cases C1 to C14.
        gave. A ready register that met the old edge would take a load while
        the load port is still in reset.
      - high
-     - The Load section gives the fourth or fifth edge. Every ready register
-       resets to 0, so a port is never ready before its unit runs.
+     - The Load section gives the edge (the fifth or sixth since the
+       sampling flop of A1). Every ready register resets to 0, so a port is
+       never ready before its unit runs.
      - ``reset_core``: five resets at the minimum length released 0.05 to
        0.95 of a period after an edge, ``ld_valid`` held across each release,
-       ``ld_ready`` seen to rise at the fourth edge and the five nodes read
-       back
+       ``ld_ready`` seen to rise at the edge that the Load section gives and
+       the five nodes read back
      - passed; fails on RTL whose ready rises one or two edges early
    * - C2
      - A drain that ends in the cycle before ``rst_n`` falls lets the sweep
@@ -352,12 +353,14 @@ requirements and the changed plan alone, and gave cases C1 to C14.
        ``STATUS.done`` reads 1, ``apb_irq`` pulses and ``CYCLES`` is loaded,
        against the outcome of ``rst_n`` alone.
      - high
-     - The sweep controller takes the synchronizer's output directly, as
-       before the change.
+     - ``STATUS.ready`` and ``STATUS.done`` read 0 while the APB side's copy
+       of ``rst_n`` is asserted, so the pulse reaches neither ``STATUS``,
+       ``CYCLES`` nor ``apb_irq`` (the sweep controller has its own
+       distribution flop since A3).
      - ``reset_core``: 30 resets in the cycle of the last drain transfer
        and one and two cycles after it, at ten ``pclk`` phases
-     - passed after C15; fails with the sweep controller on a distribution
-       flop
+     - passed on the RTL of this revision; fails with the mask removed (the
+       ``apb_irq``, drain-end and ``STATUS`` checks)
    * - C3
      - The distribution flops have equal inputs, and the control copies
        equal next-state logic, so synthesis can merge each group into one
@@ -368,8 +371,9 @@ requirements and the changed plan alone, and gave cases C1 to C14.
        always block of its own, since one vector with a keep attribute was
        still merged into one bit). The testbench checks that the copies
        agree in every run.
-     - ``check_copies`` on the synthesized netlist (39 distribution flops,
-       45 control copy registers and 8 ready copies), immediate assertions in
+     - ``check_copies`` on the synthesized netlist (40 distribution flops,
+       45 control copy registers, 8 ready copies and the four flops that take
+       the synchronizers' falls), immediate assertions in
        the RTL that the copies agree, in every bench run
      - passed; the check fails on a merged netlist, and the assertions on a
        copy with another reset value
@@ -379,11 +383,12 @@ requirements and the changed plan alone, and gave cases C1 to C14.
        falls within that wire delay of an edge, the centre units reset one
        edge before the far lanes, so "every register is reset from the
        second edge" is false.
-     - low
-     - The plan and the reset table say the second or third edge. The
-       8-cycle ``clk`` share of the minimum length covers three edges.
-     - reasoning; a gate-level reset run is not made
-     - fixed in the text
+     - high
+     - The distribution flops sample the flop that takes the
+       synchronizer's fall, a timed path, so every control register is
+       reset at the same edge (A3).
+     - as A3
+     - as A3
    * - C5
      - The ready and valid ports fall only after their gate and wire delay,
        up to about 0.6 ns, so a load can still complete at the first edge
@@ -400,7 +405,7 @@ requirements and the changed plan alone, and gave cases C1 to C14.
      - low
      - The label's copy gives ``gat_valid``, the tag and color and the pop
        that returns a credit, the FIFO's own flop resets the credit counter,
-       and the sweep takes the synchronizer directly, 39 flops in all.
+       and the sweep controller has a flop of its own, 40 flops in all.
      - netlist names
      - fixed in the text
    * - C7
@@ -587,3 +592,84 @@ the single head.
        complete entry (the stored count counts committed entries alone).
      - ``latency`` and ``distance``
      - passed
+
+Reset assertion
+===============
+
+Every synchronizer output falls at any point in a clock cycle. Where one
+went straight into logic, or into the synchronous reset of registers that
+take part in one decision, wire delay could let those registers see the fall
+at different edges. Cases A1 to A3 were shown on the RTL of 8cb1f0d by
+holding the named registers for one edge, as a late arrival would. The fix
+is the same for all of them: each synchronizer output that enters logic is
+taken by one flop of its clock (the plan, Top), and the testbench's late
+passes hold that flop, the only register that can still see the fall late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 25 20 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - A1
+     - ``presetn`` during a START, core side. The START take used the
+       core's copy of ``presetn`` directly. With the fall reaching the
+       count registers' load before the edge and the sweep state after it,
+       the core entered SWAP with both counts at 0 and ran a sweep of 0,
+       with ``COUNT`` at 1000.
+     - high
+     - ``apb_alive_q``. ``COUNT`` is cleared at the second ``pclk`` edge,
+       after the core has stopped taking the request, which needs ``clk``
+       at least three times ``pclk``.
+     - ``apb_reset_start`` in ``reset_apb``: ``presetn`` at 11 phases
+       around the core's take edge, 6 of them late in
+       ``make bench-arrival``; the sweep-control model
+     - passed in ``make bench`` and ``make bench-arrival`` on the RTL of
+       this revision; fails on the RTL of 8cb1f0d (drain output after 0 of
+       1000 scatter beats)
+   * - A2
+     - ``rst_n`` during a START write, APB side. The START decode and the
+       held START's end used the APB copy of ``rst_n`` directly. With the
+       fall reaching ``apb_pready``'s register and ``apb_pslverr`` before
+       the edge and the request after it, the write was both accepted and
+       refused, ``apb_pready`` stayed high on the idle bus, and the next
+       read of ``COUNT`` returned 0 with ``apb_pslverr`` 1.
+     - high
+     - ``core_alive_q``, from which ``STATUS.ready`` and ``STATUS.done``
+       are masked and the held START ends.
+     - ``core_reset_start`` in ``reset_core``: ``rst_n`` at 9 offsets from
+       the decoding edge, 7 of them late; ``core_reset_status``
+     - passed in ``make bench`` and ``make bench-arrival`` on the RTL of
+       this revision; fails on the RTL of 8cb1f0d (the ``COUNT`` read
+       returns 0 with ``apb_pslverr`` 1)
+   * - A3
+     - ``rst_n`` with a load in flight. The sweep controller took the core
+       synchronizer's output while each slice is reset from its own
+       distribution flop, so slice 5 could copy a buffer select of 0 and
+       write a load into buffer 1, which ``rst_n`` keeps.
+     - high
+     - ``core_reset_q`` feeds every distribution flop, the sweep
+       controller's included, so all reset at one edge. The load port has
+       one more register stage, so a load taken internally after
+       ``ld_ready`` is gated reaches the slices after their reset.
+     - ``core_reset_load`` in ``reset_core``: rst_n 0 to 2 cycles after the
+       load at three phases, 3 of them late, a load offered after the
+       gating, and two later sweeps that gather node 29
+     - passed in ``make bench`` and ``make bench-arrival`` on the RTL of
+       this revision; fails on the RTL of 8cb1f0d (node 29 gathers C, not
+       A)
+   * - A4
+     - Found by the late passes of A1 to A3. ``apb_irq`` was the AND of
+       ``irq_enable``, the synchronized done and its new mask, and done and
+       the mask can switch in opposite directions at one ``pclk`` edge, so
+       the pin could show a runt pulse.
+     - low
+     - ``apb_irq`` is a register, so it follows ``irq_enable`` and
+       ``STATUS.done`` one ``pclk`` edge later.
+     - the ``apb_irq`` checks of ``apb``, ``reset_core`` and the late passes
+     - passed; the checks fail on the unregistered ``apb_irq`` in ``apb``,
+       ``reset_core``, ``reset_apb`` and ``reset_both``

@@ -211,7 +211,8 @@ APB3 with ``apb_pready`` and ``apb_pslverr``.
    * - ``apb_irq``
      - out
      - 1
-     - level, ``CTRL.irq_enable`` and ``STATUS.done``
+     - level, ``CTRL.irq_enable`` and ``STATUS.done`` one ``pclk`` edge
+       later
 
 Clocks, resets and test (west edge):
 
@@ -596,7 +597,7 @@ ended by ``rst_n``.
      - 0
      - ``irq_enable``
      - 0
-     - ``apb_irq`` is ``irq_enable`` and ``STATUS.done``
+     - ``apb_irq`` follows ``irq_enable`` and ``STATUS.done``
    * - ``COUNT``
      - 23:0
      - ``count``
@@ -648,7 +649,9 @@ synchronizers have no reset and keep running through ``presetn``, so
 side's copy of ``rst_n`` is asserted, from the first ``pclk`` edge after
 ``rst_n`` falls (see Resets), so an access decoded at the second edge or
 later reads them as 0. A drain that ends as ``rst_n`` falls therefore shows
-no done. ``apb_irq`` is ``CTRL.irq_enable`` and ``STATUS.done``.
+no done. ``apb_irq`` is a register loaded with ``CTRL.irq_enable`` and
+``STATUS.done`` at every ``pclk`` edge, so it follows them one edge later
+and has no pulse when done and its mask switch at the same edge.
 
 ``CYCLES`` is loaded from the core at the first ``pclk`` edge at which
 ``STATUS.done`` would read 1 after reading 0, and at the first edge after the
@@ -794,8 +797,9 @@ When both are asserted together each must meet its own length.
        ``STATUS.bank`` 0. The gather buffers keep their contents, except that
        a load accepted in the last 3 ``clk`` cycles before ``rst_n`` falls may
        or may not be written, and a load that was not accepted is never
-       written. ``STATUS.ready`` and ``STATUS.done`` read 0, and ``apb_irq``
-       is low, while the APB side's copy of ``rst_n`` is asserted. A held
+       written. ``STATUS.ready`` and ``STATUS.done`` read 0 while the APB
+       side's copy of ``rst_n`` is asserted, and ``apb_irq`` is low from the
+       next ``pclk`` edge. A held
        START write completes with ``apb_pslverr`` 1 and sets
        ``STATUS.error`` (see APB registers). ``CTRL``, ``COUNT`` and
        ``CYCLES`` keep their values.

@@ -122,7 +122,7 @@ ci-early-top:
 # older run. Every other step runs whatever failed before it.
 CI_STEPS := ci-signoff-slice ci-signoff-top slice-place check-placed:slice-place ci-early-slice:slice-place \
 	check-floorplan-slice:slice-place top-place ci-early-top:top-place check-floorplan-top:top-place \
-	check-copies check-withdrawn check-vt four-state test-fp32 model-rate model-test check-cases
+	check-copies check-withdrawn check-vt four-state bench-arrival test-fp32 model-rate model-test check-cases
 
 ci:
 	@mkdir -p $(CI_OUT); \

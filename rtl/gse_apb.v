@@ -10,7 +10,7 @@ module gse_apb (
     output reg [31:0] apb_prdata,
     output reg pready_q,
     output reg apb_pslverr,
-    output irq,
+    output reg irq,
     input core_ready,
     input core_running,
     input core_done,
@@ -139,17 +139,18 @@ always @(posedge pclk) begin
 end
 
 // cycles of the last sweep, taken when done arrives (also when it was already set during an APB reset)
+// The interrupt is registered because done and its mask can switch in opposite directions at one edge.
 always @(posedge pclk) begin
     if (!rst_n) begin
         done_seen <= 1'b0;
         cycles <= 32'd0;
+        irq <= 1'b0;
     end else begin
         done_seen <= done_level;
         if (done_level && !done_seen)
             cycles <= core_cycles;
+        irq <= irq_enable & done_level;
     end
 end
-
-assign irq = irq_enable & done_level;
 
 endmodule

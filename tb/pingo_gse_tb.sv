@@ -122,6 +122,7 @@ module pingo_gse_tb;
   int error_limit = 20;
   bit finished = 0;
   bit trace = 0;
+  string scenario = "";
 
   // The bench may not look inside the design, so 0 stands for the depth it was built with. A depth build
   // reports the depth that its slices elaborated.
@@ -266,7 +267,6 @@ module pingo_gse_tb;
 
   // resets and the APB side
   bit [4:0] high_at_core_reset = '0;
-  bit pready_at_core_reset = 0;
   bit [1:0] high_at_apb_reset = '0;
   bit core_low_seen = 0;
   longint core_release_cycle = -1000;
@@ -291,12 +291,28 @@ module pingo_gse_tb;
   logic [31:0] apb_result_data = '0;
   bit apb_result_slverr = 0;
   bit apb_result_aborted = 0;
+  bit apb_result_irq = 0;
   int apb_result_waits = 0;
   realtime apb_result_time = 0.0;
   longint apb_result_pcycle = 0;
   longint core_reset_fall_pcycle = 0;
+  longint apb_decode_pcycle = 0;
+  bit apb_decode_core_low = 0;
+  int apb_result_expected_waits = 0;
+  int apb_result_late_waits = 0;
   realtime start_begin_time = 0.0;
   longint load_taken_cycle = -1;
+  bit ld_withdraw = 0;
+
+  // Late sampling of a reset fall. The bench may not reach inside the design, so a build with a level above it
+  // holds the named flop for one edge and sets arrival_emulated. Elsewhere every fall is taken at the first edge.
+  localparam int LATE_CORE_RESET = 1;
+  localparam int LATE_CORE_ALIVE = 2;
+  localparam int LATE_APB_RESET = 4;
+  localparam int LATE_APB_ALIVE = 8;
+  bit arrival_emulated = 0;
+  int arrival_late = 0;
+  int core_fall_late = 0;
   bit irq_watch = 0;
   bit irq_rose = 0;
 
@@ -313,6 +329,8 @@ module pingo_gse_tb;
 
   function automatic void fail(string message);
     errors++;
+    if (scenario != "")
+      message = {message, " (in ", scenario, ")"};
     $display("BENCH FAIL t=%0.3f ns clk %0d: %s", $realtime, cycle, message);
     if (errors >= error_limit) begin
       $display("BENCH FAIL (%0d errors, stopped)", errors);
@@ -718,8 +736,11 @@ module pingo_gse_tb;
   function automatic void core_reset_event();
     core_reset_fall = $realtime;
     core_reset_fall_pcycle = pcycle;
+    core_fall_late = arrival_late;
+
+    // loads accepted in the last 3 clk cycles may or may not be written
     for (int i = 0; i < recent_node.size(); i++)
-      if (cycle - recent_cycle[i] <= 8)
+      if (cycle - recent_cycle[i] <= 2)
         gknown[recent_bank[i]][recent_node[i]] = 0;
     recent_node.delete();
     recent_bank.delete();
@@ -747,6 +768,11 @@ module pingo_gse_tb;
     gat_waiting = 0;
     drn_waiting = 0;
     abort_grace_until = -1;
+  endfunction
+
+  // the pclk edge from which the APB side's copy of rst_n is asserted
+  function automatic longint apb_copy_edge();
+    return core_reset_fall_pcycle + 1 + longint'((core_fall_late & LATE_CORE_ALIVE) != 0);
   endfunction
 
   function automatic void apb_reset_event();
@@ -1139,6 +1165,10 @@ module pingo_gse_tb;
     sca_index <= sca_current.index;
     sca_data <= sca_current.data;
 
+    if (ld_withdraw) begin
+      ld_busy = 0;
+      ld_withdraw = 0;
+    end
     if (!ld_busy && ld_queue.size() > 0 && !chance(ld_gap_pct)) begin
       ld_current = ld_queue.pop_front();
       ld_busy = 1;
@@ -1165,11 +1195,11 @@ module pingo_gse_tb;
         gat_low_edges++;
 
       if (rst_n) begin
-        // ld_ready rises at the fourth or fifth edge after rst_n
-        if (cycle - core_release_cycle <= 3 && ld_ready !== 1'b0)
+        // ld_ready rises at the fifth or sixth edge after rst_n
+        if (cycle - core_release_cycle <= 4 && ld_ready !== 1'b0)
           fail($sformatf("ld_ready high %0d edges after rst_n rose", cycle - core_release_cycle));
-        if (cycle - core_release_cycle == 5 && ld_ready !== 1'b1)
-          fail("ld_ready still low 5 edges after rst_n rose");
+        if (cycle - core_release_cycle == 6 && ld_ready !== 1'b1)
+          fail("ld_ready still low 6 edges after rst_n rose");
         check_holds();
         check_levels();
         if (rec_ready)
@@ -1211,6 +1241,9 @@ module pingo_gse_tb;
       apb_low_seen = 0;
       apb_release_pcycle = pcycle;
     end
+    // apb_irq is a register behind done, so it falls one edge after the APB side's copy of rst_n is asserted
+    if (!rst_n && pcycle > apb_copy_edge() + 1 && apb_irq !== 1'b0)
+      fail($sformatf("apb_irq high %0d pclk edges after rst_n fell", pcycle - core_reset_fall_pcycle));
 
     case (apb_state)
       APB_IDLE:
@@ -1226,6 +1259,8 @@ module pingo_gse_tb;
       APB_SETUP: begin
         if (apb_request_write && apb_request_address == REG_START)
           start_begin_time = $realtime;
+        apb_decode_pcycle = pcycle;
+        apb_decode_core_low = !rst_n;
         apb_penable <= 1;
         apb_result_waits = 0;
         apb_state = APB_ACCESS;
@@ -1235,6 +1270,7 @@ module pingo_gse_tb;
         if (!presetn || apb_pready) begin
           apb_result_data = apb_prdata;
           apb_result_slverr = apb_pslverr;
+          apb_result_irq = apb_irq;
           apb_psel <= 0;
           apb_penable <= 0;
           apb_state = APB_IDLE;
@@ -1277,9 +1313,23 @@ module pingo_gse_tb;
     aborted = apb_result_aborted;
     waits = apb_result_waits;
     apb_busy = 0;
-    if (!aborted && waits > 0 && pcycle - apb_release_pcycle > 8 && !(write && address == REG_START && wdata[0]))
-      fail($sformatf("APB access to %h took %0d wait states", address, waits));
+
+    // An access whose setup phase ends by edge R, the third or fourth pclk edge after presetn rises, is decoded at
+    // R + 1. Only a START write may be held longer.
+    apb_result_expected_waits = release_waits(apb_release_pcycle + 2);
+    apb_result_late_waits = release_waits(apb_release_pcycle + 3);
+    if (!aborted && !waits_allowed(waits) && !(write && address == REG_START && wdata[0]))
+      fail($sformatf("APB access to %h took %0d wait states, expected %0d or %0d", address, waits,
+                     apb_result_expected_waits, apb_result_late_waits));
   endtask
+
+  function automatic int release_waits(longint release_edge);
+    return apb_decode_pcycle <= release_edge ? int'(release_edge + 1 - apb_decode_pcycle) : 0;
+  endfunction
+
+  function automatic bit waits_allowed(int waits);
+    return waits == apb_result_expected_waits || waits == apb_result_late_waits;
+  endfunction
 
   // a transfer posted with now set drives its setup phase at once, between pclk edges
   function automatic void apb_post(bit write, logic [11:0] address, logic [31:0] wdata, bit now);
@@ -1304,14 +1354,28 @@ module pingo_gse_tb;
            || address == REG_CYCLES;
   endfunction
 
-  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, input bit now = 0);
     bit slverr, aborted;
     int waits;
-    apb_access(0, address, '0, data, slverr, aborted, waits);
+    apb_access(0, address, '0, data, slverr, aborted, waits, now);
     if (aborted)
       fail($sformatf("APB read of %h cut by presetn", address));
     else if (slverr != !mapped(address))
       fail($sformatf("APB read of %h: pslverr %b", address, slverr));
+
+    // ready and done read 0 once the APB side's copy of rst_n is asserted
+    if (!aborted && address == REG_STATUS && apb_decode_core_low && apb_decode_pcycle > apb_copy_edge()
+        && (data[0] || data[2]))
+      fail($sformatf("STATUS %h decoded %0d pclk edges after rst_n fell shows ready or done", data,
+                     apb_decode_pcycle - core_reset_fall_pcycle));
+    if (!aborted && address == REG_STATUS && core_done && data[0] && !data[2])
+      fail($sformatf("STATUS %h after a drain shows ready without done", data));
+
+    // The edge that ends a read is the one after its decode, at which apb_irq shows the irq_enable and done of
+    // the decode edge.
+    if (!aborted && address == REG_STATUS && apb_result_irq !== (ctrl_ref & data[2]))
+      fail($sformatf("apb_irq %b at the end of a STATUS read of done %b with irq_enable %b", apb_result_irq, data[2],
+                     ctrl_ref));
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
@@ -1459,6 +1523,7 @@ module pingo_gse_tb;
     bit slverr;
     int waits, swaps_before;
     realtime reset_before;
+    longint copy_edge, after_fall;
 
     swaps_before = swap_count;
     reset_before = core_reset_fall;
@@ -1475,13 +1540,19 @@ module pingo_gse_tb;
       return;
     end
 
-    // rst_n during the write: once pready is up the outcome stands, before it the write must fail
+    // Under rst_n the phase at the edge from which the APB side's copy is asserted decides. A write whose pready
+    // rose by that edge keeps pslverr 0. A write still held then gets pready with pslverr 1 at the next edge.
     if (core_reset_fall != reset_before && core_reset_fall < apb_result_time) begin
-      if (apb_result_pcycle - core_reset_fall_pcycle > 3)
-        fail($sformatf("START write completed %0d pclk edges after rst_n fell, limit 3",
-                       apb_result_pcycle - core_reset_fall_pcycle));
-      if (!slverr && !pready_at_core_reset)
-        fail("START write held across rst_n completed without pslverr");
+      copy_edge = apb_copy_edge();
+      after_fall = apb_result_pcycle - core_reset_fall_pcycle;
+      if (after_fall > 4)
+        fail($sformatf("START write completed %0d pclk edges after rst_n fell, limit 4", after_fall));
+      if (!slverr && apb_result_pcycle > copy_edge + 1)
+        fail($sformatf("START write completed without pslverr %0d pclk edges after rst_n fell, its pready rose after the APB side's copy of rst_n was asserted at edge %0d",
+                       after_fall, copy_edge - core_reset_fall_pcycle));
+      if (slverr && waits > 0 && apb_result_pcycle != copy_edge + 2)
+        fail($sformatf("START write held across rst_n completed with pslverr %0d pclk edges after the fall, expected %0d",
+                       after_fall, copy_edge + 2 - core_reset_fall_pcycle));
       if (!slverr && swap_count != swaps_before + 1)
         fail($sformatf("START completed across rst_n after %0d bank swaps", swap_count - swaps_before));
       if (slverr)
@@ -1495,8 +1566,9 @@ module pingo_gse_tb;
       error_ref = 1;
       if (swap_count != swaps_before)
         fail("refused START swapped the gather banks");
-      if (waits != 0 && pcycle - apb_release_pcycle > 8)
-        fail($sformatf("refused START held for %0d wait states", waits));
+      if (!waits_allowed(waits))
+        fail($sformatf("refused START held for %0d wait states, expected %0d or %0d", waits, apb_result_expected_waits,
+                       apb_result_late_waits));
     end else if (swap_count != swaps_before + 1)
       fail($sformatf("START completed after %0d bank swaps, expected 1", swap_count - swaps_before));
     if (expect_mode == EXPECT_ACCEPT && !accepted)
@@ -1601,7 +1673,6 @@ module pingo_gse_tb;
       $display("t=%0.1f reset core %b apb %b", $realtime, core, apb);
     if (core) begin
       high_at_core_reset |= {rec_ready, sca_ready, ld_ready, gat_valid, drn_valid};
-      pready_at_core_reset = apb_pready;
       if (trace)
         $display("t=%0.1f rst_n falls with apb_psel %b apb_penable %b apb_pready %b", $realtime, apb_psel, apb_penable, apb_pready);
       rst_n = 0;
@@ -2392,6 +2463,8 @@ module pingo_gse_tb;
     if (apb_irq !== 1'b1)
       fail("apb_irq low with done and irq_enable");
     apb_write(REG_CTRL, 32'h0);
+    if (apb_result_irq !== 1'b1)
+      fail("apb_irq low at the end of the CTRL write that clears irq_enable, one edge early");
     wait_pcycles(1);
     if (apb_irq !== 1'b0)
       fail("apb_irq high with irq_enable clear");
@@ -2497,8 +2570,8 @@ module pingo_gse_tb;
     if (rise == 0)
       fail($sformatf("ld_ready still low 8 edges after rst_n rose %0.2f clk periods after an edge", offset));
     else begin
-      if (rise < 4 || rise > 5)
-        fail($sformatf("ld_ready rose at clk edge %0d after rst_n rose %0.2f clk periods after an edge, expected 4 or 5",
+      if (rise < 5 || rise > 6)
+        fail($sformatf("ld_ready rose at clk edge %0d after rst_n rose %0.2f clk periods after an edge, expected 5 or 6",
                        rise, offset));
       @(posedge clk);
       #(period_ns * 0.1);
@@ -2639,6 +2712,256 @@ module pingo_gse_tb;
     $display("reset_core: done reached STATUS in %0d of 30 resets at the end of a drain", shown);
   endtask
 
+  // the first edge of clk, or of pclk, at or after a time
+  function automatic realtime edge_at_or_after(realtime at, bit apb_clock);
+    real first, step;
+    first = apb_clock ? pclk_phase_ns : period_ns / 2.0;
+    step = apb_clock ? pclk_period_ns : period_ns;
+    return first + $ceil((at - first) / step - 1.0e-6) * step;
+  endfunction
+
+  function automatic string late_label(int late);
+    if (late == 0)
+      return "";
+    return arrival_emulated ? ", sampled late" : ", just before an edge";
+  endfunction
+
+  // Waits for the time at which a reset is to fall. A late pass falls just before the first edge of the named flop's
+  // clock at or after that time, the only place where the flop can still miss the fall.
+  task automatic wait_fall(input realtime at, input int late);
+    if (late != 0)
+      at = edge_at_or_after(at, (late & (LATE_CORE_ALIVE | LATE_APB_RESET)) != 0) - 0.05 * period_ns;
+    if (at > $realtime)
+      #(at - $realtime);
+    arrival_late = arrival_emulated ? late : 0;
+  endtask
+
+  // STATUS read decoded at the given pclk edge after rst_n falls in idle, with ready and done 1 before the fall.
+  // From the edge after the one at which the APB side's copy is asserted, both read 0 (checked in apb_read).
+  task automatic status_at_core_reset(input int decode_edge, input int late, output logic [1:0] seen);
+    logic [31:0] data;
+    int done_before, cycles_read;
+    scenario = $sformatf("STATUS decoded at pclk edge %0d after rst_n fell%s", decode_edge, late_label(late));
+    done_before = sweeps_done;
+    start_sweep(0);
+    finish_sweep(done_before, cycles_read);
+    @(posedge pclk);
+    wait_fall($realtime + pclk_period_ns / 2.0, late);
+    fork
+      pulse_resets(1, 0, 0, 1);
+      begin
+        repeat (decode_edge - 1) @(posedge pclk);
+        #0.01;
+        apb_read(REG_STATUS, data, 1);
+        seen = {data[0], data[2]};
+      end
+    join
+    arrival_late = 0;
+    recover_after_core_reset("after a STATUS read in rst_n");
+    scenario = "";
+  endtask
+
+  task automatic statuses_at_core_reset();
+    int lates [2] = '{0, LATE_CORE_ALIVE};
+    string shown;
+    logic [1:0] seen;
+    wait_loads();
+    wait_ready();
+    shown = "";
+    foreach (lates[pass]) begin
+      shown = {shown, pass == 0 ? "" : ", late"};
+      for (int decode_edge = 1; decode_edge <= 4; decode_edge++) begin
+        status_at_core_reset(decode_edge, lates[pass], seen);
+        shown = $sformatf("%s %b", shown, seen);
+      end
+    end
+    $display("reset_core: STATUS ready and done read%s at pclk edges 1 to 4 after rst_n fell (late %0s)", shown,
+             arrival_emulated ? "emulated" : "not emulated in this build");
+  endtask
+
+  // A START write meets rst_n at an offset from the pclk edge that decodes it. Whatever the write's outcome, the
+  // next access, a read of COUNT, is decoded as usual, and the next START runs.
+  task automatic core_reset_at_start(input real offset, input int late, output bit completed);
+    realtime decode_time;
+    int done_before, cycles_read;
+    scenario = $sformatf("rst_n %0.1f ns from the pclk edge that decodes a START%s", offset, late_label(late));
+    apb_write(REG_COUNT, 32'h123);
+    start_async(EXPECT_EITHER);
+    decode_time = $realtime + pclk_period_ns;
+    wait_fall(decode_time + offset, late);
+    fork
+      pulse_resets(1, 0, 0, 1);
+      begin
+        wait_start_task();
+        expect_read(REG_COUNT, 32'h123, "COUNT read after a START write met rst_n");
+      end
+    join
+    arrival_late = 0;
+    completed = start_task_accepted;
+    recover_after_core_reset("after rst_n met a START write");
+    apb_write(REG_COUNT, 32'd0);
+    done_before = sweeps_done;
+    start_sweep(0, 0);
+    finish_sweep(done_before, cycles_read);
+    scenario = "";
+  endtask
+
+  task automatic starts_at_core_reset();
+    real offsets [16] = '{-9.5, -5.0, -0.3, 0.3, 5.0, 9.7, 15.0, 25.0, 35.0, 0.0, 10.0, 20.0, 30.0, -5.0, 5.0, 15.0};
+    int lates [16] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, LATE_CORE_ALIVE, LATE_CORE_ALIVE, LATE_CORE_ALIVE, LATE_CORE_ALIVE,
+                       LATE_CORE_RESET, LATE_CORE_RESET, LATE_CORE_RESET};
+    int completed;
+    bit one;
+    wait_loads();
+    wait_ready();
+    completed = 0;
+    foreach (offsets[i]) begin
+      core_reset_at_start(offsets[i], lates[i], one);
+      completed += one;
+    end
+    $display("reset_core: a START write met rst_n at 16 points, 7 of them sampled late (%0s), %0d completed without pslverr",
+             arrival_emulated ? "emulated" : "not emulated in this build", completed);
+  endtask
+
+  // Node 29 of slice 5 takes A into buffer 1 while STATUS.bank is 0, a START makes buffer 1 active, and B and then
+  // C go to buffer 0. rst_n falls gap cycles after the edge that accepts C, at a phase of that clk cycle, while D
+  // waits on the port. C carries B's word, so buffer 0 holds B whether or not C is written, and D is never
+  // accepted. The two STARTs after the reset gather A from buffer 1 and then B from buffer 0.
+  task automatic load_at_core_reset(input int gap, input real phase, input int late);
+    logic [127:0] word_a, word_b, word_d;
+    realtime taken;
+    int done_before, cycles_read;
+    scenario = $sformatf("rst_n %0.2f clk cycles after the edge that accepts load C%s", gap + phase, late_label(late));
+
+    // A into buffer 1
+    if (ref_bank) begin
+      done_before = sweeps_done;
+      start_sweep(0);
+      finish_sweep(done_before, cycles_read);
+    end
+    word_a = random_word(0);
+    do
+      word_b = random_word(0);
+    while (gather_value(word_b) == gather_value(word_a));
+    do
+      word_d = random_word(0);
+    while (gather_value(word_d) == gather_value(word_a) || gather_value(word_d) == gather_value(word_b));
+    push_load(29, word_a);
+    wait_loads();
+    start_sweep(0);
+
+    // B and C into buffer 0 during the drain
+    push_load(29, word_b);
+    wait_loads();
+    wait_cycles(4);
+    push_load(29, word_b);
+    if (gap == 0)
+      push_load(29, word_d);
+    do begin
+      @(posedge clk);
+      #(period_ns * 0.01);
+    end while (load_taken_cycle != cycle);
+    taken = $realtime - period_ns * 0.01;
+    if (gap > 0) begin
+      #(period_ns * (gap - 0.51));
+      push_load(29, word_d);
+    end
+
+    // D is withdrawn while rst_n is low
+    wait_fall(taken + (gap + phase) * period_ns, late);
+    fork
+      pulse_resets(1, 0, 0, 1);
+      begin
+        wait_cycles(16);
+        ld_withdraw = 1;
+      end
+    join
+    arrival_late = 0;
+    if (ld_busy || ld_queue.size() != 0)
+      fail("the load offered in reset is still queued");
+    gbuf[0][29] = word_b;
+    gknown[0][29] = 1;
+    recover_after_core_reset("after rst_n met a load");
+    if (ref_bank != 0 || !gknown[1][29])
+      fail("buffer 1 of node 29 is not known to the bench");
+
+    repeat (2) begin
+      done_before = sweeps_done;
+      start_sweep(1);
+      push_record(free_index_with(11'd29), 8'd0);
+      finish_sweep(done_before, cycles_read);
+    end
+    scenario = "";
+  endtask
+
+  task automatic loads_at_core_reset();
+    real phases [4] = '{0.1, 0.5, 0.9, 1.0};
+    wait_loads();
+    wait_ready();
+    for (int gap = 0; gap < 3; gap++)
+      foreach (phases[i])
+        load_at_core_reset(gap, phases[i], phases[i] == 1.0 ? LATE_CORE_RESET : 0);
+    $display("reset_core: rst_n met a load of node 29 at 12 points, 3 of them sampled late (%0s)",
+             arrival_emulated ? "emulated" : "not emulated in this build");
+  endtask
+
+  // A START write meets presetn at an offset from an edge near the one at which the core takes it, with COUNT at
+  // count. The core either performs the START with that count, or not at all.
+  task automatic apb_reset_at_start(input real offset, input bit from_clk, input int late, input int count,
+                                    output bit performed);
+    realtime decode_time, base;
+    int done_before, swaps_before, cycles_read;
+    scenario = $sformatf("presetn %0.2f ns from the %0s a START%s", offset,
+                         from_clk ? "first clk edge after the pclk edge that decodes" : "pclk edge that decodes",
+                         late_label(late));
+    apb_write(REG_COUNT, 32'(count));
+    done_before = sweeps_done;
+    swaps_before = swap_count;
+    start_async(EXPECT_EITHER);
+    decode_time = $realtime + pclk_period_ns;
+    base = from_clk ? edge_at_or_after(decode_time, 0) : decode_time;
+    wait_fall(base + offset, late);
+    pulse_resets(0, 1, 0, 1);
+    arrival_late = 0;
+    wait_start_task();
+    wait_cycles(40);
+
+    performed = swap_count == swaps_before + 1;
+    if (performed) begin
+      for (int n = 0; n < count; n++)
+        push_record(free_index(), 8'(rnd_below(8)));
+      finish_sweep(done_before, cycles_read);
+      if (sweeps_done == done_before + 1 && (sweep_recs != count || cycles_read == 0))
+        fail($sformatf("the sweep accepted %0d records and read CYCLES %0d, COUNT was %0d", sweep_recs, cycles_read,
+                       count));
+    end else if (swap_count != swaps_before)
+      fail($sformatf("%0d swaps after a START write cut by presetn", swap_count - swaps_before));
+    else
+      check_status("after presetn met a START write");
+    scenario = "";
+  endtask
+
+  task automatic starts_at_apb_reset();
+    real offsets [17] = '{-1.75, -1.25, -0.75, -0.25, 0.25, 0.75, 1.25, 1.75, 2.25, 2.75, 3.25, 0.0, 1.0, 2.0, 3.0,
+                          0.0, 1.0};
+    int lates [17] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, LATE_APB_ALIVE, LATE_APB_ALIVE, LATE_APB_ALIVE,
+                       LATE_APB_ALIVE, LATE_APB_RESET, LATE_APB_RESET};
+    int performed;
+    bit one;
+    wait_loads();
+    wait_ready();
+    performed = 0;
+    foreach (offsets[i]) begin
+      if (i < 15)
+        apb_reset_at_start(offsets[i] * period_ns, 1, lates[i], 1000, one);
+      else
+        apb_reset_at_start(offsets[i] * pclk_period_ns, 0, lates[i], 1000, one);
+      performed += one;
+    end
+    $display("reset_apb: a START write met presetn at 17 points, 6 of them sampled late (%0s), %0d STARTs performed",
+             arrival_emulated ? "emulated" : "not emulated in this build", performed);
+  endtask
+
   task automatic test_reset_core();
     int done_before, cycles_read, k;
     load_all_nodes(10);
@@ -2703,6 +3026,9 @@ module pingo_gse_tb;
 
     held_loads_at_release();
     resets_at_drain_end();
+    statuses_at_core_reset();
+    starts_at_core_reset();
+    loads_at_core_reset();
 
     // both resets from assorted states
     for (k = 0; k < 4; k++) begin
@@ -2797,6 +3123,8 @@ module pingo_gse_tb;
     end
 
     apb_write(REG_CTRL, 32'h1);
+    if (apb_result_irq !== 1'b0)
+      fail("apb_irq high at the end of the CTRL write that sets irq_enable, one edge early");
     wait_pcycles(1);
     if (apb_irq !== 1'b1)
       fail("apb_irq low after irq_enable with done");
@@ -2853,6 +3181,8 @@ module pingo_gse_tb;
         end
       end
     end
+
+    starts_at_apb_reset();
 
     // first access after presetn in idle
     done_before = sweeps_done;
@@ -3147,6 +3477,15 @@ module pingo_gse_tb;
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
+      "core_reset_status", "core_reset_start", "core_reset_load", "apb_reset_start": begin
+        load_all_nodes(10);
+        case (test)
+          "core_reset_status": statuses_at_core_reset();
+          "core_reset_start": starts_at_core_reset();
+          "core_reset_load": loads_at_core_reset();
+          default: starts_at_apb_reset();
+        endcase
+      end
       "aging": test_aging();
       "sweep_edge": test_sweep_edge();
       "skid_last": test_skid_last();

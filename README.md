@@ -104,7 +104,7 @@ Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutation and coverage checks at both levels, the slice flow through placement with its own checks, `signoff --early` on both levels, the floorplan, Vt, withdrawn-macro and four-state checks, the FP32 unit test, the rate model and every own check on its cases |
+| `make ci` | the test command: sign-off's lock, design, bench, mutation and coverage checks at both levels, the slice flow through placement with its own checks, `signoff --early` on both levels, the floorplan, Vt, withdrawn-macro and four-state checks, the late reset arrival runs, the FP32 unit test, the rate model and every own check on its cases |
 | `make signoff` | outside CI: both levels to GDS from a clean checkout at 12 threads (`signoff-build`), `signoff run --record` on the slice and the top, then the own scripts (`signoff-own`); the top's two ECO rounds run unless `ECO_SKIP=1` |
 | `make kit` | the run-time copy of the ASAP7 platform under `build/kit`, without `fakeram_256x128` |
 | `make slice-final slice-abstract` | the slice to GDS and its abstract, one Liberty file a corner, each in a session of its own |
@@ -119,6 +119,7 @@ Debian's `rumur`.
 | `make scan-shift` | a shift through every scan chain of the routed netlists in Icarus |
 | `make four-state` | the RTL from an all-X start in Icarus: no control output unknown after both resets |
 | `make bench` | every testbench run on the RTL |
+| `make bench-arrival` | the reset runs again in a testbench that holds each flop taking a reset synchronizer's fall for one edge, as a late arrival would |
 | `make bench-depth` | the `workload` and `distance` runs with every slice's scatter queue depth at 2 and 4 as well as the built 8, and the rate at each |
 | `make model` | the Murphi models (outside CI) |
 
