@@ -29,3 +29,4 @@ Records
 - `Top closure, sixth round: flat timing against the sign-off references, a slice view at the top's slew limit <top_closure_6.rst>`_
 - `Top closure, seventh round: the release candidate's ECO rounds and sign-off <top_closure_7.rst>`_
 - `Top closure, eighth round: the ECO of 0284267 and 2ae6bd6, a stage for detoured clock nets, and sign-off <top_closure_8.rst>`_
+- `Reset assertion: one flop behind each synchronizer, and the layout run that follows <reset_assertion.rst>`_

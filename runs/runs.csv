@@ -143,3 +143,6 @@ pd-top-30-eco,a37d35a,pingo_gse,"make signoff, ECO rounds from pd-top-29's route
 pd-top-30-eco_clock,e727c88,pingo_gse,"eco_clock stage: 5 detoured clock gate nets routed again (1 session, 0 violations); worst clock pin slew 118.3 -> 67.3 ps at SS",0.0,0,0.0,-,0,77465 cells,top_closure_8
 pd-top-30,794f2c4,pingo_slice,"whole sign-off run in make signoff: SIGNOFF PASS (28 passed); signoff run --release: SIGNOFF PASS (29 passed)",+12.3,0,+2.4,-,0,20997 cells,top_closure_8
 pd-top-30,794f2c4,pingo_gse,"whole sign-off run in make signoff: SIGNOFF OPEN (28 passed; open: drc, the tool row alone); timing, routing, slew and clocks pass",+4.0,0,+3.1,-,0 router; 4647 (M4.W.3 on nested SRAMs),77465 cells,top_closure_8
+pd-top-31,ee642be,pingo_slice,"final, from an empty build (RTL unchanged)",+12.3,0,+2.4,-,0,-,reset_assertion
+pd-top-31,ee642be,pingo_gse,"placement, from an empty build (sampling flops, load stage, registered apb_irq)",0.0,0,0.0,-,-,63420 cells,reset_assertion
+pd-top-31,ee642be,pingo_gse,clock tree,0.0,0,0.0,-,-,75831 cells,reset_assertion

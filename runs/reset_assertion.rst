@@ -1,0 +1,101 @@
+Reset assertion: one flop behind each synchronizer, and the layout run that follows
+===================================================================================
+
+Every reset synchronizer's output falls at any point in a clock cycle. Four of them entered logic directly, or
+the synchronous reset of registers that must agree, so wire delay could split one decision across two edges:
+``core_rst_n`` into the 39 distribution flops and the sweep controller, ``apb_rst_n`` into the APB block,
+``core_alive`` (``rst_n`` in the ``pclk`` domain) into the START decode and ``apb_alive`` (``presetn`` in the
+``clk`` domain) into the START take. Held for one edge in simulation, on the RTL of ``8cb1f0d``, this split a
+START (a sweep of 0 with ``COUNT`` at 1000), left ``apb_pready`` high on an idle bus, and let slice 5 write a
+load into the gather buffer that ``rst_n`` keeps (review rows A1 to A3).
+
+RTL change
+----------
+
+``76536dd`` takes each of the four by a single flop of its clock (``core_reset_q``, ``apb_reset_q``,
+``core_alive_q``, ``apb_alive_q``), and only that flop's output enters logic. The sweep controller has its own
+distribution flop, 40 in all, so it and the slices reset at the same edge. The done hazard that had kept the sweep
+controller on the synchronizer's output is covered in the APB block instead, which reads ``STATUS.ready`` and
+``STATUS.done`` as 0 while its copy of ``rst_n`` is asserted. Because the units now reset one edge later, the load
+port has one more register stage, so a load taken internally after ``ld_ready`` is gated reaches the slices only
+after their reset. The testbench's late passes then showed a zero-width pulse on ``apb_irq`` (done and its new
+mask switching in opposite directions at one edge), and ``ee642be`` registers ``apb_irq`` (row A4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (interface specification, Resets and APB registers)
+     - before (``8cb1f0d``)
+     - after (``ee642be``)
+   * - control registers reset after ``rst_n`` falls
+     - second ``clk`` edge, third for a far flop
+     - third ``clk`` edge, fourth when the fall just misses the first
+   * - APB registers reset after ``presetn`` falls
+     - first ``pclk`` edge
+     - second ``pclk`` edge, third when the fall just misses the first
+   * - ``STATUS.ready`` forced to 0 after ``rst_n`` falls
+     - at once
+     - in accesses decoded from the second ``pclk`` edge (``STATUS.done`` too)
+   * - held START ended by ``rst_n``
+     - within 3 ``pclk`` edges
+     - within 4 ``pclk`` edges
+   * - ``ld_ready`` after ``rst_n`` rises
+     - fourth or fifth ``clk`` edge
+     - fifth or sixth ``clk`` edge
+   * - APB side leaves reset after ``presetn`` rises
+     - second or third ``pclk`` edge
+     - third or fourth ``pclk`` edge
+   * - ``apb_irq``
+     - ``irq_enable`` and ``STATUS.done``
+     - the same, one ``pclk`` edge later
+   * - clock ratio
+     - any
+     - ``clk`` at least three times ``pclk``
+
+Tests
+-----
+
+The bench may not reach into the design, so ``tb/reset_arrival.sv`` holds one of the four sampling flops across
+the first edge after the fall, the only register that can still see it late, and ``make bench-arrival`` (now in
+``make ci``) runs the reset and APB runs with it. On the RTL of ``8cb1f0d`` with the sampling points of
+``tests/cases/reset_arrival_premend.sv`` the three new tests fail::
+
+    drain output after 0 of 1000 scatter beats (in presetn 2.00 ns from the first clk edge after the pclk edge that decodes a START, sampled late)
+    COUNT read after a START write met rst_n: read 00000000 from 004, expected 00000123 (in rst_n 0.0 ns from the pclk edge that decodes a START, sampled late)
+    element 7 lane 0 node 29 (bank 1): gathered d82aabc6…, expected cfbda20a… (in rst_n 1.00 clk cycles after the edge that accepts load C, sampled late)
+
+and on ``ee642be`` they pass (``make bench`` 12 of 12, ``make bench-arrival`` 4 of 4)::
+
+    reset_core: a START write met rst_n at 16 points, 7 of them sampled late (emulated), 2 completed without pslverr
+    reset_core: rst_n met a load of node 29 at 12 points, 3 of them sampled late (emulated)
+    reset_apb: a START write met presetn at 17 points, 6 of them sampled late (emulated), 9 STARTs performed
+
+Three RTL mutants in a scratch build were each caught: the ready and done mask removed, a two-stage load port
+(the late load passes put the load offered after the gating into buffer 0), and ``core_alive`` fed straight to
+the APB block. The sweep-control model (``fb3ad23``) now has the four sampling flops and passes at 3 ``clk``
+edges per ``pclk`` cycle (1,398,901 states, 74 s, every cover hit), and fails at 2.
+
+Layout run pd-top-31
+--------------------
+
+The build folder was empty at the start of this run, so ``make`` rebuilt everything at 12 threads: the slice
+from its unchanged RTL and the top from ``ee642be``. The slice reached the same timing as signoff-slice-5 (setup
++12.28 ps, hold +2.42 ps on its final database). The top::
+
+    cells     46418     (synthesis; 46,162 on 794f2c4)
+    place: 63420 cells
+    place: ss setup wns 0.0 tns 0.0 ps
+    cts: 75831 cells
+    cts: ss setup wns 0.0 tns 0.0 ps
+    cts: ff hold wns 0.0 tns 0.0 ps
+    cts: clk mean register arrival 650.6 ps at SS
+    cts: worst clock pin slew 55.3 ps at SS (u_output_fifo.g_entry[2].g_lane[3].value[89]/CLK)
+
+What was not run or read
+------------------------
+
+- The top's layout at ``ee642be`` past the clock tree, and both sign-off runs on it.
+- No metastability figure was computed for the single flops that take the core reset and the core's copy of
+  ``presetn`` within a 1 ns cycle.
+- A late release (``R`` at the fourth ``pclk`` edge, ``ld_ready`` at the sixth ``clk`` edge) is accepted by the
+  bench but not emulated.

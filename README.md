@@ -17,6 +17,13 @@ and the runs that cover them are in [doc/design_review.rst](doc/design_review.rs
 
 ## Targets and measured results
 
+**The current RTL of `pingo_gse` is not laid out yet.** Since 76536dd every reset synchronizer's fall is taken by
+one flop of its clock before it enters logic, the load port has one more register stage and `apb_irq` is a register
+(ee642be), so the top's netlist differs from the one that pd-top-30 laid out. Its layout run, pd-top-31, was started
+from an empty build at ee642be (runs/Reset assertion); until it is signed off, the top figures below describe the
+RTL of 794f2c4, before that change. The slice's RTL is unchanged, and pd-top-31 rebuilt it to the same timing
+(setup +12.3 ps, hold +2.4 ps).
+
 **`pingo_slice` is signed off; `pingo_gse` is not.** The figures below come from run pd-top-30: `make signoff` at
 12 threads in a clean clone, whose sign-off runs and own scripts ran at 794f2c4 on 27 December 2026 on the layout
 that e727c88 built (runs/Top closure, eighth round); its stages up to the second ECO round ran at a37d35a, whose
@@ -62,6 +69,13 @@ with all 15 view checks, the north pin check and the interface slack of every in
 
 Open items:
 
+- The top at the current RTL (ee642be): layout run pd-top-31 is under way and nothing of the top's sign-off has
+  run on it but the lock, design, bench, mutation and coverage checks of `make ci`. Release 1.0 below is the
+  RTL of 794f2c4, which has the reset faults that 76536dd mends (doc/design_review.rst, rows A1 to A4).
+- The core's reset and its copy of `presetn` are each taken by a single flop, which has most of a 1 ns cycle to
+  settle before its loads sample it. No metastability figure was computed for them.
+- `COUNT` under `presetn` relies on `clk` running at least three times as fast as `pclk` (interface
+  specification, Resets); the sweep-control model fails at two.
 - drc at the top: 4,647 M4.W.3 markers lie on the SRAMs inside the slices, whose metal the command (1.6d, tried
   again on pd-top-30) leaves out at the top, a `tool:` row in `signoff/pending`; `scripts/check_nested_macros.py`
   stands in and finds all 4,647 inside the slices' macros on pd-top-30. It is the only item between the top and
