@@ -148,7 +148,8 @@ entries, which leaves one spare. The top holds:
   slices' ``sc_ready`` pins, and the lane's ``sca_ready`` copy is formed
   from that handshake too, so that the handshake crosses the spine once,
   from a slice to the lane, in its cycle.
-* The load port register and load broadcast register.
+* The load port register, a stage register and the load broadcast register
+  (see the reset bullets below for the stage).
 * The drain sequencer, which issues reads of local addresses 0 to 255
   through the return path, and the serializer, which sends one node per
   cycle. The drain's pop moves the whole shown head (768 bits) into a drain

@@ -23,7 +23,7 @@ pingo_slice,excepted_endpoints,0
 pingo_slice,exceptions,2
 pingo_slice,hold_slack_ns,0.002423
 pingo_slice,period_ns,1
-pingo_slice,power_mw,70.1156
+pingo_slice,power_mw,70.1114
 pingo_slice,setup_slack_ns,0.012279
 pingo_slice,synth_cells,13430
 pingo_slice,timed_endpoints,17318
