@@ -91,10 +91,35 @@ from its unchanged RTL and the top from ``ee642be``. The slice reached the same 
     cts: clk mean register arrival 650.6 ps at SS
     cts: worst clock pin slew 55.3 ps at SS (u_output_fifo.g_entry[2].g_lane[3].value[89]/CLK)
 
+Its global route had no overflow, but after repair setup missed by 127.7 ps at SS (TNS -1,056.9 ps), where
+pd-top-29's had met by 17.0 ps::
+
+    global_route_setup: ss setup wns -41.7 tns -406.9 ps
+    [INFO RSZ-0032] Inserted 1273 hold buffers.
+    global_route: ss setup wns -127.7 tns -1056.9 ps
+
+The detailed route that followed was stopped after two minutes. Two groups of paths failed:
+
+- The load inputs into ``u_load.port_index`` and ``port_data`` (six endpoints, -60.7 to -127.7 ps), after hold
+  repair. ``ld_index[10]``'s path ran from the pin at y 260.3 um to a hold buffer at y 157.4 um in the spine's top
+  row, back to the port buffer in the north strip, down to a second hold buffer in the spine, back to an AND gate
+  in the strip, and down to the register: both hold buffers sat on nets whose driver and loads all lie in the
+  strip, whose four rows the port buffers fill, so the legalizer put them 100 um away across the upper slices.
+- The load broadcast into the slices (``u_load.bc_data[116]`` to ``u_slice_4`` at -41.7 ps). The broadcast
+  register stood at x 494 um beside the new stage register, the farthest slice pin about 490 um away. Its net
+  has eight slice loads across the die, so its half-perimeter does not depend on where the driver stands inside
+  them, and the stage register's net drew it east.
+
+A scatter lane 0 path to ``u_slice_7`` also missed, by 28.7 ps, six buffers across the die.
+
+``route.tcl`` now holds every net that lies wholly inside the north strip through hold repair, so that the repair
+buffers the net that leaves the strip, and ``place.tcl`` places the 140 load broadcast flops in five rows at the
+middle of the spine. The run went on from the placement with both.
+
 What was not run or read
 ------------------------
 
-- The top's layout at ``ee642be`` past the clock tree, and both sign-off runs on it.
+- The top's layout at ``ee642be`` past the global route, and both sign-off runs on it.
 - No metastability figure was computed for the single flops that take the core reset and the core's copy of
   ``presetn`` within a 1 ns cycle.
 - A late release (``R`` at the fourth ``pclk`` edge, ``ld_ready`` at the sixth ``clk`` edge) is accepted by the

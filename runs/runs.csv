@@ -146,3 +146,4 @@ pd-top-30,794f2c4,pingo_gse,"whole sign-off run in make signoff: SIGNOFF OPEN (2
 pd-top-31,ee642be,pingo_slice,"final, from an empty build (RTL unchanged)",+12.3,0,+2.4,-,0,-,reset_assertion
 pd-top-31,ee642be,pingo_gse,"placement, from an empty build (sampling flops, load stage, registered apb_irq)",0.0,0,0.0,-,-,63420 cells,reset_assertion
 pd-top-31,ee642be,pingo_gse,clock tree,0.0,0,0.0,-,-,75831 cells,reset_assertion
+pd-top-31,ee642be,pingo_gse,"global route (after repair, 1,273 hold buffers; load inputs and load broadcast missed; detailed route stopped at its start)",-127.7,-1056.9,0.0,0,-,77796 cells,reset_assertion

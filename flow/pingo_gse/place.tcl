@@ -267,6 +267,25 @@ place_near_pin {{^u_scheduler\.(remaining|free_slot)} {^u_scheduler\.ready_q$} {
     rec_valid 12 24
 place_near_pin {{^u_scatter\.remaining} {^u_scatter\.(ready_q|port_valid)$}} sca_valid 16 24
 
+# load broadcast register
+# It drives every slice's load pins. Placed by its loads it stood beside the load port's stage register at the east
+# end (u_load.bc_data[116] to u_slice_4 at -41.7 ps on pd-top-31's global route), so it stands at the middle of the
+# spine, half the die from the farthest slice, a few rows above the core reset's flops.
+set broadcast {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_load\.bc_(valid|index|data)} [$inst getName]]} {
+        lappend broadcast $inst
+    }
+}
+if {[llength $broadcast] != 140} {
+    error "place: [llength $broadcast] load broadcast flops, 140 expected"
+}
+set broadcast [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $broadcast]
+set low [expr {[$die xMax] / 2 - round(20 * $dbu)}]
+set low [expr {$low - $low % $site_width}]
+place_in_rows $broadcast $low [expr {$low + round(40 * $dbu)}] [expr {[llength $spine_rows] / 2 + 8}]
+puts "place: [llength $broadcast] load broadcast flops placed at the middle of the spine"
+
 # slice chain retiming flops
 # The RTL puts one flop on clk at each end of every slice chain. Each is taken out before the top's chains are
 # stitched, so that no top chain runs through it, and put back beside its west scan pin with its chain on both D and

@@ -151,8 +151,34 @@ estimate_parasitics -placement
 set route_core_inputs [get_ports {rec_data[*] rec_valid gat_ready sca_data[*] sca_index[*] sca_valid ld_data[*] \
     ld_index[*] ld_valid drn_ready}]
 set_input_delay {*}[at_mean_arrival clk] -min -15 $route_core_inputs
+# A buffer on a net that lies wholly in the north strip is legalized in the spine, since the strip's rows are full,
+# and the net then crosses the upper slices twice (ld_index[10] to u_load.port_index[10] at -127.7 ps on pd-top-31's
+# global route, with two such buffers). Those nets are held, so that the repair buffers the net that leaves the strip.
+set block [ord::get_db_block]
+set strip_bottom [expr {[[$block getDieArea] yMax] - round($floorplan_strip_height * [$block getDbUnitsPerMicron])}]
+set strip_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    set inside 1
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getBBox] yMin] < $strip_bottom} {
+            set inside 0
+            break
+        }
+    }
+    if {$inside} {
+        $net setDoNotTouch 1
+        lappend strip_nets $net
+    }
+}
+puts "route: [llength $strip_nets] nets inside the north strip held through hold repair"
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10} message]} {
     puts "route: hold repair stopped: $message"
+}
+foreach net $strip_nets {
+    $net setDoNotTouch 0
 }
 top_read_sdc
 set_propagated_clock [all_clocks]
