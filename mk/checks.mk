@@ -47,6 +47,13 @@ check-placed:
 	exit $$status
 
 # every own check on its cases: a good case must pass, and a bad one fail with the message given
+# The load port's ready register left out of the reset takes a known value before the reset ends (an unknown reset
+# takes the else branch), so the four-state check passes it, and the bench's release check stands in.
+LOAD_BAD_BENCH = rm -f $(CI_OUT)/load_bad_run.log; verilator --binary --timing --threads 1 -j 3 -Wno-fatal --top-module pingo_gse_tb \
+	--Mdir $(CI_OUT)/load_bad $(filter-out rtl/gse_load.v,$(FOUR_STATE_FILES)) tests/cases/four_state_load_bad.v \
+	tb/pingo_gse_tb.sv > $(CI_OUT)/load_bad.log 2>&1 && $(CI_OUT)/load_bad/Vpingo_gse_tb +test=reset_core +period_ns=1.0 \
+	> $(CI_OUT)/load_bad_run.log 2>&1; cat $(CI_OUT)/load_bad_run.log; ! grep -q "BENCH FAIL" $(CI_OUT)/load_bad_run.log
+
 check-cases:
 	@failed=0; \
 	expect() { \
@@ -82,8 +89,9 @@ check-cases:
 		CHECK_PLACED=tests/cases/floorplan_top_bad.def $(CHECKS_OPENROAD) scripts/check_floorplan.tcl; \
 	expect "pingo_slice FAIL, 5 problems" env CHECK_DESIGN=pingo_slice CHECK_PLACED=tests/cases/placed_slice_bad.def \
 		CHECK_SDC=tests/cases/placed_slice_bad.sdc $(CHECKS_OPENROAD) scripts/check_placed.tcl; \
-	expect "X or Z after reset on ld_ready" $(MAKE) --no-print-directory four-state FOUR_STATE_DIR=$(CI_OUT)/four_state_bad \
-		FOUR_STATE_FILES="$(filter-out rtl/gse_load.v,$(FOUR_STATE_FILES)) tests/cases/four_state_load_bad.v"; \
+	expect "X or Z after reset on drn_valid" $(MAKE) --no-print-directory four-state FOUR_STATE_DIR=$(CI_OUT)/four_state_bad \
+		FOUR_STATE_FILES="$(filter-out rtl/gse_drain.v,$(FOUR_STATE_FILES)) tests/cases/four_state_drain_bad.v"; \
+	expect "ld_ready high 2 edges after rst_n rose" sh -c '$(LOAD_BAD_BENCH)'; \
 	expect pass python3 scripts/scan_shift.py tests/cases/scan_shift_good.v $(SCAN_MODELS) --out $(CI_OUT)/scan_good; \
 	expect "scan_out[1] shows no activity" \
 		python3 scripts/scan_shift.py tests/cases/scan_shift_bad.v $(SCAN_MODELS) --out $(CI_OUT)/scan_bad; \
