@@ -112,9 +112,63 @@ The detailed route that followed was stopped after two minutes. Two groups of pa
 
 A scatter lane 0 path to ``u_slice_7`` also missed, by 28.7 ps, six buffers across the die.
 
-``route.tcl`` now holds every net that lies wholly inside the north strip through hold repair, so that the repair
-buffers the net that leaves the strip, and ``place.tcl`` places the 140 load broadcast flops in five rows at the
-middle of the spine. The run went on from the placement with both.
+``route.tcl`` now holds every net that lies wholly inside the north strip through hold repair (3,008 nets), so
+that the repair buffers the net that leaves the strip, and ``place.tcl`` places the 140 load broadcast flops in five
+rows at the middle of the spine (``f864f7c``). The run went on from the placement with both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - first global route (``ee642be``)
+     - second (``f864f7c``)
+   * - placement
+     - 63,420 cells, met (worst +34.6 ps)
+     - 63,665 cells, met (worst +0.5 ps)
+   * - clock tree
+     - 75,831 cells, met
+     - 76,306 cells, met
+   * - global route before repair
+     - -93.8 ps, TNS -26,288.9 ps
+     - -75.8 ps, TNS -6,567.6 ps
+   * - after setup repair
+     - -41.7 ps
+     - met (0.0 reported)
+   * - hold buffers
+     - 1,273
+     - 2,377
+   * - after hold repair
+     - -127.7 ps, TNS -1,056.9 ps; FF hold met
+     - +17.8 ps, TNS 0; FF hold -1.3 ps (TNS -2.5 ps)
+
+::
+
+    route: 3008 nets inside the north strip held through hold repair
+    [INFO RSZ-0032] Inserted 2377 hold buffers.
+    global_route: 79250 cells
+    global_route: ss setup wns 0.0 tns 0.0 ps
+    global_route: ff hold wns -1.3 tns -2.5 ps
+    global_route: clk mean register arrival 729.7 ps at SS
+    global_route: north port registers clocked from 743.6 to 801.0 ps at SS
+    route: setup slack 17.8 ps at SS after global route
+
+pd-top-29's global route had met by 17.0 ps with 1,093 hold buffers. The clock balance on global-route parasitics
+moved the mean register arrival from 675.8 to 729.7 ps at SS here, against 673.0 to 690.4 ps in the first global
+route; why it added that much more was not read. The detailed route started from this database.
+
+.. image:: pictures/pingo_gse_place_31.png
+   :alt: pd-top-31's second placement: the upper slice row, the spine with its cells, the lower row
+
+Four-state's bad input
+----------------------
+
+``make ci`` at ``6226709`` failed in check-cases: ``make four-state`` passed on
+``tests/cases/four_state_load_bad.v`` (``u_load.ready_q`` left out of the reset). The distribution flops start
+unknown, an unknown reset takes the else branch, and with the sweep controller now reset from its own flop the
+bad ``ready_q`` takes a known 1 before the reset ends, so no unknown reaches ``ld_ready``. The bench's release
+check catches that mutant (``ld_ready high 2 edges after rst_n rose``), and check-cases now expects that
+failure; four-state's own bad input is ``drn_valid_q`` left out of the reset, whose hold term keeps it unknown
+(``X or Z after reset on drn_valid``), ``0c97576``.
 
 What was not run or read
 ------------------------
