@@ -20,9 +20,11 @@ and the runs that cover them are in [doc/design_review.rst](doc/design_review.rs
 **The current RTL of `pingo_gse` is not laid out yet.** Since 76536dd every reset synchronizer's fall is taken by
 one flop of its clock before it enters logic, the load port has one more register stage and `apb_irq` is a register
 (ee642be), so the top's netlist differs from the one that pd-top-30 laid out. Its layout run, pd-top-31, was started
-from an empty build at ee642be (runs/Reset assertion); until it is signed off, the top figures below describe the
-RTL of 794f2c4, before that change. The slice's RTL is unchanged, and pd-top-31 rebuilt it to the same timing
-(setup +12.3 ps, hold +2.4 ps).
+from an empty build at ee642be and went on from placement at f864f7c (runs/Reset assertion): its global route met
+setup by 17.8 ps at SS with no overflow (FF hold -1.3 ps, left to the ECO rounds), and its detailed route was under
+way at 1c18a18. Until the top is signed off, the top figures below describe the RTL of 794f2c4, before that change.
+The slice's RTL is unchanged; pd-top-31 rebuilt it to the same timing, and its sign-off on ee642be ends in
+`SIGNOFF PASS pingo_slice: 28 passed` (setup +12.3 ps, hold +2.4 ps).
 
 **`pingo_slice` is signed off; `pingo_gse` is not.** The figures below come from run pd-top-30: `make signoff` at
 12 threads in a clean clone, whose sign-off runs and own scripts ran at 794f2c4 on 27 December 2026 on the layout
@@ -69,8 +71,8 @@ with all 15 view checks, the north pin check and the interface slack of every in
 
 Open items:
 
-- The top at the current RTL (ee642be): layout run pd-top-31 is under way and nothing of the top's sign-off has
-  run on it but the lock, design, bench, mutation and coverage checks of `make ci`. Release 1.0 below is the
+- The top at the current RTL (ee642be): layout run pd-top-31 is under way (detailed route, then the ECO rounds), and
+  nothing of the top's sign-off has run on it but the lock, design, bench, mutation and coverage checks of `make ci`. Release 1.0 below is the
   RTL of 794f2c4, which has the reset faults that 76536dd mends (doc/design_review.rst, rows A1 to A4).
 - The core's reset and its copy of `presetn` are each taken by a single flop, which has most of a 1 ns cycle to
   settle before its loads sample it. No metastability figure was computed for them.
