@@ -178,3 +178,9 @@ What was not run or read
   ``presetn`` within a 1 ns cycle.
 - A late release (``R`` at the fourth ``pclk`` edge, ``ld_ready`` at the sixth ``clk`` edge) is accepted by the
   bench but not emulated.
+
+CI
+--
+
+``make ci`` in a fresh clone of ``0c97576`` at ``FLOW_THREADS=3`` and ``CI_JOBS=3``, beside the top's detailed
+route: 18 passed, 0 failed, in 2,039 s. The earlier run at ``6226709`` failed check-cases alone (17 passed), as above.
