@@ -156,6 +156,21 @@ pd-top-29's global route had met by 17.0 ps with 1,093 hold buffers. The clock b
 moved the mean register arrival from 675.8 to 729.7 ps at SS here, against 673.0 to 690.4 ps in the first global
 route; why it added that much more was not read. The detailed route started from this database.
 
+The detailed route (12 threads, 16:40 to 18:20) ended with no violation, 54,770 after iteration 0 and 36 after
+iteration 6. On its extraction, in the flow's timer::
+
+    route: 0 violations after detailed routing
+    route: ss setup wns -33.0 tns -1726.3 ps
+    route: ss hold wns -15.7 tns -92.1 ps
+    route: ff hold wns -23.2 tns -562.9 ps
+    route: clk mean register arrival 747.8 ps at SS
+    route: worst clock pin slew 67.4 ps at SS (u_output_fifo.g_entry[2].g_lane[3].value[70]/CLK)
+
+pd-top-29's routed layout had read -44.9 ps of setup, -5.9 ps of hold and 6 violations. The worst setup paths are
+inside the drain (``u_drain.lane[7]`` and ``buffer_valid`` to ``u_drain.buffer``, -27.5 to -33.0 ps) and one gather
+output (``u_output_fifo.g_control[6].select_q`` to ``gat_data[658]``, -32.0 ps). The first ECO round started at
+18:25 from this database; its result, the later stages and both sign-off runs are not in this record.
+
 .. image:: pictures/pingo_gse_place_31.png
    :alt: pd-top-31's second placement: the upper slice row, the spine with its cells, the lower row
 
@@ -173,7 +188,8 @@ failure; four-state's own bad input is ``drn_valid_q`` left out of the reset, wh
 What was not run or read
 ------------------------
 
-- The top's layout at ``ee642be`` past the global route, and both sign-off runs on it.
+- The top's ECO rounds, eco_clock and final stages at ``ee642be``, and both sign-off runs and the own scripts on
+  that layout.
 - No metastability figure was computed for the single flops that take the core reset and the core's copy of
   ``presetn`` within a 1 ns cycle.
 - A late release (``R`` at the fourth ``pclk`` edge, ``ld_ready`` at the sixth ``clk`` edge) is accepted by the

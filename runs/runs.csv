@@ -149,3 +149,4 @@ pd-top-31,ee642be,pingo_gse,clock tree,0.0,0,0.0,-,-,75831 cells,reset_assertion
 pd-top-31,ee642be,pingo_gse,"global route (after repair, 1,273 hold buffers; load inputs and load broadcast missed; detailed route stopped at its start)",-127.7,-1056.9,0.0,0,-,77796 cells,reset_assertion
 pd-top-31,f864f7c,pingo_gse,"second placement (load broadcast at the middle of the spine)",0.0,0,0.0,-,-,63665 cells,reset_assertion
 pd-top-31,f864f7c,pingo_gse,"second global route (after repair; strip nets held through hold repair, 2,377 hold buffers)",+17.8,0,-1.3,0,-,79250 cells,reset_assertion
+pd-top-31,f864f7c,pingo_gse,"detailed route (20 iterations; extraction, flow timer)",-33.0,-1726.3,-23.2,-,0,79250 cells,reset_assertion
