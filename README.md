@@ -17,13 +17,14 @@ and the runs that cover them are in [doc/design_review.rst](doc/design_review.rs
 
 ## Targets and measured results
 
-**The current RTL of `pingo_gse` is not laid out yet.** Since 76536dd every reset synchronizer's fall is taken by
+**The current RTL of `pingo_gse` is routed but not signed off.** Since 76536dd every reset synchronizer's fall is taken by
 one flop of its clock before it enters logic, the load port has one more register stage and `apb_irq` is a register
 (ee642be), so the top's netlist differs from the one that pd-top-30 laid out. Its layout run, pd-top-31, was started
 from an empty build at ee642be and went on from placement at f864f7c (runs/Reset assertion): its global route met
 setup by 17.8 ps at SS with no overflow, and its detailed route ended with 0 violations and, on the extraction in the
 flow's timer, setup -33.0 ps at SS and hold -23.2 ps at FF (pd-top-29's routed layout: -44.9 ps, -5.9 ps, 6
-violations). Its first ECO round was running when this README was written. Until the top is signed off, the top figures below describe the RTL of 794f2c4, before that change.
+violations). Its first ECO round was running when this README was written. Until the top is signed off, the top
+figures below describe the RTL of 794f2c4, before that change.
 The slice's RTL is unchanged; pd-top-31 rebuilt it to the same timing, and its sign-off on ee642be ends in
 `SIGNOFF PASS pingo_slice: 28 passed` (setup +12.3 ps, hold +2.4 ps).
 
@@ -76,7 +77,7 @@ Open items:
   -23.2 ps on the flow's timer) and in its first ECO round; the second round, eco_clock, final, both sign-off runs
   and the own scripts are still to run, and nothing of the top's sign-off has run on it but the lock, design,
   bench, mutation and coverage checks of `make ci` (18 of 18 at 0c97576). Release 1.0 below is the
-  RTL of 794f2c4, which has the reset faults that 76536dd mends (doc/design_review.rst, rows A1 to A4).
+  RTL of 794f2c4, which has the reset faults that 76536dd mends (design review, Reset assertion, rows A1 to A4).
 - The core's reset and its copy of `presetn` are each taken by a single flop, which has most of a 1 ns cycle to
   settle before its loads sample it. No metastability figure was computed for them.
 - `COUNT` under `presetn` relies on `clk` running at least three times as fast as `pclk` (interface
