@@ -15,7 +15,7 @@ else
 TOP_SLICE_VIEWS := $(wildcard build/pingo_slice/abstract/pingo_slice.lef build/pingo_slice/abstract/pingo_slice_*.lib)
 endif
 
-.PHONY: top-synth top-slice-pins top-floorplan top-place top-cts top-global_route top-route top-eco top-eco2 top-eco_clock top-final \
+.PHONY: top-synth top-slice-pins top-floorplan top-place top-cts top-global_route top-route top-eco top-eco2 top-eco_detour top-final \
 	top-ir
 
 # synthesis, with the slice as a black box
@@ -124,28 +124,29 @@ endef
 $(eval $(call top_eco_round,eco,route,1))
 $(eval $(call top_eco_round,eco2,eco,2))
 
-# Clock nets that the ECO rounds' routes detoured (flow/pingo_gse/clock_detours.py) are routed again alone
-# (flow/pingo_gse/eco_clock.tcl), in sessions like an ECO round's route.
-top-eco_clock: $(TOP)/eco_clock.odb
+# Nets that the ECO rounds' routes detoured or moved to thinner layers (flow/pingo_gse/detours.py) are routed again
+# alone (flow/pingo_gse/eco_detour.tcl), in sessions like an ECO round's route.
+top-eco_detour: $(TOP)/eco_detour.odb
 
-$(HASH_DIR)/top-eco_clock.sha256: $(TOP)/eco2.odb FORCE
-	$(call content_stamp,$(TOP)/eco2.odb $(TOP)/eco2.spef $(TOP)/route.odb flow/pingo_gse/eco_clock.tcl \
-		flow/pingo_gse/clock_detours.py $(TOP_SLICE_VIEWS) $(TOP_FLOW) $(TOP_SDC))
+$(HASH_DIR)/top-eco_detour.sha256: $(TOP)/eco2.odb FORCE
+	$(call content_stamp,$(TOP)/eco2.odb $(TOP)/eco2.spef $(TOP)/route.odb flow/pingo_gse/eco_detour.tcl \
+		flow/pingo_gse/detours.py $(TOP_SLICE_VIEWS) $(TOP_FLOW) $(TOP_SDC))
 
-$(TOP)/eco_clock.odb: $(HASH_DIR)/top-eco_clock.sha256
+$(TOP)/eco_detour.odb: $(HASH_DIR)/top-eco_detour.sha256
 	@mkdir -p $(TOP_LOGS)
-	rm -f $(TOP)/eco_clock.odb $(TOP)/eco_clock.spef $(TOP)/eco_clock_nets.txt $(TOP)/eco_clock_access.txt \
-		$(TOP_LOGS)/eco_clock_route_*.log
-	@if [ -f $(TOP)/eco2_access.txt ]; then cp $(TOP)/eco2_access.txt $(TOP)/eco_clock_access.txt; fi
-	DETOUR_BEFORE=$(TOP)/route.odb DETOUR_AFTER=$(TOP)/eco2.odb DETOUR_OUT=$(TOP)/eco_clock_nets.txt \
-		openroad -python -no_splash -exit -threads 1 flow/pingo_gse/clock_detours.py > $(TOP_LOGS)/clock_detours.log 2>&1 \
-		|| { cat $(TOP_LOGS)/clock_detours.log; exit 1; }
-	@grep '^clock_detours:' $(TOP_LOGS)/clock_detours.log
-	flow/pingo_gse/route_sessions.sh $(ECO_ROUTE_ATTEMPTS) $(TOP_LOGS)/eco_clock_route eco_clock \
-		$(TOP_OPENROAD) flow/pingo_gse/eco_clock.tcl || { rm -f $(TOP)/eco_clock.odb; exit 1; }
-	@test -s $(TOP)/eco_clock.odb && test -s $(TOP)/eco_clock.spef
+	rm -f $(TOP)/eco_detour.odb $(TOP)/eco_detour.spef $(TOP)/eco_detour_nets.txt $(TOP)/eco_detour_resistance.txt \
+		$(TOP)/eco_detour_access.txt $(TOP_LOGS)/eco_detour_route_*.log
+	@if [ -f $(TOP)/eco2_access.txt ]; then cp $(TOP)/eco2_access.txt $(TOP)/eco_detour_access.txt; fi
+	DETOUR_RC=$(KIT_DIR)/asap7/setRC.tcl DETOUR_BEFORE=$(TOP)/route.odb DETOUR_AFTER=$(TOP)/eco2.odb \
+		DETOUR_OUT=$(TOP)/eco_detour_nets.txt DETOUR_RESISTANCE_OUT=$(TOP)/eco_detour_resistance.txt \
+		openroad -python -no_splash -exit -threads 1 flow/pingo_gse/detours.py > $(TOP_LOGS)/detours.log 2>&1 \
+		|| { cat $(TOP_LOGS)/detours.log; exit 1; }
+	@grep '^detours:' $(TOP_LOGS)/detours.log
+	flow/pingo_gse/route_sessions.sh $(ECO_ROUTE_ATTEMPTS) $(TOP_LOGS)/eco_detour_route eco_detour \
+		$(TOP_OPENROAD) flow/pingo_gse/eco_detour.tcl || { rm -f $(TOP)/eco_detour.odb; exit 1; }
+	@test -s $(TOP)/eco_detour.odb && test -s $(TOP)/eco_detour.spef
 
-$(eval $(call top_stage,final,final,$(TOP)/eco_clock.odb,flow/pingo_gse/stream.py flow/pingo_gse/picture.py \
+$(eval $(call top_stage,final,final,$(TOP)/eco_detour.odb,flow/pingo_gse/stream.py flow/pingo_gse/picture.py \
 	$(wildcard build/pingo_slice/final.gds)))
 
 # static drop estimate on the placed grid, with the slices at the grid's design load

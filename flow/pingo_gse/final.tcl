@@ -1,5 +1,5 @@
 source flow/pingo_gse/top.tcl
-top_load eco_clock {ss ff}
+top_load eco_detour {ss ff}
 set ::clock_tree_built 1
 top_read_sdc
 set_propagated_clock [all_clocks]

@@ -130,7 +130,7 @@ Debian's `rumur`.
 | `make slice-final slice-abstract` | the slice to GDS and its abstract, one Liberty file a corner, each in a session of its own |
 | `make top-cts`, `make top-route`, `make top-final` | the top through its clock tree, routing and GDS with the slices merged |
 | `make top-eco`, `make top-eco2` | the two ECO rounds on the routed top: design repair, a buffer for each net still over its slew limit, Vt swaps and hold repair on the extracted parasitics; the change and the nets around the routed layout's violations routed in sessions of their own and extracted; then Vt swaps on that extraction |
-| `make top-eco_clock` | after the ECO rounds: each clock net whose wire the rounds' routes made over 40 um longer and over twice as long as in the routed layout is routed again alone and extracted |
+| `make top-eco_detour` | after the ECO rounds: each net whose wire the rounds' routes made over 40 um longer and over twice as long as in the routed layout, and each signal net whose wire resistance they raised by over 200 ohm and 1.2 times, is routed again alone with the route stage's layer adjustments and extracted |
 | `make views` | the hand-off views of both levels from their routed databases into `build/views`, each checked in a fresh tool session (`views-check`); `make north-pins-check` compares `doc/north_pins.csv` with the routed top |
 | `make interface-slack` | the worst slack of each interface at SS and FF, from the hand-off views in plain OpenSTA (for the integration notes) |
 | `make slice-rc-correlation`, `make top-rc-correlation` | the global route's parasitics estimate against the extraction on the routed slice or top (a measurement for the run records) |
