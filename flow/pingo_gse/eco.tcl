@@ -424,10 +424,14 @@ if {[llength $drc_markers]} {
 puts "$stage: wires of $drc_nets more nets of the routed layout's [llength $drc_markers] violations and of $drc_insts cells\
     within 2 um of them taken off"
 
-# The global router takes every other net's route back from its guides and routes the changed ones.
+# The global router takes every other net's route back from its guides and routes the changed ones, with the route
+# stage's layer adjustments (flow/pingo_gse/route.tcl). At 0.15 on M2 to M7, pd-top-31's rounds found M7 full over
+# the slices, where it is the only layer, and moved 149 signal nets from M6 and M7 to M2 and M3 (one gather output
+# to -67.6 ps).
 set_routing_layers -signal M2-M8 -clock M5-M8
-set_global_routing_layer_adjustment M2-M7 0.15
+set_global_routing_layer_adjustment M2-M7 0.10
 set_global_routing_layer_adjustment M8 1.0
+set_global_routing_layer_adjustment M7 0.0
 global_route -congestion_iterations 10 -allow_congestion -resistance_aware -verbose \
     -congestion_report_file $out/reports/congestion_$stage.rpt
 top_routing_layers

@@ -54,28 +54,35 @@ foreach corner {ss ff} {
     read_spef -corner $corner $out/eco2.spef
 }
 
-# A route that gives a net back its upper layers makes it faster, which helps setup and can break hold: on pd-top-31
-# the first pass of this stage took every listed net and met setup, but an input's net (sca_data[549]) lost 26 ps
-# and missed hold by 26.3 ps at FF. A signal net is taken only where setup is short through it and hold has room.
+# A route that gives a net back its upper layers makes it faster, which helps setup and slew and can break hold: on
+# pd-top-31 the first pass of this stage took every listed net and met setup, but an input's net (sca_data[549])
+# lost 26 ps and missed hold by 26.3 ps at FF. A signal net is taken only where hold has room, and setup is short
+# through it or one of its pins is over the ECO's slew limit: the second pass took nets by setup alone, and sign-off
+# found 39 pins over the slew limit, on listed nets such as the scan enables of clock gates, which func mode leaves
+# untimed.
 set setup_margin 50.0
 set hold_margin 50.0
+set slew_limit 300.0
 proc detour_net_slacks {net} {
     set setup 1e30
     set hold 1e30
+    set slew 0.0
     foreach iterm [$net getITerms] {
         set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         if {$pin eq ""} {
             continue
         }
-        foreach {property value} [list slack_max [get_property $pin slack_max] slack_min [get_property $pin slack_min]] {
+        foreach property {slack_max slack_min slew_max} {
+            set value [get_property $pin $property]
             if {![string is double -strict $value]} {
                 error "detour_net_slacks: $property of [get_full_name $pin] reads $value"
             }
         }
         set setup [expr {min($setup, [get_property $pin slack_max])}]
         set hold [expr {min($hold, [get_property $pin slack_min])}]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
     }
-    return [list $setup $hold]
+    return [list $setup $hold $slew]
 }
 set taken {}
 set left 0
@@ -88,16 +95,20 @@ foreach name $names {
         lappend taken $name
         continue
     }
-    lassign [detour_net_slacks $net] setup hold
-    if {$setup < $setup_margin && $hold >= $hold_margin} {
+    lassign [detour_net_slacks $net] setup hold slew
+    if {$hold >= $hold_margin && ($setup < $setup_margin || $slew > $slew_limit)} {
         lappend taken $name
-        puts [format "%s: %s taken, setup slack %.1f ps, hold slack %.1f ps" $stage $name $setup $hold]
+        puts [format "%s: %s taken, setup slack %.1f ps, hold slack %.1f ps, slew %.1f ps" $stage $name $setup $hold \
+            $slew]
     } else {
         incr left
+        if {$slew > $slew_limit} {
+            puts [format "%s: %s left with %.1f ps of slew, hold slack %.1f ps" $stage $name $slew $hold]
+        }
     }
 }
-puts "$stage: [llength $taken] of [llength $names] listed nets taken; $left signal nets left as they are, with setup\
-    slack of $setup_margin ps or more or hold slack under $hold_margin ps"
+puts "$stage: [llength $taken] of [llength $names] listed nets taken; $left signal nets left as they are, with hold\
+    slack under $hold_margin ps, or setup slack of $setup_margin ps or more and no pin over $slew_limit ps of slew"
 set names $taken
 if {![llength $names]} {
     puts "$stage: no net taken; the second round's layout is kept as it is"
