@@ -1031,7 +1031,8 @@ The sign-off mutation check of the top passes with two surviving mutants,
 and both are equivalent, so no test can kill them. Their numbers follow the
 design: 29 and 102 before the drain buffer shifted, 30 and 106 after it
 (``signoff run signoff/pingo_gse.toml --only
-lock,design,bench,mutants,coverage`` on ``898f9aa``, 5 of 5 passed).
+lock,design,bench,mutants,coverage`` on ``898f9aa``, 5 of 5 passed), and
+30 and 107 on the RTL of ``ee642be`` (the sign-off run of pd-top-31).
 
 * Survivor 29 (30) inverts ``oldest[1]`` in the term of ``same_as_oldest[3]`` in
   the scheduler. Slots are filled one at a time, so exactly one ``oldest``
@@ -1041,7 +1042,7 @@ lock,design,bench,mutants,coverage`` on ``898f9aa``, 5 of 5 passed).
   that on a copy of the scheduler with both versions side by side passed,
   and the same proof with the oldest slot's own term inverted failed at step
   5. The proof was run outside the repository.
-* Survivor 102 (106) holds ``read_high`` of one slice's accumulator at 1, so the
+* Survivor 102 (106, 107) holds ``read_high`` of one slice's accumulator at 1, so the
   high macros are read every cycle at the same address. ``word_high`` is
   used only by the scatter path under ``m_addr[7]`` and by the drain under
   ``drain_high``, and at each of those edges the unmutated design reads the

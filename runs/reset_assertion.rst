@@ -154,7 +154,11 @@ rows at the middle of the spine (``f864f7c``). The run went on from the placemen
 
 pd-top-29's global route had met by 17.0 ps with 1,093 hold buffers. The clock balance on global-route parasitics
 moved the mean register arrival from 675.8 to 729.7 ps at SS here, against 673.0 to 690.4 ps in the first global
-route; why it added that much more was not read. The detailed route started from this database.
+route. Read from the log afterwards: ``balance_trees`` (``clock_balance.tcl``) delays every tree root on a tap's last
+net to within a buffer of the latest tree's mean arrival, which was 755.5 ps, so 28 roots took one or
+two BUFx12 each (44 in all; 711.2 to 740.8 ps before), and the taps were then set again to the latest tap's 574.8 ps.
+The balance aligns to the latest branch, never the mean, so one late tree moves the mean register arrival; which tree was the latest was
+not printed. The detailed route started from this database.
 
 The detailed route (12 threads, 16:40 to 18:20) ended with no violation, 54,770 after iteration 0 and 36 after
 iteration 6. On its extraction, in the flow's timer::
@@ -168,11 +172,165 @@ iteration 6. On its extraction, in the flow's timer::
 
 pd-top-29's routed layout had read -44.9 ps of setup, -5.9 ps of hold and 6 violations. The worst setup paths are
 inside the drain (``u_drain.lane[7]`` and ``buffer_valid`` to ``u_drain.buffer``, -27.5 to -33.0 ps) and one gather
-output (``u_output_fifo.g_control[6].select_q`` to ``gat_data[658]``, -32.0 ps). The first ECO round started at
-18:25 from this database; its result, the later stages and both sign-off runs are not in this record.
+output (``u_output_fifo.g_control[6].select_q`` to ``gat_data[658]``, -32.0 ps). The ECO rounds that followed
+are in the next section.
 
 .. image:: pictures/pingo_gse_place_31.png
    :alt: pd-top-31's second placement: the upper slice row, the spine with its cells, the lower row
+
+ECO rounds and the detour stage
+------------------------------
+
+``make FLOW_THREADS=12 top-final power-sources`` went on from the routed database (the content hashes kept every
+earlier stage) at 18:47 on 27 December, flow ``f144fcf`` (the same stage scripts as ``f864f7c``). In the flow's
+timer on each stage's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS
+     - hold at SS, FF
+     - what ran
+   * - routed (``eco_start``)
+     - -33.0 ps
+     - -15.7, -23.2 ps
+     - 29 pins over 300 ps of slew
+   * - round 1, repaired
+     - met (estimate)
+     - met
+     - design repair, 282 hold buffers (79,549 cells); 592 nets and 543 more in the changed rows routed again
+   * - round 1, routed
+     - -71.2 ps
+     - -6.9, -15.3 ps
+     - three route sessions, 19:00 to 20:14: the first two stopped on DRT-1231 at
+       ``u_output_fifo.g_entry[1].g_lane[5].value[85]/SE`` and ``u_output_fifo.g_head[5].head_b[66]/SI``
+   * - round 1, Vt swaps
+     - -5.7 ps
+     - -6.9, -15.3 ps
+     - 25 slew drivers and 218 cells to faster flavours; 78 pins over 300 ps
+   * - round 2, repaired
+     - +7.4 ps (estimate)
+     - +3.1 ps
+     - 8 buffers in design repair, 69 hold buffers (79,643 cells); 181 nets and 320 more routed again in one
+       session (the two listed instances carried over)
+   * - round 2, routed
+     - -109.6 ps
+     - met, -2.0 ps
+     -
+   * - round 2, Vt swaps
+     - -67.6 ps (TNS -105.4 ps)
+     - met, -2.0 ps
+     - 21 slew drivers and 36 cells; four endpoints missed, all gather outputs behind
+       ``u_output_fifo.g_control[6].select_q``
+
+The worst path, ``select_q`` to ``gat_data[576]``, had gained 92 ps in round 2's route on one net. Its wire length
+and layers in the three databases (an odb probe, not committed)::
+
+    route net37498 115.9 um {M6: 7.0, M7: 108.0}
+    eco   net37498 115.9 um {M6: 7.0, M7: 108.0}
+    eco2  net37498 189.5 um {M2: 66.0, M3: 110.5, M4: 10.3, M5: 2.6}
+
+The output's other nets (``net37586``, 100 um of M7 before round 1, 104 um of M3 after it; ``net47535``, the
+select's 45-load buffer; ``net49437``) had lost their upper layers the same way. The rounds' global route
+(``eco.tcl``) sets an adjustment of 0.15 on M2 to M7, where the route stage gives M7 0.0 and M2 to M6 0.10,
+because over the slices M7 is the only layer; with the other nets' guides kept, a rerouted net that crosses there
+finds M7 full and goes round on M2 and M3. Over all nets of the same name, 149 signal nets had gained over 200 ohm
+and 1.2 times their routed wire resistance (layer lengths times the kit's resistance per um), and 17 nets, three
+of them clock gate nets, had grown by over 40 um and to over twice their length.
+
+``bc35028`` turns the eco_clock stage into ``eco_detour``, which routes such nets again alone with the route
+stage's layer adjustments. Changing the rounds' own adjustment would have meant both rounds again (about 2 h 20
+min); it is left as it is and listed. A first pass took all 152 listed nets: setup met at SS, but hold fell to
+-24.8 ps at SS and -26.3 ps at FF, on input nets such as ``sca_data[549]``'s (``net811``, 1,989 to 6,382 ohm in the
+rounds), whose hold the thinner wire had been holding up. The committed stage takes a signal net only where setup
+slack through it is under 50 ps and hold slack at least 50 ps, and every clock net on the length list: 19 nets,
+one route session (22:26 to 23:06, 0 violations)::
+
+    eco_detour: net37498 taken, setup slack -67.6 ps, hold slack 86.1 ps
+    eco_detour: 19 of 152 listed nets taken; 133 signal nets left as they are, with setup slack of 50.0 ps or more or hold slack under 50.0 ps
+    eco_detour: 0 violations after detailed routing
+    final: 79643 cells
+    final: ss setup wns 0.0 tns 0.0 ps
+    final: ss hold wns 0.0 tns 0.0 ps
+    final: ff hold wns -1.8 tns -2.1 ps
+    final: clk mean register arrival 747.9 ps at SS
+    final: worst clock pin slew 67.4 ps at SS (u_output_fifo.g_entry[2].g_lane[3].value[70]/CLK)
+
+The worst setup slack at final is +2.5 ps. FF hold misses by 1.8 ps on ``sca_data[487]`` to
+``u_scatter.port_data[487]`` in the flow's timer, as after round 2.
+
+.. image:: pictures/pingo_gse_final_31.png
+   :alt: pd-top-31's final layout: the upper slice row, the spine, the lower row, with the M7 wires drawn
+
+Sign-off of pd-top-31
+---------------------
+
+``make signoff-top SIGNOFF_JOBS=10`` on that layout, with the tree's content that ``bc35028`` committed (23:13 to
+23:45)::
+
+    FAIL  electrical   7 of 13 items passed, 423 s
+            fail slew/func/SS: 39 pins over; worst place50158/A 0.5424 ns (at most 0.32), place50180/A 0.4626 ns (at most 0.32)
+            fail slew/func/TT: 25 pins over; worst place50158/A 0.5224 ns (at most 0.32), place50180/A 0.4445 ns (at most 0.32)
+            fail slew/func/FF: 33 pins over; worst place50158/A 0.5117 ns (at most 0.32), place50180/A 0.4347 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 428 s
+    PASS  lvs          7 of 7 items passed, 525 s
+    PASS  ir           2 of 2 items passed, 824 s
+    PASS  routing      6 of 6 items passed, 1224 s
+    PASS  clocks       16 of 16 items passed, 1803 s
+    OPEN  drc          3 of 4 items passed, 1899 s
+            fail rule/M4.W.3: 4647 of 'M4 vertical width may not be an even integer multiple of its minimum width' ... [open: tool: ...]
+    SIGNOFF FAIL pingo_gse (not signed off): 27 passed; failed: electrical; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+Worst slack of the sign-off reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+   * - func SS
+     - +7.0 ps (``u_output_fifo.g_control[6].select_q`` to ``gat_index[70]``)
+     - +11.5 ps
+   * - func TT
+     - +103.2 ps
+     - +6.9 ps
+   * - func FF
+     - +140.8 ps
+     - +3.3 ps (``u_scatter.g_lane[6].skid[105]`` to ``u_output_fifo.g_entry[1].g_lane[6].value[9]``)
+   * - shift SS, TT, FF
+     - +370.5, +546.0, +635.5 ps
+     - +11.5, +6.9, +3.3 ps
+
+The 39 slew pins at SS lie on 16 nets (an odb probe of the final database against the detour stage's two lists,
+not committed):
+
+- 10 listed nets that the detour stage left by its slack filter: ``net49545`` (97.0 to 251.2 um, 16 pins over,
+  up to 347.3 ps), and nine nets whose resistance the rounds raised (inputs', hold buffers' and one slew
+  buffer's), among them
+  ``net810`` (2,509 to 9,314 ohm; ``place50158/A``, 542.4 ps) and ``net784`` (``place50180/A``, 462.6 ps).
+- ``net50957``, a scan enable net from a BUFx16f to 49 clock gate pins within 60 um, the same wire (167.8 um) in
+  the routed and final databases; nine of its pins read up to 329.6 ps. Round 1 found it over 300 ps and left it,
+  since its rule buffers only loads beyond 60 um.
+- 5 nets with no namesake in the routed database, the inputs of three of round 2's slew buffers among them.
+
+``d3eb780`` gives the rounds' global route the route stage's adjustments, so that the rounds keep nets on their
+upper layers, and lets the detour stage take a listed signal net with a pin over 300 ps where its hold slack is at
+least 50 ps. ``net50957`` is covered by neither. Its run (both rounds again from the routed database) started at
+23:32 and had not ended when this record was written.
+
+``check_nested_macros.py`` on this run's markers::
+
+    check_nested_macros: M4.W.3: 4647 markers, 4647 inside the slices' macros, 0 outside
+    check_nested_macros: PASS
+
+The own scripts but flat timing (``check-withdrawn``, ``check-vt``, both ``check-floorplan`` targets,
+``scan-shift``, ``four-state``, ``check-cases``), at ``FLOW_THREADS=3`` beside the sign-off run, all passed::
+
+    check_vt: build/pingo_gse/final.odb (pingo_gse with 8 pingo_slice): 247619 cells, LVT 77.9%, RVT 19.8%, SLVT 2.3% (limit 28%); ...
+    scan_shift: pingo_gse PASS
+    four-state PASS
 
 Four-state's bad input
 ----------------------
@@ -188,8 +346,7 @@ failure; four-state's own bad input is ``drn_valid_q`` left out of the reset, wh
 What was not run or read
 ------------------------
 
-- The top's ECO rounds, eco_clock and final stages at ``ee642be``, and both sign-off runs and the own scripts on
-  that layout.
+- The run of ``d3eb780``; hand-off views of pd-top-31; the release run.
 - No metastability figure was computed for the single flops that take the core reset and the core's copy of
   ``presetn`` within a 1 ns cycle.
 - A late release (``R`` at the fourth ``pclk`` edge, ``ld_ready`` at the sixth ``clk`` edge) is accepted by the

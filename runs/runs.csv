@@ -150,3 +150,8 @@ pd-top-31,ee642be,pingo_gse,"global route (after repair, 1,273 hold buffers; loa
 pd-top-31,f864f7c,pingo_gse,"second placement (load broadcast at the middle of the spine)",0.0,0,0.0,-,-,63665 cells,reset_assertion
 pd-top-31,f864f7c,pingo_gse,"second global route (after repair; strip nets held through hold repair, 2,377 hold buffers)",+17.8,0,-1.3,0,-,79250 cells,reset_assertion
 pd-top-31,f864f7c,pingo_gse,"detailed route (20 iterations; extraction, flow timer)",-33.0,-1726.3,-23.2,-,0,79250 cells,reset_assertion
+pd-top-31-eco,f144fcf,pingo_gse,"ECO round 1 from the routed database (282 hold buffers; 592 + 543 nets routed again in 3 sessions, DRT-1231 twice; 218 Vt swaps)",-5.7,-5.7,-15.3,-,0,79549 cells,reset_assertion
+pd-top-31-eco2,f144fcf,pingo_gse,"ECO round 2 (69 hold buffers; 181 + 320 nets in 1 session; 36 Vt swaps); net37498 and three more nets of one gather output moved from M6/M7 to M2/M3",-67.6,-105.4,-2.0,-,0,79643 cells,reset_assertion
+pd-top-31-detour-a,"uncommitted, before bc35028",pingo_gse,"detour stage taking all 152 listed nets (1 session, 0 violations); input nets lost their hold delay",0.0,0,-26.3,-,0,79643 cells,reset_assertion
+pd-top-31-detour,bc35028,pingo_gse,"detour stage taking 19 nets by slack (1 session, 0 violations), then final; flow timer",+2.5,0,-1.8,-,0,79643 cells,reset_assertion
+pd-top-31,bc35028,pingo_gse,"whole sign-off run: SIGNOFF FAIL (27 passed; failed: electrical, 39 pins over the slew limit at SS; open: drc, the tool row)",+7.0,0,+3.3,-,0 router; 4647 (M4.W.3 on nested SRAMs),79643 cells,reset_assertion

@@ -9,7 +9,7 @@ controller and an APB register file. Eight hardened `pingo_slice` partitions eac
 banks (two `fakeram_256x64` each) and two accumulator banks (two `fakeregfile_128x64` each), 64 SRAMs in all. The
 target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) under the memory release that withdraws `fakeram_256x128`.
 
-![Routed top level (pd-top-30, make signoff at 794f2c4): upper slice row mirrored, spine, lower row; M7 wires drawn](runs/pictures/pingo_gse_final_30.png)
+![Routed top level at the current RTL (pd-top-31, ee642be with the flow of bc35028; its sign-off fails on slew): upper slice row mirrored, spine, lower row; M7 wires drawn](runs/pictures/pingo_gse_final_31.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst); review findings
 and the runs that cover them are in [doc/design_review.rst](doc/design_review.rst), integration notes in
@@ -17,18 +17,34 @@ and the runs that cover them are in [doc/design_review.rst](doc/design_review.rs
 
 ## Targets and measured results
 
-**The current RTL of `pingo_gse` is routed but not signed off.** Since 76536dd every reset synchronizer's fall is taken by
-one flop of its clock before it enters logic, the load port has one more register stage and `apb_irq` is a register
-(ee642be), so the top's netlist differs from the one that pd-top-30 laid out. Its layout run, pd-top-31, was started
-from an empty build at ee642be and went on from placement at f864f7c (runs/Reset assertion): its global route met
-setup by 17.8 ps at SS with no overflow, and its detailed route ended with 0 violations and, on the extraction in the
-flow's timer, setup -33.0 ps at SS and hold -23.2 ps at FF (pd-top-29's routed layout: -44.9 ps, -5.9 ps, 6
-violations). Its first ECO round was running when this README was written. Until the top is signed off, the top
-figures below describe the RTL of 794f2c4, before that change.
+**The current RTL of `pingo_gse` is laid out, and its sign-off run fails on slew.** Since 76536dd every reset
+synchronizer's fall is taken by one flop of its clock before it enters logic, the load port has one more register
+stage and `apb_irq` is a register (ee642be), so the top's netlist differs from the one that pd-top-30 laid out.
+Layout run pd-top-31 (runs/Reset assertion) built it from an empty build at ee642be, went on from placement at
+f864f7c, ran its two ECO rounds at f144fcf and the detour stage at bc35028. `signoff run` on that layout, with the tree
+at bc35028, ends in `SIGNOFF FAIL pingo_gse (not signed off): 27 passed; failed: electrical; open: drc`:
+
+- Timing passes in both modes at every corner: func setup +7.0 ps at SS (`u_output_fifo.g_control[6].select_q` to
+  `gat_index[70]`), +103.2 ps at TT, +140.8 ps at FF; hold +11.5, +6.9 and +3.3 ps; shift setup +370.5 ps at SS.
+  Routing, clocks, LVS, IR, power, gate-level simulation, bench, coverage and mutants pass.
+- electrical fails on slew alone: 39 pins over 320 ps at SS (25 at TT, 33 at FF), worst `place50158/A` at
+  542.4 ps. They lie on 16 nets: 10 that the ECO rounds' routes detoured or moved to thinner layers (16 pins on
+  one detoured net, `net49545`), which the detour stage left because their setup slack was 50 ps or more or
+  their hold slack under 50 ps; `net50957`, a scan enable net of 49 clock gate pins (9 over, at most 329.6 ps),
+  over the ECO's 300 ps limit since the detailed route, which its slew rule leaves because no load lies beyond
+  60 um; and 5 nets with no namesake in the routed database.
+- drc is open on its `tool:` row alone, as on pd-top-30: the same 4,647 M4.W.3 markers on the SRAMs inside the
+  slices (signoff 1.6d, tried again); `check_nested_macros.py` finds all 4,647 inside the slices' macros.
+
+The own scripts on pd-top-31 pass: withdrawn macro, Vt (SLVT 2.3% of 247,619 cells), both floorplans, scan
+shift of both levels, four-state and every own check on its cases. d3eb780 gives the ECO rounds the route stage's
+layer adjustments and lets the detour stage take listed nets over the slew limit; its run started from the routed
+database at 23:32 and had not ended when this README was written, so nothing of it is in these figures.
 The slice's RTL is unchanged; pd-top-31 rebuilt it to the same timing, and its sign-off on ee642be ends in
 `SIGNOFF PASS pingo_slice: 28 passed` (setup +12.3 ps, hold +2.4 ps).
 
-**`pingo_slice` is signed off; `pingo_gse` is not.** The figures below come from run pd-top-30: `make signoff` at
+**`pingo_slice` is signed off; `pingo_gse` is not.** The table below describes the RTL of 794f2c4, before the reset
+change, and comes from run pd-top-30: `make signoff` at
 12 threads in a clean clone, whose sign-off runs and own scripts ran at 794f2c4 on 27 December 2026 on the layout
 that e727c88 built (runs/Top closure, eighth round); its stages up to the second ECO round ran at a37d35a, whose
 stage inputs are the same by content. The slice's run ends in `SIGNOFF PASS pingo_slice: 28 passed`, and its
@@ -66,39 +82,49 @@ and the scan shift, four-state, floorplan, Vt and withdrawn-macro checks passed.
 Figures that rest on the SRAMs' typical-only views (SRAM timing, macro power, IR) are estimates. `make signoff`
 pins 12 threads (`SIGNOFF_THREADS`); every layout stage above ran at that count.
 
-Closed: the slice (SIGNOFF PASS, and PASS with `--release`); every check of the top's sign-off run but drc: setup
-and hold in both modes at every corner, routing, slew, its clocks (tree, clock slew, port skew), LVS, power grid,
-IR, equivalence, gate-level simulation, bench, coverage and placement; flat timing, scan shift, four-state, floorplan, Vt and withdrawn-macro checks on pd-top-30; the hand-off views of pd-top-30
-with all 15 view checks, the north pin check and the interface slack of every interface.
+Closed: the slice (SIGNOFF PASS, and PASS with `--release`). At the current RTL (pd-top-31): every check of the
+top's sign-off run but electrical (slew) and drc, and the own scripts other than flat timing. At the RTL of
+794f2c4 (pd-top-30): every check of the top's sign-off run but drc: setup and hold in both modes at every corner,
+routing, slew, its clocks (tree, clock slew, port skew), LVS, power grid, IR, equivalence, gate-level simulation,
+bench, coverage and placement; flat timing, scan shift, four-state, floorplan, Vt and withdrawn-macro checks; the
+hand-off views with all 15 view checks, the north pin check and the interface slack of every interface. No hand-off
+views were written from pd-top-31.
 
 Open items:
 
-- The top at the current RTL (ee642be): layout run pd-top-31 is routed (0 violations, setup -33.0 ps, FF hold
-  -23.2 ps on the flow's timer) and in its first ECO round; the second round, eco_clock, final, both sign-off runs
-  and the own scripts are still to run, and nothing of the top's sign-off has run on it but the lock, design,
-  bench, mutation and coverage checks of `make ci` (18 of 18 at 0c97576). Release 1.0 below is the
-  RTL of 794f2c4, which has the reset faults that 76536dd mends (design review, Reset assertion, rows A1 to A4).
+- The top at the current RTL (ee642be) is not signed off: pd-top-31's sign-off fails on 39 pins over the slew
+  limit (above), and drc keeps its `tool:` row. Release 1.0 below is the RTL of 794f2c4, which has the reset
+  faults that 76536dd mends (design review, Reset assertion, rows A1 to A4). The run of d3eb780 is to show whether
+  the route stage's layer adjustments in the ECO rounds clear the slew misses; `net50957` (a scan enable net whose
+  loads all lie within 60 um of its BUFx16f driver) needs a repair that the ECO's slew rule does not make.
+- The ECO rounds' global route of bc35028 and earlier moved 149 signal nets from M6 and M7 to M2 and M3 on
+  pd-top-31; the detour stage routed 19 of them again and left the rest by their slack, and a first pass that
+  took all of them broke hold on input nets by up to 26.3 ps at FF. The flat timing of pd-top-31 was started
+  and its result is not in this README.
+- `eco_detour.tcl` repeats the access-point loop of `eco_route.tcl` (17 lines); a shared procedure would go in
+  `top.tcl`, which every top stage hashes, so it waits for a run that rebuilds the top anyway.
 - The core's reset and its copy of `presetn` are each taken by a single flop, which has most of a 1 ns cycle to
   settle before its loads sample it. No metastability figure was computed for them.
 - `COUNT` under `presetn` relies on `clk` running at least three times as fast as `pclk` (interface
   specification, Resets); the sweep-control model fails at two.
 - drc at the top: 4,647 M4.W.3 markers lie on the SRAMs inside the slices, whose metal the command (1.6d, tried
-  again on pd-top-30) leaves out at the top, a `tool:` row in `signoff/pending`; `scripts/check_nested_macros.py`
-  stands in and finds all 4,647 inside the slices' macros on pd-top-30. It is the only item between the top and
-  SIGNOFF PASS.
-- DRT-1231 in the ECO route: the first round stopped on four pins without an access point (scan enable pins of
-  flops that the ECO did not touch), each in a later session, so that its route took five sessions (1 h 21 min).
-  The cause is not found; the loop takes each listed instance's wires off and carries the list into the second
-  round and the eco_clock stage, which each routed in one session.
+  again on pd-top-30 and pd-top-31) leaves out at the top, a `tool:` row in `signoff/pending`;
+  `scripts/check_nested_macros.py` stands in and finds all 4,647 inside the slices' macros on both layouts.
+- DRT-1231 in the ECO route: pd-top-30's first round stopped on four pins without an access point (scan enable
+  pins of flops that the ECO did not touch), each in a later session, so that its route took five sessions
+  (1 h 21 min); pd-top-31's stopped on two (`value[85]/SE`, `head_b[66]/SI`) in three sessions. The cause is not
+  found; the loop takes each listed instance's wires off and carries the list into the second round and the
+  detour stage, which each routed in one session.
 - The ECO's rule that reroutes the short signal nets around a routed violation routed pd-top-29's last violation
   clean, but the first round's route then detoured five clock gate nets beside it (one to 82.5 ps of clock slew
-  at TT on a probe). The eco_clock stage routes such nets again after the rounds; how the router came to detour
-  them was not read.
+  at TT on a probe). The detour stage (eco_clock at e727c88) routes such nets again after the rounds; how the
+  router came to detour them was not read.
 - The slice's fast timing view is written with 25 ps of clock slew, the SS value, where the top drives about
   12 ps at FF; written at 12 ps its clock-to-output is 2.65 to 3.44 ps faster. The ECO's hold repair derates the
   slices' clock-to-output by 10% instead of 5% in its place; a view for each corner at that corner's slew rebuilds
   the top.
-- The top's size, 77,465 routed cells against the plan's about 18,000 (review P1).
+- The top's size, 79,643 routed cells on pd-top-31 (77,465 on pd-top-30) against the plan's about 18,000 (review
+  P1).
 - Release 1.0 (below) is marked with its failing bar: the top's release run fails on the drc `tool:` row.
 
 ## Release 1.0
@@ -130,7 +156,7 @@ Debian's `rumur`.
 | `make slice-final slice-abstract` | the slice to GDS and its abstract, one Liberty file a corner, each in a session of its own |
 | `make top-cts`, `make top-route`, `make top-final` | the top through its clock tree, routing and GDS with the slices merged |
 | `make top-eco`, `make top-eco2` | the two ECO rounds on the routed top: design repair, a buffer for each net still over its slew limit, Vt swaps and hold repair on the extracted parasitics; the change and the nets around the routed layout's violations routed in sessions of their own and extracted; then Vt swaps on that extraction |
-| `make top-eco_detour` | after the ECO rounds: each net whose wire the rounds' routes made over 40 um longer and over twice as long as in the routed layout, and each signal net whose wire resistance they raised by over 200 ohm and 1.2 times, is routed again alone with the route stage's layer adjustments and extracted |
+| `make top-eco_detour` | after the ECO rounds: the nets whose wire the rounds' routes made over 40 um longer and over twice as long as in the routed layout, and the signal nets whose wire resistance they raised by over 200 ohm and 1.2 times, are listed; every listed clock net, and each listed signal net with at least 50 ps of hold slack and either under 50 ps of setup slack or a pin over 300 ps of slew, is routed again alone with the route stage's layer adjustments and extracted |
 | `make views` | the hand-off views of both levels from their routed databases into `build/views`, each checked in a fresh tool session (`views-check`); `make north-pins-check` compares `doc/north_pins.csv` with the routed top |
 | `make interface-slack` | the worst slack of each interface at SS and FF, from the hand-off views in plain OpenSTA (for the integration notes) |
 | `make slice-rc-correlation`, `make top-rc-correlation` | the global route's parasitics estimate against the extraction on the routed slice or top (a measurement for the run records) |
