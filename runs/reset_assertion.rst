@@ -325,12 +325,19 @@ least 50 ps. ``net50957`` is covered by neither. Its run (both rounds again from
     check_nested_macros: M4.W.3: 4647 markers, 4647 inside the slices' macros, 0 outside
     check_nested_macros: PASS
 
-The own scripts but flat timing (``check-withdrawn``, ``check-vt``, both ``check-floorplan`` targets,
-``scan-shift``, ``four-state``, ``check-cases``), at ``FLOW_THREADS=3`` beside the sign-off run, all passed::
+The own scripts (``check-withdrawn``, ``check-vt``, both ``check-floorplan`` targets, ``scan-shift``,
+``four-state``, ``check-cases``), at ``FLOW_THREADS=3`` beside the sign-off run, all passed::
 
     check_vt: build/pingo_gse/final.odb (pingo_gse with 8 pingo_slice): 247619 cells, LVT 77.9%, RVT 19.8%, SLVT 2.3% (limit 28%); ...
     scan_shift: pingo_gse PASS
     four-state PASS
+
+``make flat-timing`` (``FLOW_THREADS=3``) after the sign-off run, on its extraction::
+
+    flat_timing: func ss: setup 7.0 ps, tns 0.0 ps, 0 failing; hold 11.5 ps, tns 0.0 ps, 0 failing; 0 nets unannotated; 122 s; PASS (wall 175 s)
+    flat_timing: func ff: setup 140.8 ps, tns 0.0 ps, 0 failing; hold 2.4 ps, tns 0.0 ps, 0 failing; 0 nets unannotated; 107 s; PASS (wall 156 s)
+    flat_timing: shift ss: setup 370.5 ps, tns 0.0 ps, 0 failing; hold 11.5 ps, tns 0.0 ps, 0 failing; 0 nets unannotated; 101 s; PASS (wall 149 s)
+    flat_timing: shift ff: setup 635.5 ps, tns 0.0 ps, 0 failing; hold 2.4 ps, tns 0.0 ps, 0 failing; 0 nets unannotated; 106 s; PASS (wall 153 s)
 
 Four-state's bad input
 ----------------------

@@ -36,7 +36,8 @@ at bc35028, ends in `SIGNOFF FAIL pingo_gse (not signed off): 27 passed; failed:
 - drc is open on its `tool:` row alone, as on pd-top-30: the same 4,647 M4.W.3 markers on the SRAMs inside the
   slices (signoff 1.6d, tried again); `check_nested_macros.py` finds all 4,647 inside the slices' macros.
 
-The own scripts on pd-top-31 pass: withdrawn macro, Vt (SLVT 2.3% of 247,619 cells), both floorplans, scan
+The own scripts on pd-top-31 pass: flat timing of both levels in both modes at SS and FF (func setup +7.0 ps and
+hold +11.5 ps at SS, hold +2.4 ps at FF), withdrawn macro, Vt (SLVT 2.3% of 247,619 cells), both floorplans, scan
 shift of both levels, four-state and every own check on its cases. d3eb780 gives the ECO rounds the route stage's
 layer adjustments and lets the detour stage take listed nets over the slew limit; its run started from the routed
 database at 23:32 and had not ended when this README was written, so nothing of it is in these figures.
@@ -83,7 +84,7 @@ Figures that rest on the SRAMs' typical-only views (SRAM timing, macro power, IR
 pins 12 threads (`SIGNOFF_THREADS`); every layout stage above ran at that count.
 
 Closed: the slice (SIGNOFF PASS, and PASS with `--release`). At the current RTL (pd-top-31): every check of the
-top's sign-off run but electrical (slew) and drc, and the own scripts other than flat timing. At the RTL of
+top's sign-off run but electrical (slew) and drc, and every own script. At the RTL of
 794f2c4 (pd-top-30): every check of the top's sign-off run but drc: setup and hold in both modes at every corner,
 routing, slew, its clocks (tree, clock slew, port skew), LVS, power grid, IR, equivalence, gate-level simulation,
 bench, coverage and placement; flat timing, scan shift, four-state, floorplan, Vt and withdrawn-macro checks; the
@@ -99,8 +100,7 @@ Open items:
   loads all lie within 60 um of its BUFx16f driver) needs a repair that the ECO's slew rule does not make.
 - The ECO rounds' global route of bc35028 and earlier moved 149 signal nets from M6 and M7 to M2 and M3 on
   pd-top-31; the detour stage routed 19 of them again and left the rest by their slack, and a first pass that
-  took all of them broke hold on input nets by up to 26.3 ps at FF. The flat timing of pd-top-31 was started
-  and its result is not in this README.
+  took all of them broke hold on input nets by up to 26.3 ps at FF.
 - `eco_detour.tcl` repeats the access-point loop of `eco_route.tcl` (17 lines); a shared procedure would go in
   `top.tcl`, which every top stage hashes, so it waits for a run that rebuilds the top anyway.
 - The core's reset and its copy of `presetn` are each taken by a single flop, which has most of a 1 ns cycle to
