@@ -151,24 +151,44 @@ foreach name $slew_nets {
     set far {}
     set sum_x 0
     set sum_y 0
+    set ranked {}
     foreach iterm $loads {
         lassign [eco_pin_centre $iterm] x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > 60 * $dbu} {
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        lappend ranked [list $distance $iterm $x $y]
+        if {$distance > 60 * $dbu} {
             lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
             incr sum_x $x
             incr sum_y $y
         }
     }
-    if {![llength $far]} {
-        puts "$stage: $name is over the slew limit with no load beyond 60 um; left as it is"
+    if {[llength $far]} {
+        set x [expr {($driver_x + $sum_x / [llength $far]) / 2.0 / $dbu}]
+        set y [expr {($driver_y + $sum_y / [llength $far]) / 2.0 / $dbu}]
+        set reach "beyond 60 um"
+    } elseif {[llength $loads] >= 2} {
+        # With every load within 60 um the wire's resistance makes the slew: pd-top-31's net50957 (a BUFx16f,
+        # 49 clock gate scan enables within 60 um, 167.8 um of wire) read 329.6 ps at sign-off. The farther half
+        # of the loads gets a buffer at its own centre.
+        set ranked [lsort -real -decreasing -index 0 $ranked]
+        foreach item [lrange $ranked 0 [expr {([llength $ranked] + 1) / 2 - 1}]] {
+            lassign $item distance iterm x y
+            lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / double([llength $far]) / $dbu}]
+        set y [expr {$sum_y / double([llength $far]) / $dbu}]
+        set reach "the farther half, all within 60 um"
+    } else {
+        puts "$stage: $name is over the slew limit with one load within 60 um; left as it is"
         continue
     }
-    set x [expr {($driver_x + $sum_x / [llength $far]) / 2.0 / $dbu}]
-    set y [expr {($driver_y + $sum_y / [llength $far]) / 2.0 / $dbu}]
     incr slew_buffers
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets $name] -load_pins $far -location [list $x $y] \
         -buffer_name ${stage}_slew_$slew_buffers -net_name ${stage}_slew_net_$slew_buffers
-    puts [format "%s: %s: a buffer at (%.1f, %.1f) um drives its %d loads beyond 60 um" $stage $name $x $y [llength $far]]
+    puts [format "%s: %s: a buffer at (%.1f, %.1f) um drives its %d loads, %s" $stage $name $x $y [llength $far] \
+        $reach]
 }
 puts "$stage: [llength $slew_nets] nets over the slew limit after design repair, $slew_buffers buffered"
 
