@@ -317,8 +317,14 @@ not committed):
 
 ``d3eb780`` gives the rounds' global route the route stage's adjustments, so that the rounds keep nets on their
 upper layers, and lets the detour stage take a listed signal net with a pin over 300 ps where its hold slack is at
-least 50 ps. ``net50957`` is covered by neither. Its run (both rounds again from the routed database) started at
-23:32 and had not ended when this record was written.
+least 50 ps. ``11b8928`` has the ECO's slew rule buffer the farther half of a net's loads, at their centre, when
+all its loads lie within 60 um, as ``net50957``'s do. A run of ``d3eb780`` started at 23:32 and was stopped in
+round 1's route for ``11b8928``; the run of ``11b8928`` (both rounds again from the routed database) started at
+23:58 and had not ended when this record was written. Round 1's route at ``d3eb780`` stopped on DRT-1231 at the
+same pin as before (``value[85]/SE``). In the run of ``11b8928`` round 1's repair applied the new rule::
+
+    eco: net50957: a buffer at (267.3, 134.1) um drives its 25 loads, the farther half, all within 60 um
+    eco: 1 nets over the slew limit after design repair, 1 buffered
 
 ``check_nested_macros.py`` on this run's markers::
 
@@ -353,7 +359,7 @@ failure; four-state's own bad input is ``drn_valid_q`` left out of the reset, wh
 What was not run or read
 ------------------------
 
-- The run of ``d3eb780``; hand-off views of pd-top-31; the release run.
+- The run of ``11b8928``; hand-off views of pd-top-31; the release run.
 - No metastability figure was computed for the single flops that take the core reset and the core's copy of
   ``presetn`` within a 1 ns cycle.
 - A late release (``R`` at the fourth ``pclk`` edge, ``ld_ready`` at the sixth ``clk`` edge) is accepted by the

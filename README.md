@@ -39,8 +39,9 @@ at bc35028, ends in `SIGNOFF FAIL pingo_gse (not signed off): 27 passed; failed:
 The own scripts on pd-top-31 pass: flat timing of both levels in both modes at SS and FF (func setup +7.0 ps and
 hold +11.5 ps at SS, hold +2.4 ps at FF), withdrawn macro, Vt (SLVT 2.3% of 247,619 cells), both floorplans, scan
 shift of both levels, four-state and every own check on its cases. d3eb780 gives the ECO rounds the route stage's
-layer adjustments and lets the detour stage take listed nets over the slew limit; its run started from the routed
-database at 23:32 and had not ended when this README was written, so nothing of it is in these figures.
+layer adjustments and lets the detour stage take listed nets over the slew limit, and 11b8928 has the ECO's slew
+rule buffer the farther half of a net's loads when all lie within 60 um. Their run started from the routed
+database at 23:58 and had not ended when this README was written, so nothing of it is in these figures.
 The slice's RTL is unchanged; pd-top-31 rebuilt it to the same timing, and its sign-off on ee642be ends in
 `SIGNOFF PASS pingo_slice: 28 passed` (setup +12.3 ps, hold +2.4 ps).
 
@@ -95,9 +96,9 @@ Open items:
 
 - The top at the current RTL (ee642be) is not signed off: pd-top-31's sign-off fails on 39 pins over the slew
   limit (above), and drc keeps its `tool:` row. Release 1.0 below is the RTL of 794f2c4, which has the reset
-  faults that 76536dd mends (design review, Reset assertion, rows A1 to A4). The run of d3eb780 is to show whether
-  the route stage's layer adjustments in the ECO rounds clear the slew misses; `net50957` (a scan enable net whose
-  loads all lie within 60 um of its BUFx16f driver) needs a repair that the ECO's slew rule does not make.
+  faults that 76536dd mends (design review, Reset assertion, rows A1 to A4). The run of 11b8928 is to show whether
+  the route stage's layer adjustments in the ECO rounds and the slew rule for nets whose loads all lie within
+  60 um (`net50957`, a scan enable net of a BUFx16f) clear the slew misses.
 - The ECO rounds' global route of bc35028 and earlier moved 149 signal nets from M6 and M7 to M2 and M3 on
   pd-top-31; the detour stage routed 19 of them again and left the rest by their slack, and a first pass that
   took all of them broke hold on input nets by up to 26.3 ps at FF.
