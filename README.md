@@ -102,8 +102,9 @@ Open items:
 - The ECO rounds' global route of bc35028 and earlier moved 149 signal nets from M6 and M7 to M2 and M3 on
   pd-top-31; the detour stage routed 19 of them again and left the rest by their slack, and a first pass that
   took all of them broke hold on input nets by up to 26.3 ps at FF.
-- `eco_detour.tcl` repeats the access-point loop of `eco_route.tcl` (17 lines); a shared procedure would go in
-  `top.tcl`, which every top stage hashes, so it waits for a run that rebuilds the top anyway.
+- `eco_detour.tcl` repeats the access-point loop of `eco_route.tcl` (17 lines) and the global-route settings of
+  `eco.tcl` (8 lines); a shared procedure would go in `top.tcl`, which every top stage hashes, so it waits for a
+  run that rebuilds the top anyway.
 - The core's reset and its copy of `presetn` are each taken by a single flop, which has most of a 1 ns cycle to
   settle before its loads sample it. No metastability figure was computed for them.
 - `COUNT` under `presetn` relies on `clk` running at least three times as fast as `pclk` (interface
