@@ -368,5 +368,8 @@ What was not run or read
 CI
 --
 
+``.ci/run`` in a fresh clone of ``1ca823a`` at ``FLOW_THREADS=3`` and ``CI_JOBS=3``, beside the sign-off run's
+flat timing and the top's ECO round, 23:48 to 00:14: 18 passed, 0 failed.
+
 ``make ci`` in a fresh clone of ``0c97576`` at ``FLOW_THREADS=3`` and ``CI_JOBS=3``, beside the top's detailed
 route: 18 passed, 0 failed, in 2,039 s. The earlier run at ``6226709`` failed check-cases alone (17 passed), as above.
