@@ -125,12 +125,13 @@ $(eval $(call top_eco_round,eco,route,1))
 $(eval $(call top_eco_round,eco2,eco,2))
 
 # Nets that the ECO rounds' routes detoured or moved to thinner layers (flow/pingo_gse/detours.py) are routed again
-# alone (flow/pingo_gse/eco_detour.tcl), in sessions like an ECO round's route.
+# alone (flow/pingo_gse/eco_detour.tcl), in sessions like an ECO round's route; hold paths still under the rounds'
+# margin on that extraction then take slower flavours (flow/pingo_gse/eco_hold.tcl), which changes no wire.
 top-eco_detour: $(TOP)/eco_detour.odb
 
 $(HASH_DIR)/top-eco_detour.sha256: $(TOP)/eco2.odb FORCE
 	$(call content_stamp,$(TOP)/eco2.odb $(TOP)/eco2.spef $(TOP)/route.odb flow/pingo_gse/eco_detour.tcl \
-		flow/pingo_gse/detours.py $(TOP_SLICE_VIEWS) $(TOP_FLOW) $(TOP_SDC))
+		flow/pingo_gse/detours.py flow/pingo_gse/eco_hold.tcl $(TOP_SLICE_VIEWS) $(TOP_FLOW) $(TOP_SDC))
 
 $(TOP)/eco_detour.odb: $(HASH_DIR)/top-eco_detour.sha256
 	@mkdir -p $(TOP_LOGS)
@@ -144,6 +145,9 @@ $(TOP)/eco_detour.odb: $(HASH_DIR)/top-eco_detour.sha256
 	@grep '^detours:' $(TOP_LOGS)/detours.log
 	flow/pingo_gse/route_sessions.sh $(ECO_ROUTE_ATTEMPTS) $(TOP_LOGS)/eco_detour_route eco_detour \
 		$(TOP_OPENROAD) flow/pingo_gse/eco_detour.tcl || { rm -f $(TOP)/eco_detour.odb; exit 1; }
+	$(TOP_OPENROAD) flow/pingo_gse/eco_hold.tcl > $(TOP_LOGS)/eco_hold.log 2>&1 \
+		|| { tail -30 $(TOP_LOGS)/eco_hold.log; rm -f $(TOP)/eco_detour.odb; exit 1; }
+	@grep '^eco_hold' $(TOP_LOGS)/eco_hold.log
 	@test -s $(TOP)/eco_detour.odb && test -s $(TOP)/eco_detour.spef
 
 $(eval $(call top_stage,final,final,$(TOP)/eco_detour.odb,flow/pingo_gse/stream.py flow/pingo_gse/picture.py \

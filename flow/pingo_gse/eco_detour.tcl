@@ -56,11 +56,13 @@ foreach corner {ss ff} {
 
 # A route that gives a net back its upper layers makes it faster, which helps setup and slew and can break hold: on
 # pd-top-31 the first pass of this stage took every listed net and met setup, but an input's net (sca_data[549])
-# lost 26 ps and missed hold by 26.3 ps at FF. A signal net is taken only where hold has room, and setup is short
+# lost 26 ps and missed hold by 26.3 ps at FF. A signal net is taken only where hold has room, and setup fails
 # through it or one of its pins is over the ECO's slew limit: the second pass took nets by setup alone, and sign-off
 # found 39 pins over the slew limit, on listed nets such as the scan enables of clock gates, which func mode leaves
-# untimed.
-set setup_margin 50.0
+# untimed. A net that meets setup is left as it is: a route alone does not always give the upper layers back, and in
+# the run of 11b8928 net43678 (27.7 ps of setup slack, 170 um of M2 to M5 after the rounds) came back at 271 um of
+# M2 to M5, and its path missed setup by 201.1 ps at SS.
+set setup_margin 0.0
 set hold_margin 50.0
 set slew_limit 300.0
 proc detour_net_slacks {net} {
