@@ -224,8 +224,9 @@ findings are P1 to P7.
      - synthesis size check, the placed count of each top layout run
      - open: 37,747 cells at synthesis and 62,304 routed in run pd-top-6
        (62,690 in pd-top-5); 46,162 at synthesis and 77,445 routed in
-       pd-top-29, with the scan, lane copies and retiming registers, and
-       77,465 routed in pd-top-30
+       pd-top-29, with the scan, lane copies and retiming registers,
+       77,465 routed in pd-top-30, and 46,410 at synthesis and 79,610
+       routed in pd-top-32 (the RTL of ee642be)
    * - P2
      - Queue depth 8 gives no rate over depth 4 on the benchmark (0.976 at
        both with two beat registers) and adds about 2,000 cells per slice.
@@ -418,7 +419,8 @@ requirements and the changed plan alone, and gave cases C1 to C14.
        the path. The margin is still small and is read from each stage's
        report.
      - timing of ``gat_ready`` after the clock tree and global route
-     - passed at sign-off on pd-top-30 (below); earlier: -128.1 ps at
+     - passed at sign-off on pd-top-32 (setup +6.1 ps at SS, gather
+       outputs +9.6 ps in the hand-off views); earlier: -128.1 ps at
        pd-top-10's clock tree, through a
        chain of 14 repair buffers, and -151.6 ps at pd-top-11's; with the
        two-register head (H1 to H4) ``gat_ready`` reaches only the control
@@ -434,7 +436,8 @@ requirements and the changed plan alone, and gave cases C1 to C14.
        and latest arrival are reported at each stage, and balancing them as
        one group is left for the next run if the report needs it.
      - port register arrivals in each stage report, sign-off port skew
-     - passed at sign-off on pd-top-30 (below); earlier: within 29 to 66 ps
+     - passed at sign-off on pd-top-32 (39.5 ps at SS, 28.4 ps at TT,
+       26.5 ps at FF); earlier: within 29 to 66 ps
        after the clock tree (pd-top-8, pd-top-10,
        pd-top-12), 146 to 162 ps after global route before the trees were
        balanced again there (pd-top-7, pd-top-10), 64 ps after it
@@ -488,7 +491,7 @@ requirements and the changed plan alone, and gave cases C1 to C14.
      - The clock step and the routed top report the worst clock pin slew
        at TT, and the bound is set from those figures.
      - clock pin slew after the clock step and routing
-     - passed at sign-off on pd-top-30 (below); earlier: the worst register
+     - passed at sign-off on pd-top-32 (44.2 ps at TT); earlier: the worst register
        clock pin had 144.9 ps at SS after
        pd-top-11's clock tree, from registers in the north strip; with the
        strip kept free, 58.7 ps after pd-top-12's clock tree and 77.1 ps

@@ -350,8 +350,8 @@ enters logic. Every control register therefore takes a reset at one edge.
 to it. The top's clock insertion, the mean arrival of its registers, is
 planned at 0.60 ns at SS (the plan, Clocking); the slices' registers are
 balanced to it through each slice's clock pin. On the routed top of run
-pd-top-30 (``make signoff`` at 794f2c4) the mean register arrival is
-0.695 ns at SS, 0.529 ns at TT and 0.435 ns at FF (sign-off), and the
+pd-top-32 (the RTL of ee642be, flow of 1a02f72) the mean register arrival is
+0.748 ns at SS, 0.570 ns at TT and 0.469 ns at FF (sign-off), and the
 block's Liberty views (``make views``) give the clock tree paths of
 ``clk`` as below. The block needs no clock latency or skew from the chip,
 since every port budget counts from its own registers' mean arrival.
@@ -365,17 +365,17 @@ since every port budget counts from its own registers' mean arrival.
      - earliest clock tree path
      - source
    * - SS (0.63 V, 100 C)
-     - 0.701 ns
-     - 0.387 ns
-     - ``pingo_gse_ss.lib``, pd-top-30
+     - 0.764 ns
+     - 0.433 ns
+     - ``pingo_gse_ss.lib``, pd-top-32
    * - TT (0.70 V, 25 C)
-     - 0.536 ns
-     - 0.306 ns
-     - ``pingo_gse_tt.lib``, pd-top-30
+     - 0.586 ns
+     - 0.341 ns
+     - ``pingo_gse_tt.lib``, pd-top-32
    * - FF (0.77 V, 0 C)
-     - 0.446 ns
-     - 0.257 ns
-     - ``pingo_gse_ff.lib``, pd-top-30
+     - 0.489 ns
+     - 0.287 ns
+     - ``pingo_gse_ff.lib``, pd-top-32
 
 Test
 ====
@@ -383,12 +383,12 @@ Test
 All 38 scan chains come out at the west edge as ``scan_in[37:0]`` and
 ``scan_out[37:0]``: slice *s* chain *c* on ``4s + c`` (chains 0 to 31, 1,000
 or 1,001 flops each in the slice and a retiming flop at each end at the top),
-the top's ``clk`` flops on chains 32 to 36 (2,815 to 2,821 each) and its
-``pclk`` flops on chain 37 (104). ``scan_en`` selects shift and enables every clock gate, and ``test_mode`` drives no logic.
+the top's ``clk`` flops on chains 32 to 36 (2,844 to 2,850 each) and its
+``pclk`` flops on chain 37 (107). ``scan_en`` selects shift and enables every clock gate, and ``test_mode`` drives no logic.
 Shift runs at 100 MHz on both clocks, and every timed port then has half of
 the 10 ns period. The chains invert (the ASAP7 scan flop has only an
 inverted output), and a change of clock along a chain has a lockup latch.
-Chain lengths are those of the routed layout of run pd-top-30
+Chain lengths are those of the routed layout of run pd-top-32
 (``check_floorplan``) and change by a few flops with each synthesis; the scan
 shift simulation passed on every chain of both levels on that layout.
 
@@ -407,23 +407,23 @@ registers as the sign-off run, so it differs from the sign-off run only where
 the slice's timing view differs from the slice's own netlist. One item is open against the
 command itself: at the top it gives the SRAMs inside a hardened slice no
 metal, so their power pin enclosures stand alone and break M4.W.3 (4,647
-markers on pd-top-30); ``scripts/check_nested_macros.py`` stands in and
+markers on pd-top-32); ``scripts/check_nested_macros.py`` stands in and
 finds all of them inside the slices' macros. The state of every check is in
 the README, and every open item in ``signoff/pending``.
 
-On the layout of run pd-top-30 (``make signoff`` at 794f2c4, 12 threads) the
-slice is signed off (``SIGNOFF PASS pingo_slice: 28 passed``, and 29 passed
-with ``--release``) and the top is not: its run ends in ``SIGNOFF OPEN
-pingo_gse (not signed off): 28 passed; open: drc``, where every check but
-drc passes and drc is open only on the ``tool:`` row above. Setup and hold
-are met in both modes at SS, TT and FF (setup +4.0 ps and hold +8.5 ps at
-SS, hold +3.1 ps at FF), and routing, slew and clock slew pass. Flat timing,
-the project's own script, passes in both modes at SS and FF on this layout.
-The block is therefore handed over as not signed off, with the drc row
-listed in the README and in ``signoff/pending``. These views and figures
-are release 1.0 (commit 794f2c4): ``signoff run --release`` passes on the
-slice (29 passed) and fails on the top on drc alone, since a release allows
-no open item.
+On the layout of run pd-top-32 (the RTL of ee642be, flow of 1a02f72, 12
+threads) the slice is signed off (``SIGNOFF PASS pingo_slice: 28 passed``,
+and 29 passed with ``--release``) and the top is not: its run ends in
+``SIGNOFF OPEN pingo_gse (not signed off): 28 passed; open: drc``, where
+every check but drc passes and drc is open only on the ``tool:`` row above.
+Setup and hold are met in both modes at SS, TT and FF (setup +6.1 ps and
+hold +11.5 ps at SS, hold +3.2 ps at FF), and routing, slew and clock slew
+pass. Flat timing, the project's own script, passes in both modes at SS and
+FF on this layout. The block is therefore handed over as not signed off,
+with the drc row listed in the README and in ``signoff/pending``. These
+views and figures are release 1.1 (commit 1a02f72): ``signoff run
+--release`` passes on the slice (29 passed); the top's release run is recorded in the
+run records (Reset assertion, Release runs).
 
 Port budgets
 ============
@@ -438,13 +438,13 @@ has half of the 10 ns period. Every stream output comes from a register,
 so the north edge has no combinational path from an input to an output.
 
 The slack that closure reached at each interface is below, from
-``make interface-slack`` on the hand-off views of run pd-top-30 (plain
+``make interface-slack`` on the hand-off views of run pd-top-32 (plain
 OpenSTA with the handed-off netlist, SPEF and functional SDC): the worst path
 from the interface's inputs and to its outputs, inside the block. Every figure
 is met; a negative figure would be a miss of the block, not of the budget,
 which the integrator keeps whole. Figures on paths through the SRAMs are
-estimates. The sign-off run of the same layout reads setup at +4.0 ps at SS
-(+12.2 ps on a gather output) and meets hold at every corner.
+estimates. The sign-off run of the same layout reads setup at +6.1 ps at SS
+and meets hold at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -458,39 +458,39 @@ estimates. The sign-off run of the same layout reads setup at +4.0 ps at SS
      - note
    * - records
      - 500 ps
-     - +40.1 / +217.4 ps
-     - +20.4 / +171.0 ps
-     - +5.0 / +90.9 ps
-     -
+     - +7.7 / +180.4 ps
+     - +25.3 / +199.9 ps
+     - +10.0 / +103.3 ps
+     - the inputs are the block's closest interface
    * - gather
      - 450 ps
-     - +29.6 / +12.3 ps
-     - +37.7 / +149.1 ps
-     - +8.7 / +83.7 ps
-     - the outputs are the block's closest interface
+     - +24.5 / +9.6 ps
+     - +43.9 / +137.1 ps
+     - +14.3 / +74.2 ps
+     - the outputs are close as well
    * - scatter
      - 450 ps
-     - +32.8 / +206.9 ps
-     - +25.8 / +246.2 ps
-     - +3.5 / +147.7 ps
+     - +44.7 / +187.2 ps
+     - +25.0 / +255.9 ps
+     - +6.1 / +155.6 ps
      -
    * - load
      - 400 ps
-     - +202.0 / +290.1 ps
-     - +35.0 / +169.9 ps
-     - +7.5 / +88.0 ps
+     - +153.9 / +307.8 ps
+     - +40.2 / +158.4 ps
+     - +10.5 / +81.6 ps
      -
    * - drain
      - 400 ps
-     - +33.0 / +164.1 ps
-     - +131.0 / +149.6 ps
-     - +66.2 / +79.1 ps
+     - +29.4 / +230.8 ps
+     - +139.3 / +139.5 ps
+     - +80.7 / +72.9 ps
      -
    * - APB
      - 4.5 ns
-     - +5,031.0 / +5,256.9 ps
-     - +49.4 / +107.9 ps
-     - +22.5 / +53.0 ps
+     - +4,984.8 / +5,268.5 ps
+     - +43.3 / +107.9 ps
+     - +14.9 / +53.1 ps
      - ``pclk``
 
 Power and IR drop
@@ -509,8 +509,8 @@ power counts 3 mW per ``fakeram_256x64`` and 4 mW per
 
 Measured static drop (estimates, since the macros' power rests on the
 specification's figures and their typical views): the slice 0.341% on VDD and
-0.432% on VSS (pd-top-30) against its 0.5%, and the top 1.26% on VDD and
-1.35% on VSS (sign-off of pd-top-30) against its 2.5%. The sign-off run
+0.432% on VSS (the slice's release run at 1a02f72) against its 0.5%, and the
+top 1.33% on VDD and 1.35% on VSS (sign-off of pd-top-32) against its 2.5%. The sign-off run
 counts each slice with the 70.1 mW of its own run.
 
 Memory release

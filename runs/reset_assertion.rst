@@ -345,6 +345,178 @@ The own scripts (``check-withdrawn``, ``check-vt``, both ``check-floorplan`` tar
     flat_timing: shift ss: setup 370.5 ps, tns 0.0 ps, 0 failing; hold 11.5 ps, tns 0.0 ps, 0 failing; 0 nets unannotated; 101 s; PASS (wall 149 s)
     flat_timing: shift ff: setup 635.5 ps, tns 0.0 ps, 0 failing; hold 2.4 ps, tns 0.0 ps, 0 failing; 0 nets unannotated; 106 s; PASS (wall 153 s)
 
+Layout run pd-top-32
+--------------------
+
+pd-top-32 goes on from pd-top-31's routed database (placement at ``f864f7c``, the same RTL, ``ee642be``) with the
+ECO rounds of ``11b8928``, the detour stage and the new hold stage of ``1a02f72``. ``make FLOW_THREADS=12 top-final
+power-sources`` at ``11b8928``, started at 23:58 on 27 December, was stopped in round 1's route at the end of that
+session; at ``a4fd566`` (the same stage scripts) it ran again from 01:33 on 28 December, the content hashes keeping
+every stage up to the routed database. In the flow's timer on each stage's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS
+     - hold at SS, FF
+     - what ran
+   * - routed (``eco_start``)
+     - -33.0 ps
+     - -15.7, -23.2 ps
+     - as pd-top-31
+   * - round 1, repaired
+     - met (estimate)
+     - met
+     - 17 buffers in design repair, one on ``net50957`` by the new slew rule (25 loads), 282 hold buffers (79,550
+       cells); 594 nets and 548 more in the changed rows routed again
+   * - round 1, routed
+     - -13.2 ps
+     - -8.4, -20.0 ps
+     - three route sessions, 01:42 to 03:07, the first two stopped on DRT-1231 at the same two pins as in
+       pd-top-31
+   * - round 1, Vt swaps
+     - -2.4 ps
+     - -8.4, -20.0 ps
+     - 11 slew drivers and 121 cells; 11 pins over 300 ps
+   * - round 2, repaired
+     - met (estimate)
+     - met
+     - 6 buffers in design repair, 5 slew buffers (loads beyond 60 um), 41 hold buffers (79,610 cells); 112 nets
+       and 145 more routed again in one session, 03:21 to 04:02, 0 violations
+   * - round 2, routed
+     - -3.6 ps
+     - met, -8.3 ps
+     -
+   * - round 2, Vt swaps
+     - +5.2 ps
+     - met, -8.3 ps
+     - 1 cell; 0 pins over 300 ps
+   * - detour stage of ``11b8928``
+     - -201.1 ps
+     - met, -8.3 ps
+     - 9 of 77 listed nets taken by setup slack under 50 ps, one session, 0 violations
+   * - detour and hold stages of ``1a02f72``
+     - met (worst +5.2 ps)
+     - met, +0.8 ps
+     - no net taken; 3 cells given a slower flavour
+
+With the route stage's layer adjustments (``d3eb780``) the rounds kept the nets on their upper layers: round 2's
+route lost 3.6 ps where pd-top-31's lost 109.6, and detours.py listed no detoured net and 77 signal nets by
+resistance, against 17 and 149. The detour stage of ``11b8928`` still took the 9 listed nets with under 50 ps of
+setup slack, and its route made one of them much worse (an odb probe of the three databases, not committed)::
+
+    route      net43678 129.1 um {M3: 1.1, M4: 7.2, M5: 7.0, M6: 105.5, M7: 8.3}
+    eco2       net43678 170.4 um {M2: 113.9, M3: 30.0, M4: 1.2, M5: 25.3}
+    eco_detour net43678 270.8 um {M2: 72.0, M3: 87.5, M4: 42.4, M5: 67.3, M6: 1.7}
+
+``place43678`` (BUFx5) then took 393.1 ps on that net, and ``u_scatter.g_lane[7].beat[55]`` to
+``u_slice_4/sc_data[727]`` missed setup by 201.1 ps at SS. ``1a02f72`` takes a listed signal net only where setup
+fails through it (a margin of 0 in place of 50 ps) or a pin is over the slew limit, so on this run the stage took
+none and kept round 2's layout. Round 2's routed change left one hold miss at FF in the flow's timer,
+``sca_data[476]`` to ``u_scatter.port_data[476]`` (-8.3 ps); a third round would have meant another route, so
+``1a02f72`` adds ``eco_hold.tcl`` to the eco_detour target, which gives the data cells of each hold path under
+3 ps the next slower flavour where setup keeps 25 ps, without touching a wire::
+
+    eco_detour: 0 of 77 listed nets taken; 77 signal nets left as they are, with hold slack under 50.0 ps, or setup slack of 0.0 ps or more and no pin over 300.0 ps of slew
+    eco_hold: pass 1 starts at -8.3 ps of hold slack, 1 endpoints under 3.0 ps, swaps 3 cells
+    eco_hold: pass 2 starts at 0.8 ps of hold slack, 1 endpoints under 3.0 ps, swaps 0 cells
+    eco_hold: 0 pins over 300 ps of slew (0 before the swaps)
+    final: 79610 cells
+    final: ss setup wns 0.0 tns 0.0 ps
+    final: ff hold wns 0.0 tns 0.0 ps
+    final: clk mean register arrival 747.7 ps at SS
+
+The hold stage's pass 2 found no further cell with room on that path, so the flow's timer ends at +0.8 ps, under
+the stage's 3 ps target.
+
+.. image:: pictures/pingo_gse_final_32.png
+   :alt: pd-top-32's final layout: the upper slice row, the spine, the lower row, with the M7 wires drawn
+
+Sign-off of pd-top-32
+---------------------
+
+``make signoff-top SIGNOFF_JOBS=10`` on that layout, with the tree of ``1a02f72`` (04:58 to 05:28)::
+
+    PASS  electrical   13 of 13 items passed, 409 s
+    PASS  slack        36 of 36 items passed, 414 s
+    PASS  ir           2 of 2 items passed, 762 s
+    PASS  routing      6 of 6 items passed, 1161 s
+    OPEN  drc          3 of 4 items passed, 1802 s
+            fail rule/M4.W.3: 4647 of 'M4 vertical width may not be an even integer multiple of its minimum width' ... [open: tool: ...]
+    PASS  clocks       16 of 16 items passed, 1818 s
+    SIGNOFF OPEN pingo_gse (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+Worst slack of the sign-off reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+   * - func SS
+     - +6.1 ps (``rec_data[115]`` to ``u_scheduler.slot_record[371]``)
+     - +11.5 ps (``u_scatter.port_data[310]`` to ``u_scatter.g_lane[3].beat[4]``)
+   * - func TT
+     - +111.6 ps
+     - +6.9 ps
+   * - func FF
+     - +161.0 ps
+     - +3.2 ps (``u_scatter.g_lane[6].skid[105]`` to ``u_output_fifo.g_entry[1].g_lane[6].value[9]``)
+   * - shift SS, TT, FF
+     - +374.7, +549.6, +638.9 ps
+     - +11.5, +6.9, +3.2 ps
+
+electrical has no pin over a limit in either mode at any corner; the worst is ``u_slice_5/sc_data[765]`` at
+239.8 ps at SS against the slice view's 250 ps. The clocks check reads a mean register arrival of 0.748 ns at SS
+(0.570 at TT, 0.469 at FF), port skew of 39.5 ps at SS over 4,121 port registers (limit 50) and a clock slew of
+44.2 ps at TT (limit 60). IR: 1.33% on VDD, 1.35% on VSS (limit 2.5%). Coverage: 99.7% of 654 lines and 99.7% of
+303 branches. drc keeps its ``tool:`` row alone, with the same 4,647 M4.W.3 markers::
+
+    check_nested_macros: M4.W.3: 4647 markers, 4647 inside the slices' macros, 0 outside
+    check_nested_macros: PASS
+
+The own scripts (``check-withdrawn``, ``check-vt``, both ``check-floorplan`` targets, ``scan-shift``,
+``four-state``, ``check-cases``), at ``FLOW_THREADS=3`` beside the sign-off run, all passed::
+
+    check_vt: build/pingo_gse/final.odb (pingo_gse with 8 pingo_slice): 247586 cells, LVT 78.0%, RVT 19.8%, SLVT 2.2% (limit 28%); ...
+    scan_shift: pingo_gse PASS
+    four-state PASS
+
+``make flat-timing`` (``FLOW_THREADS=3``) after the sign-off run, on its extraction::
+
+    flat_timing: func ss: setup 6.1 ps, tns 0.0 ps, 0 failing; hold 11.5 ps, tns 0.0 ps, 0 failing; 0 nets unannotated; 111 s; PASS (wall 158 s)
+    flat_timing: func ff: setup 161.0 ps, tns 0.0 ps, 0 failing; hold 2.4 ps, tns 0.0 ps, 0 failing; 0 nets unannotated; 106 s; PASS (wall 154 s)
+    flat_timing: shift ss: setup 374.7 ps, tns 0.0 ps, 0 failing; hold 11.5 ps, tns 0.0 ps, 0 failing; 0 nets unannotated; 108 s; PASS (wall 165 s)
+    flat_timing: shift ff: setup 638.9 ps, tns 0.0 ps, 0 failing; hold 2.4 ps, tns 0.0 ps, 0 failing; 0 nets unannotated; 107 s; PASS (wall 156 s)
+
+``make views``, ``make north-pins-check`` and ``make interface-slack`` (``FLOW_THREADS=3``) on the same layout::
+
+    views-check: 15 passed, 0 failed
+    views-check: north_pins passed
+    interface_slack: interface       inputs      outputs  (setup at SS, ps)
+    interface_slack: records           7.7        180.4
+    interface_slack: gather           24.5          9.6
+    interface_slack: scatter          44.7        187.2
+    interface_slack: load            153.9        307.8
+    interface_slack: drain            29.4        230.8
+    interface_slack: apb            4984.8       5268.5
+
+Hold at SS and FF is met at every interface, at least +6.1 ps (scatter inputs at FF); the integration notes give
+the whole table. The Liberty views' clock tree paths of ``clk`` (rise) are 0.764 and 0.433 ns at SS, 0.586 and
+0.341 ns at TT, 0.489 and 0.287 ns at FF.
+
+Release runs
+------------
+
+``signoff run --release`` on the files of pd-top-32 at ``1a02f72``, ``-j 3`` for the slice beside the top's
+sign-off run and ``-j 6`` for the top beside the views::
+
+    SIGNOFF PASS pingo_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run had not ended when this record was written.
+
 Four-state's bad input
 ----------------------
 
@@ -359,7 +531,9 @@ failure; four-state's own bad input is ``drn_valid_q`` left out of the reset, wh
 What was not run or read
 ------------------------
 
-- The run of ``11b8928``; hand-off views of pd-top-31; the release run.
+- Hand-off views of pd-top-31 and its release run (pd-top-32 has both).
+- The detour stage's route under the margin of ``1a02f72``: on pd-top-32 it took no net.
+- The cause of DRT-1231 in the ECO route (the same two pins in pd-top-31 and pd-top-32).
 - No metastability figure was computed for the single flops that take the core reset and the core's copy of
   ``presetn`` within a 1 ns cycle.
 - A late release (``R`` at the fourth ``pclk`` edge, ``ld_ready`` at the sixth ``clk`` edge) is accepted by the

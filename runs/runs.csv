@@ -155,3 +155,8 @@ pd-top-31-eco2,f144fcf,pingo_gse,"ECO round 2 (69 hold buffers; 181 + 320 nets i
 pd-top-31-detour-a,"uncommitted, before bc35028",pingo_gse,"detour stage taking all 152 listed nets (1 session, 0 violations); input nets lost their hold delay",0.0,0,-26.3,-,0,79643 cells,reset_assertion
 pd-top-31-detour,bc35028,pingo_gse,"detour stage taking 19 nets by slack (1 session, 0 violations), then final; flow timer",+2.5,0,-1.8,-,0,79643 cells,reset_assertion
 pd-top-31,bc35028,pingo_gse,"whole sign-off run: SIGNOFF FAIL (27 passed; failed: electrical, 39 pins over the slew limit at SS; open: drc, the tool row)",+7.0,0,+3.3,-,0 router; 4647 (M4.W.3 on nested SRAMs),79643 cells,reset_assertion
+pd-top-32-eco,11b8928,pingo_gse,"ECO round 1 from pd-top-31's routed database with the route stage's layer adjustments (282 hold buffers, net50957 buffered; 594 + 548 nets routed again in 3 sessions, DRT-1231 twice; 35 cells resized or swapped before the route, 132 swapped after it)",-2.4,-2.4,-20.0,-,0,79550 cells,reset_assertion
+pd-top-32-eco2,11b8928,pingo_gse,"ECO round 2 (41 hold buffers, 5 slew buffers; 112 + 145 nets in 1 session; 1 Vt swap); 0 pins over 300 ps",+5.2,0,-8.3,-,0,79610 cells,reset_assertion
+pd-top-32-detour-a,11b8928,pingo_gse,"detour stage taking 9 nets with setup slack under 50 ps (1 session, 0 violations); net43678 rerouted from 170 to 271 um of M2 to M5",-201.1,-527.6,-8.3,-,0,79610 cells,reset_assertion
+pd-top-32-detour,1a02f72,pingo_gse,"detour stage taking no net (setup margin 0), eco_hold: 3 cells to slower flavours, then final; flow timer",+5.2,0,+0.8,-,0,79610 cells,reset_assertion
+pd-top-32,1a02f72,pingo_gse,"whole sign-off run: SIGNOFF OPEN (28 passed; open: drc, the tool row)",+6.1,0,+3.2,-,0 router; 4647 (M4.W.3 on nested SRAMs),79610 cells,reset_assertion

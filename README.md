@@ -9,7 +9,7 @@ controller and an APB register file. Eight hardened `pingo_slice` partitions eac
 banks (two `fakeram_256x64` each) and two accumulator banks (two `fakeregfile_128x64` each), 64 SRAMs in all. The
 target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) under the memory release that withdraws `fakeram_256x128`.
 
-![Routed top level at the current RTL (pd-top-31, ee642be with the flow of bc35028; its sign-off fails on slew): upper slice row mirrored, spine, lower row; M7 wires drawn](runs/pictures/pingo_gse_final_31.png)
+![Routed top level at the current RTL (pd-top-32, ee642be with the flow of 1a02f72; SIGNOFF OPEN on the drc tool row): upper slice row mirrored, spine, lower row; M7 wires drawn](runs/pictures/pingo_gse_final_32.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst); review findings
 and the runs that cover them are in [doc/design_review.rst](doc/design_review.rst), integration notes in
@@ -17,131 +17,109 @@ and the runs that cover them are in [doc/design_review.rst](doc/design_review.rs
 
 ## Targets and measured results
 
-**The current RTL of `pingo_gse` is laid out, and its sign-off run fails on slew.** Since 76536dd every reset
-synchronizer's fall is taken by one flop of its clock before it enters logic, the load port has one more register
-stage and `apb_irq` is a register (ee642be), so the top's netlist differs from the one that pd-top-30 laid out.
-Layout run pd-top-31 (runs/Reset assertion) built it from an empty build at ee642be, went on from placement at
-f864f7c, ran its two ECO rounds at f144fcf and the detour stage at bc35028. `signoff run` on that layout, with the tree
-at bc35028, ends in `SIGNOFF FAIL pingo_gse (not signed off): 27 passed; failed: electrical; open: drc`:
+**`pingo_slice` is signed off; `pingo_gse` is not: its sign-off run at the current RTL ends in SIGNOFF OPEN on the
+drc `tool:` row alone.** The figures below come from layout run pd-top-32 (runs/Reset assertion) of the RTL of
+ee642be, in which every reset synchronizer's fall is taken by one flop of its clock before it enters logic. It went
+on from pd-top-31's routed database (built from an empty build at ee642be, placement at f864f7c) with the ECO rounds
+of 11b8928 and the detour and hold stages of 1a02f72; at 1a02f72 every layout stage's inputs are those of the run by
+content, since the last `make top-final` there kept every stage up to the second ECO round by its content hash.
+`signoff run` on that layout, with the tree of 1a02f72, ends in `SIGNOFF OPEN pingo_gse (not signed off): 28
+passed; open: drc`:
 
-- Timing passes in both modes at every corner: func setup +7.0 ps at SS (`u_output_fifo.g_control[6].select_q` to
-  `gat_index[70]`), +103.2 ps at TT, +140.8 ps at FF; hold +11.5, +6.9 and +3.3 ps; shift setup +370.5 ps at SS.
-  Routing, clocks, LVS, IR, power, gate-level simulation, bench, coverage and mutants pass.
-- electrical fails on slew alone: 39 pins over 320 ps at SS (25 at TT, 33 at FF), worst `place50158/A` at
-  542.4 ps. They lie on 16 nets: 10 that the ECO rounds' routes detoured or moved to thinner layers (16 pins on
-  one detoured net, `net49545`), which the detour stage left because their setup slack was 50 ps or more or
-  their hold slack under 50 ps; `net50957`, a scan enable net of 49 clock gate pins (9 over, at most 329.6 ps),
-  over the ECO's 300 ps limit since the detailed route, which its slew rule leaves because no load lies beyond
-  60 um; and 5 nets with no namesake in the routed database.
-- drc is open on its `tool:` row alone, as on pd-top-30: the same 4,647 M4.W.3 markers on the SRAMs inside the
-  slices (signoff 1.6d, tried again); `check_nested_macros.py` finds all 4,647 inside the slices' macros.
+- Timing passes in both modes at every corner: func setup +6.1 ps at SS (`rec_data[115]` to
+  `u_scheduler.slot_record[371]`), +111.6 ps at TT, +161.0 ps at FF; hold +11.5, +6.9 and +3.2 ps; shift setup
+  +374.7 ps at SS. Slew, capacitance, routing, clocks, LVS, IR, power, equivalence, gate-level simulation, bench,
+  coverage and mutants pass.
+- drc is open on its `tool:` row alone, as on pd-top-29 to pd-top-31: 4,647 M4.W.3 markers on the SRAMs inside the
+  slices, where the command draws no metal at the top (signoff 1.6d, tried again); `check_nested_macros.py` stands
+  in and finds all 4,647 inside the slices' macros. Only SIGNOFF PASS is signed off, so the top is not; the row is
+  a fault of the command, which no change of the design closes.
 
-The own scripts on pd-top-31 pass: flat timing of both levels in both modes at SS and FF (func setup +7.0 ps and
-hold +11.5 ps at SS, hold +2.4 ps at FF), withdrawn macro, Vt (SLVT 2.3% of 247,619 cells), both floorplans, scan
-shift of both levels, four-state and every own check on its cases. d3eb780 gives the ECO rounds the route stage's
-layer adjustments and lets the detour stage take listed nets over the slew limit, and 11b8928 has the ECO's slew
-rule buffer the farther half of a net's loads when all lie within 60 um. Their run started from the routed
-database at 23:58 and had not ended when this README was written, so nothing of it is in these figures.
-The slice's RTL is unchanged; pd-top-31 rebuilt it to the same timing, and its sign-off on ee642be ends in
-`SIGNOFF PASS pingo_slice: 28 passed` (setup +12.3 ps, hold +2.4 ps).
-
-**`pingo_slice` is signed off; `pingo_gse` is not.** The table below describes the RTL of 794f2c4, before the reset
-change, and comes from run pd-top-30: `make signoff` at
-12 threads in a clean clone, whose sign-off runs and own scripts ran at 794f2c4 on 27 December 2026 on the layout
-that e727c88 built (runs/Top closure, eighth round); its stages up to the second ECO round ran at a37d35a, whose
-stage inputs are the same by content. The slice's run ends in `SIGNOFF PASS pingo_slice: 28 passed`, and its
-`signoff run --release` in `SIGNOFF PASS pingo_slice: 29 passed`. The top's run ends in `SIGNOFF OPEN pingo_gse
-(not signed off): 28 passed; open: drc`: every other check passes (timing in both modes at SS, TT and FF, routing,
-slew, clocks, LVS, IR), and drc is open only on its `tool:` row, 4,647 M4.W.3 markers that all lie on the SRAMs
-inside the slices, where the command draws no metal (`check_nested_macros.py` stands in and finds every marker
-there). Only SIGNOFF PASS is signed off, so the top is not; the row is a fault of the command, which no change of the design closes.
-Every own script passed on this layout, and `make signoff` exited 0: flat timing met in both modes at SS and FF,
-and the scan shift, four-state, floorplan, Vt and withdrawn-macro checks passed.
+The slice's RTL is unchanged; its layout (rebuilt by pd-top-31 at ee642be) ends in `SIGNOFF PASS pingo_slice: 28
+passed`, and `signoff run --release` on it at 1a02f72 in `SIGNOFF PASS pingo_slice: 29 passed`. Every own script
+passed on pd-top-32: flat timing of both levels in both modes at SS and FF, withdrawn macro, Vt, both floorplans,
+scan shift of both levels, four-state and every own check on its cases.
 
 | target | value | measured | run, commit |
 |---|---|---|---|
-| clock, slice | 1.0 GHz at SS | setup +12.3 ps (func SS), hold +2.4 ps (func and shift FF), both modes and all corners met | pd-top-30's slice sign-off (layout of signoff-slice-5), 794f2c4 |
-| clock, top | 1.0 GHz at SS | setup met: +4.0 ps at func SS (`u_slice_0/sc_ready` to a scatter clock gate's enable; outputs +12.2 ps), +106.5 ps at TT, +162.8 ps at FF; hold met: +8.5 ps at SS, +5.7 ps at TT, +3.1 ps at FF; shift met (setup +384.4 ps at SS) | pd-top-30 sign-off, 794f2c4 |
-| clock, top, ECO | 1.0 GHz at SS | flow timer on the extraction: -44.9 ps routed; -98.5 ps after round 1's route and -7.1 ps after its 130 Vt swaps; +5.2 ps after round 2; met (0.0 ps reported, no negative slack) after the eco_clock stage | pd-top-30, a37d35a and e727c88 |
-| flat timing, both levels (own script) | met in both modes at SS and FF | func SS setup +4.2 ps, hold +8.5 ps; func FF setup +162.8 ps, hold +2.4 ps; shift SS and FF met (setup +384.4 and +650.5 ps, hold +8.5 and +2.4 ps) | pd-top-30, 794f2c4 |
-| clock insertion, top | planned 0.60 ns mean register arrival at SS (the plan, Clocking) | mean register arrival 0.695 ns at SS, 0.529 ns at TT, 0.435 ns at FF (sign-off) | pd-top-30 sign-off |
-| port skew, top | 50 ps | 23.8 ps at SS, 18.5 ps at TT, 17.1 ps at FF over 4,121 port registers (pass) | pd-top-30 sign-off |
-| clock slew, top | 60 ps at TT | 45.5 ps, no pin over (pass); 82.5 ps on a probe before the eco_clock stage | pd-top-30 sign-off |
-| slew, top | 320 ps (cells), 250 ps (slice data pins, from the slice view) | no pin over: worst 304.5 ps at TT (`place48718/A`), 248.8 ps on `u_slice_0/sc_data[472]` at SS (pass) | pd-top-30 sign-off |
-| sustained rate, benchmark mesh | at least 0.8 elements/cycle | 0.9764 at depth 8; 0.9764 at 4 and 0.7374 at 2 with `make bench-depth` | sign-off bench of both levels, 794f2c4; `make bench-depth` at 774161a |
-| gather latency | at most 8 cycles | 7 | sign-off bench of both levels, 794f2c4 |
-| slice size | about 23,000 cells | 13,430 at synthesis, 20,997 routed (`check_vt`) | pd-top-30 |
-| top size | about 18,000 cells (36,000 in the limits, held to 1.5 times at synthesis) | 46,162 at synthesis, 77,465 routed (open, review P1) | pd-top-30 sign-off |
-| SLVT share | at most 28% of cells | slice 2.9% of 20,997 cells; top with its eight slices 2.4% of 245,441 cells, routed (`check_vt`) | pd-top-30 |
+| clock, slice | 1.0 GHz at SS | setup +12.3 ps (func SS), hold +2.4 ps (func and shift FF), both modes and all corners met | slice sign-off of pd-top-31 (ee642be) and its release run at 1a02f72 |
+| clock, top | 1.0 GHz at SS | setup met: +6.1 ps at func SS, +111.6 ps at TT, +161.0 ps at FF; hold met: +11.5 ps at SS, +6.9 ps at TT, +3.2 ps at FF; shift met (setup +374.7 ps at SS) | pd-top-32 sign-off, 1a02f72 |
+| clock, top, ECO | 1.0 GHz at SS | flow timer on the extraction: -33.0 ps routed; -13.2 ps after round 1's route and -2.4 ps after its Vt swaps; -3.6 ps after round 2's route, +5.2 ps after its Vt swap; FF hold -8.3 ps, +0.8 ps after the hold stage's 3 swaps | pd-top-32, 11b8928 and 1a02f72 |
+| flat timing, both levels (own script) | met in both modes at SS and FF | func SS setup +6.1 ps, hold +11.5 ps; func FF setup +161.0 ps, hold +2.4 ps; shift SS and FF met (setup +374.7 and +638.9 ps, hold +11.5 and +2.4 ps) | pd-top-32, 1a02f72 |
+| clock insertion, top | planned 0.60 ns mean register arrival at SS (the plan, Clocking) | mean register arrival 0.748 ns at SS, 0.570 ns at TT, 0.469 ns at FF (sign-off) | pd-top-32 sign-off |
+| port skew, top | 50 ps | 39.5 ps at SS, 28.4 ps at TT, 26.5 ps at FF over 4,121 port registers (pass) | pd-top-32 sign-off |
+| clock slew, top | 60 ps at TT | 44.2 ps, no pin over (pass) | pd-top-32 sign-off |
+| slew, top | 320 ps (cells), 250 ps (slice data pins, from the slice view) | no pin over in either mode at any corner; nearest its limit `u_slice_5/sc_data[765]` at 239.8 ps at SS (pass) | pd-top-32 sign-off |
+| sustained rate, benchmark mesh | at least 0.8 elements/cycle | 0.9764 at depth 8; 0.9764 at 4 and 0.7374 at 2 with `make bench-depth` | sign-off bench of both levels, 1a02f72; `make bench-depth` at 774161a |
+| gather latency | at most 8 cycles | 7 | sign-off bench of both levels, 1a02f72 |
+| slice size | about 23,000 cells | 13,430 at synthesis, 20,997 routed (`check_vt`) | pd-top-31's slice |
+| top size | about 18,000 cells (36,000 in the limits, held to 1.5 times at synthesis) | 46,410 at synthesis, 79,610 routed (open, review P1) | pd-top-32 sign-off |
+| SLVT share | at most 28% of cells | slice 2.9% of 20,997 cells; top with its eight slices 2.2% of 247,586 cells, routed (`check_vt`) | pd-top-32 |
 | slice starting utilization | 54% | 53.7% | floorplan of pd-slice-2 |
 | plain channels | at most 12 um | 8 um (slice macro channels), 4.32 um (between slices) | floorplans of pd-slice-2 and pd-top-24 |
 | die | at most 146,480 um2 (outline at RTL freeze) | slice 136.08 x 90.18 um, top 561.60 x 260.82 um (146,477 um2) | floorplans of pd-slice-2 and pd-top-24 |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.341% VDD, 0.432% VSS; top 1.26% VDD, 1.35% VSS (both estimates: typical-only macro views) | pd-top-30 sign-off of both levels |
-| withdrawn macro | 0 instances | 0 in the six netlists under build/ and in the four hand-off netlists (`make views`, 15 of 15 view checks pass) | pd-top-30 |
-| DRC, LVS | no error beyond a stock block's | slice: pass; top: LVS pass, routing pass (0 violations), 4,647 M4.W.3 markers, all on the slices' SRAMs (a fault of the sign-off command, listed; `check_nested_macros.py` finds 4,647 of 4,647 inside the slices' macros) | pd-top-30 sign-off |
-| coverage | 90% of lines and branches | slice 100% and 100%; top 99.7% of 641 lines and 99.7% of 303 branches, one exclusion (two lines of `gse_sweep.v` not reached) | sign-off runs of both levels, 794f2c4 |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.341% VDD, 0.432% VSS; top 1.33% VDD, 1.35% VSS (both estimates: typical-only macro views) | slice release run at 1a02f72; pd-top-32 sign-off |
+| withdrawn macro | 0 instances | 0 in the six netlists under build/ and in the four hand-off netlists (`make views`, 15 of 15 view checks pass) | pd-top-32 |
+| DRC, LVS | no error beyond a stock block's | slice: pass; top: LVS pass, routing pass (0 violations), 4,647 M4.W.3 markers, all on the slices' SRAMs (a fault of the sign-off command, listed; `check_nested_macros.py` finds 4,647 of 4,647 inside the slices' macros) | pd-top-32 sign-off |
+| coverage | 90% of lines and branches | slice 100% and 100%; top 99.7% of 654 lines and 99.7% of 303 branches, one exclusion (two lines of `gse_sweep.v` not reached) | sign-off runs of both levels, 1a02f72 |
 
 Figures that rest on the SRAMs' typical-only views (SRAM timing, macro power, IR) are estimates. `make signoff`
 pins 12 threads (`SIGNOFF_THREADS`); every layout stage above ran at that count.
 
-Closed: the slice (SIGNOFF PASS, and PASS with `--release`). At the current RTL (pd-top-31): every check of the
-top's sign-off run but electrical (slew) and drc, and every own script. At the RTL of
-794f2c4 (pd-top-30): every check of the top's sign-off run but drc: setup and hold in both modes at every corner,
-routing, slew, its clocks (tree, clock slew, port skew), LVS, power grid, IR, equivalence, gate-level simulation,
-bench, coverage and placement; flat timing, scan shift, four-state, floorplan, Vt and withdrawn-macro checks; the
-hand-off views with all 15 view checks, the north pin check and the interface slack of every interface. No hand-off
-views were written from pd-top-31.
+Closed: the slice (SIGNOFF PASS, and PASS with `--release`). At the current RTL (pd-top-32): every check of the
+top's sign-off run but drc: setup and hold in both modes at every corner, slew and capacitance, routing, its clocks
+(tree, clock slew, port skew), LVS, power grid, IR, equivalence, gate-level simulation, bench, coverage, mutants and
+placement; flat timing, scan shift, four-state, floorplan, Vt and withdrawn-macro checks; the
+hand-off views with all 15 view checks, the north pin check and the interface slack of every interface (met at
+SS and FF; the closest, gather outputs at +9.6 ps and record inputs at +7.7 ps of setup at SS).
 
 Open items:
 
-- The top at the current RTL (ee642be) is not signed off: pd-top-31's sign-off fails on 39 pins over the slew
-  limit (above), and drc keeps its `tool:` row. Release 1.0 below is the RTL of 794f2c4, which has the reset
-  faults that 76536dd mends (design review, Reset assertion, rows A1 to A4). The run of 11b8928 is to show whether
-  the route stage's layer adjustments in the ECO rounds and the slew rule for nets whose loads all lie within
-  60 um (`net50957`, a scan enable net of a BUFx16f) clear the slew misses.
-- The ECO rounds' global route of bc35028 and earlier moved 149 signal nets from M6 and M7 to M2 and M3 on
-  pd-top-31; the detour stage routed 19 of them again and left the rest by their slack, and a first pass that
-  took all of them broke hold on input nets by up to 26.3 ps at FF.
+- The top is not signed off: its sign-off run keeps the drc `tool:` row (4,647 M4.W.3 markers on the SRAMs inside
+  the slices, whose metal the command, 1.6d, tried again on pd-top-29 to pd-top-32, leaves out at the top; listed
+  in `signoff/pending`). `scripts/check_nested_macros.py` stands in and finds all 4,647 inside the slices' macros
+  on pd-top-30, pd-top-31 and pd-top-32. No change of the design closes it.
+- The detour stage's route can make a net worse: in the run of 11b8928 it took net43678 from 170 to 271 um of
+  M2 to M5 and its path to -201.1 ps. Since 1a02f72 it takes only nets through which setup fails or with a pin
+  over the slew limit; on pd-top-32 it took none, so its route has not run under that rule. After the rounds,
+  77 signal nets still have over 200 ohm and 1.2 times the resistance of the routed layout, none failing.
+- The hold stage ended at +0.8 ps at FF in the flow's timer, under its 3 ps target, since no further cell on the
+  path had room; sign-off reads +3.2 ps at FF on another path.
 - `eco_detour.tcl` repeats the access-point loop of `eco_route.tcl` (17 lines) and the global-route settings of
-  `eco.tcl` (8 lines); a shared procedure would go in `top.tcl`, which every top stage hashes, so it waits for a
-  run that rebuilds the top anyway.
+  `eco.tcl` (8 lines), and `eco_hold.tcl` the session set-up of `eco_vt.tcl` (7 lines); a shared procedure would
+  go in `top.tcl`, which every top stage hashes, so it waits for a run that rebuilds the top anyway.
 - The core's reset and its copy of `presetn` are each taken by a single flop, which has most of a 1 ns cycle to
   settle before its loads sample it. No metastability figure was computed for them.
 - `COUNT` under `presetn` relies on `clk` running at least three times as fast as `pclk` (interface
   specification, Resets); the sweep-control model fails at two.
-- drc at the top: 4,647 M4.W.3 markers lie on the SRAMs inside the slices, whose metal the command (1.6d, tried
-  again on pd-top-30 and pd-top-31) leaves out at the top, a `tool:` row in `signoff/pending`;
-  `scripts/check_nested_macros.py` stands in and finds all 4,647 inside the slices' macros on both layouts.
 - DRT-1231 in the ECO route: pd-top-30's first round stopped on four pins without an access point (scan enable
   pins of flops that the ECO did not touch), each in a later session, so that its route took five sessions
-  (1 h 21 min); pd-top-31's stopped on two (`value[85]/SE`, `head_b[66]/SI`) in three sessions. The cause is not
-  found; the loop takes each listed instance's wires off and carries the list into the second round and the
-  detour stage, which each routed in one session.
+  (1 h 21 min); pd-top-31's and pd-top-32's stopped on the same two (`value[85]/SE`, `head_b[66]/SI`) in three
+  sessions. The cause is not found; the loop takes each listed instance's wires off and carries the list into the
+  second round and the detour stage, which each routed in one session.
 - The ECO's rule that reroutes the short signal nets around a routed violation routed pd-top-29's last violation
   clean, but the first round's route then detoured five clock gate nets beside it (one to 82.5 ps of clock slew
-  at TT on a probe). The detour stage (eco_clock at e727c88) routes such nets again after the rounds; how the
-  router came to detour them was not read.
+  at TT on a probe). The detour stage routes such nets again after the rounds; how the router came to detour them
+  was not read.
 - The slice's fast timing view is written with 25 ps of clock slew, the SS value, where the top drives about
   12 ps at FF; written at 12 ps its clock-to-output is 2.65 to 3.44 ps faster. The ECO's hold repair derates the
   slices' clock-to-output by 10% instead of 5% in its place; a view for each corner at that corner's slew rebuilds
   the top.
-- The top's size, 79,643 routed cells on pd-top-31 (77,465 on pd-top-30) against the plan's about 18,000 (review
+- The top's size, 79,610 routed cells on pd-top-32 (77,465 on pd-top-30) against the plan's about 18,000 (review
   P1).
-- Release 1.0 (below) is marked with its failing bar: the top's release run fails on the drc `tool:` row.
+- Release 1.1 (below) is marked with its failing bar: the top's release run fails on the drc `tool:` row.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 794f2c4, with every figure above from run pd-top-30 (`make signoff` at 12 threads in a clean
-clone, whose last start, at 794f2c4, ran both sign-off runs and the own scripts on the layout that e727c88 built;
-the stages up to the second ECO round are a37d35a's, the same by content; runs/Top closure, eighth round). `signoff run --release` on the same files:
+Release 1.1 is commit 1a02f72 (the RTL of ee642be), with every figure above from run pd-top-32 (runs/Reset
+assertion). `signoff run --release` on its files ends in `SIGNOFF PASS pingo_slice: 29 passed` for the slice; the
+top's release run had not ended at this commit. The hand-off views of this release (`make views`) pass 15 of 15
+view checks.
 
-| level | release verdict | bars that fail |
-|---|---|---|
-| `pingo_slice` | `SIGNOFF PASS pingo_slice: 29 passed` | none |
-| `pingo_gse` | `SIGNOFF FAIL pingo_gse (not signed off): 29 passed; failed: drc` | drc: a release allows nothing open, and the `tool:` row of the 4,647 M4.W.3 markers on the SRAMs nested in the slices is open (`check_nested_macros.py`: all 4,647 inside the slices' macros) |
-
-The top is therefore released not signed off. The hand-off views of this release (`make views` after `make
-signoff`) pass 15 of 15 view checks.
+Release 1.0 was commit 794f2c4 (run pd-top-30, runs/Top closure, eighth round): the RTL before the reset change,
+with the reset faults that the design review lists under Reset assertion (rows A1 to A4). Its slice release run
+passed (`SIGNOFF PASS pingo_slice: 29 passed`) and its top release run failed on the same drc `tool:` row
+(`SIGNOFF FAIL pingo_gse (not signed off): 29 passed; failed: drc`).
 
 ## Building and testing
 
