@@ -119,7 +119,9 @@ view checks.
 Release 1.0 was commit 794f2c4 (run pd-top-30, runs/Top closure, eighth round): the RTL before the reset change,
 with the reset faults that the design review lists under Reset assertion (rows A1 to A4). Its slice release run
 passed (`SIGNOFF PASS pingo_slice: 29 passed`) and its top release run failed on the same drc `tool:` row
-(`SIGNOFF FAIL pingo_gse (not signed off): 29 passed; failed: drc`).
+(`SIGNOFF FAIL pingo_gse (not signed off): 29 passed; failed: drc`). The last ECO stage of its layout, eco_clock
+(`flow/pingo_gse/eco_clock.tcl` and `make top-eco_clock` at 794f2c4), became the detour stage at bc35028, which
+keeps its rule for the clock nets.
 
 ## Building and testing
 
@@ -136,7 +138,7 @@ Debian's `rumur`.
 | `make slice-final slice-abstract` | the slice to GDS and its abstract, one Liberty file a corner, each in a session of its own |
 | `make top-cts`, `make top-route`, `make top-final` | the top through its clock tree, routing and GDS with the slices merged |
 | `make top-eco`, `make top-eco2` | the two ECO rounds on the routed top: design repair, a buffer for each net still over its slew limit, Vt swaps and hold repair on the extracted parasitics; the change and the nets around the routed layout's violations routed in sessions of their own and extracted; then Vt swaps on that extraction |
-| `make top-eco_detour` | after the ECO rounds: the nets whose wire the rounds' routes made over 40 um longer and over twice as long as in the routed layout, and the signal nets whose wire resistance they raised by over 200 ohm and 1.2 times, are listed; every listed clock net, and each listed signal net with at least 50 ps of hold slack and either under 50 ps of setup slack or a pin over 300 ps of slew, is routed again alone with the route stage's layer adjustments and extracted |
+| `make top-eco_detour` | after the ECO rounds: the nets whose wire the rounds' routes made over 40 um longer and over twice as long as in the routed layout, and the signal nets whose wire resistance they raised by over 200 ohm and 1.2 times, are listed; every listed clock net, and each listed signal net with at least 50 ps of hold slack and either failing setup or a pin over 300 ps of slew, is routed again alone with the route stage's layer adjustments and extracted; then each hold path under 3 ps on that extraction gives its data cells with 25 ps of setup room the next slower flavour (no wire changes) |
 | `make views` | the hand-off views of both levels from their routed databases into `build/views`, each checked in a fresh tool session (`views-check`); `make north-pins-check` compares `doc/north_pins.csv` with the routed top |
 | `make interface-slack` | the worst slack of each interface at SS and FF, from the hand-off views in plain OpenSTA (for the integration notes) |
 | `make slice-rc-correlation`, `make top-rc-correlation` | the global route's parasitics estimate against the extraction on the routed slice or top (a measurement for the run records) |
