@@ -422,8 +422,8 @@ pass. Flat timing, the project's own script, passes in both modes at SS and
 FF on this layout. The block is therefore handed over as not signed off,
 with the drc row listed in the README and in ``signoff/pending``. These
 views and figures are release 1.1 (commit 1a02f72): ``signoff run
---release`` passes on the slice (29 passed); the top's release run is recorded in the
-run records (Reset assertion, Release runs).
+--release`` passes on the slice (29 passed) and fails on the top on drc
+alone, since a release allows no open item.
 
 Port budgets
 ============

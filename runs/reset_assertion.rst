@@ -514,8 +514,15 @@ Release runs
 sign-off run and ``-j 6`` for the top beside the views::
 
     SIGNOFF PASS pingo_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL  drc          3 of 4 items passed, 2763 s
+            fail rule/M4.W.3: 4647 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+            ... [open: tool: ...]
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL pingo_gse (not signed off): 29 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults
 
-The top's release run had not ended when this record was written.
+The top's release run passes every bar but drc, which fails because a release allows no open item, and its only
+open item is the ``tool:`` row, as in release 1.0. Release 1.1 is marked at ``1a02f72`` with that failing bar
+listed.
 
 Four-state's bad input
 ----------------------

@@ -112,8 +112,14 @@ Open items:
 ## Release 1.1
 
 Release 1.1 is commit 1a02f72 (the RTL of ee642be), with every figure above from run pd-top-32 (runs/Reset
-assertion). `signoff run --release` on its files ends in `SIGNOFF PASS pingo_slice: 29 passed` for the slice; the
-top's release run had not ended at this commit. The hand-off views of this release (`make views`) pass 15 of 15
+assertion). `signoff run --release` on the same files:
+
+| level | release verdict | bars that fail |
+|---|---|---|
+| `pingo_slice` | `SIGNOFF PASS pingo_slice: 29 passed` | none |
+| `pingo_gse` | `SIGNOFF FAIL pingo_gse (not signed off): 29 passed; failed: drc` | drc: a release allows nothing open, and the `tool:` row of the 4,647 M4.W.3 markers on the SRAMs nested in the slices is open (`check_nested_macros.py`: all 4,647 inside the slices' macros) |
+
+The top is therefore released not signed off. The hand-off views of this release (`make views`) pass 15 of 15
 view checks.
 
 Release 1.0 was commit 794f2c4 (run pd-top-30, runs/Top closure, eighth round): the RTL before the reset change,
