@@ -549,6 +549,10 @@ What was not run or read
 CI
 --
 
+``.ci/run`` in a fresh clone of ``b3b333e`` at ``FLOW_THREADS=3`` and ``CI_JOBS=3``, beside the top's release run
+and the views, 05:42 to 06:09: 18 passed, 0 failed. The commits after it change only the README, the flow notes,
+the integration notes and this record.
+
 ``.ci/run`` in a fresh clone of ``1ca823a`` at ``FLOW_THREADS=3`` and ``CI_JOBS=3``, beside the sign-off run's
 flat timing and the top's ECO round, 23:48 to 00:14: 18 passed, 0 failed.
 
