@@ -121,7 +121,7 @@ report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
 set slew_nets {}
 foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $slew_report] {
-    set name [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+    set name [[top_find net [get_full_name [get_nets -of_objects [get_pins $pin_name]]]] getName]
     if {$name ni $slew_nets} {
         lappend slew_nets $name
     }
@@ -379,10 +379,15 @@ if {[file exists $drc_report]} {
     set channel [open $drc_report]
     foreach line [split [read $channel] "\n"] {
         if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            foreach source [split [string trim $sources] " "] {
-                if {[regexp {^net:(.+)$} $source -> name]} {
-                    set net [$block findNet $name]
-                    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            foreach item [split [string trim $sources] " "] {
+                if {[regexp {^net:(.+)$} $item -> name]} {
+                    set net [top_find net $name null]
+                    if {$net eq "NULL"} {
+                        # a net that repair took out goes with its wires
+                        if {![dict exists $before $name] && ![dict exists $before [top_db_name $name]]} {
+                            error "$stage: $name in $drc_report is not a net of the database before repair"
+                        }
+                    } elseif {![$net isSpecial] && [$net getWire] ne "NULL"} {
                         odb::dbWire_destroy [$net getWire]
                         incr drc_nets
                     }

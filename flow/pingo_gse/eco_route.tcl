@@ -17,10 +17,7 @@ if {[file exists $out/${stage}_access.txt]} {
 }
 set cleared 0
 foreach name $listed {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "${stage}_route: $name in $out/${stage}_access.txt is not an instance of the repaired database"
-    }
+    set inst [top_find inst $name]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -15,6 +15,27 @@ proc top_load {stage {corners ss}} {
     source $::kit_rc_script
 }
 
+# A name as the database keeps it: the database keeps the brackets of a name escaped (the slice's register
+# ret_data_reg\[0\] and its port net f_addr\[0\]), where the timer prints them plain (ret_data_reg[0]).
+proc top_db_name {name} {
+    return [string map {\[ \\[ \] \\]} [string map {\\[ [ \\] ]} $name]]
+}
+
+# A net or instance of the loaded database by its name as the timer or a router report prints it: the name as it
+# stands, then in the database's form. A name found in neither form is an error, or with missing "null" gives NULL.
+proc top_find {kind name {missing error}} {
+    set method [dict get {net findNet inst findInst} $kind]
+    set block [ord::get_db_block]
+    set object [$block $method $name]
+    if {$object eq "NULL"} {
+        set object [$block $method [top_db_name $name]]
+    }
+    if {$object eq "NULL" && $missing ne "null"} {
+        error "top_find: $name is not a $kind of [$block getName]"
+    }
+    return $object
+}
+
 # The top's long nets extract at 1.185 times the wire capacitance of the global route's estimate (pd-top-26, make
 # top-rc-correlation), against 1.054 on the slice. Scaling the routing layers' resistance and capacitance by that
 # moved the median slack change from estimate to extraction from -45.8 to -1.8 ps in the same measurement. The
