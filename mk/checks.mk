@@ -11,7 +11,7 @@ TOP_EARLY_INPUT ?= $(TOP_PLACED_DB)
 # the newest database of a level, or its synthesized netlist before there is one
 latest_design = $(firstword $(wildcard $(addprefix $(1)/,final.odb route.odb cts.odb place.odb)) $(1)/synth.v)
 
-.PHONY: check-copies check-withdrawn check-vt check-floorplan-slice check-floorplan-top check-placed check-cases ci \
+.PHONY: check-copies check-withdrawn check-vt check-floorplan-slice check-floorplan-top check-placed check-names check-cases ci \
 	ci-signoff-slice ci-signoff-top ci-early-slice ci-early-top
 
 # the top's copied registers after synthesis
@@ -36,6 +36,10 @@ check-floorplan-slice:
 
 check-floorplan-top:
 	CHECK_DESIGN=pingo_gse CHECK_PLACED=$(TOP_PLACED_DB) $(CHECKS_OPENROAD) scripts/check_floorplan.tcl
+
+# the ECO stages' name lookup on the placed top (top_find in flow/pingo_gse/top.tcl)
+check-names:
+	CHECK_DB=$(TOP_PLACED_DB) CHECK_NAMES=tests/cases/names_good.txt $(CHECKS_OPENROAD) scripts/check_names.tcl
 
 # constraints, macros and supplies of the placed slice, once for each mode
 check-placed:
@@ -111,6 +115,8 @@ check-cases:
 		FLAT_SDC=tests/cases/flat_timing_reference_bad.sdc $(FLAT_STA); \
 	expect "tests/cases/flat_sdc_missing.odb does not exist" env $(FLAT_CASE_ENV) FLAT_SLICE_LIBERTY=tests/cases/flat_sdc_missing.lib \
 		FLAT_TOP_DB=tests/cases/flat_sdc_missing.odb FLAT_RESOLVED_SDC=$(CI_OUT)/flat_sdc_missing.sdc $(FLAT_SDC_OPENROAD); \
+	expect "top_find: rec_data[128] is not a net of pingo_gse" env CHECK_DB=$(TOP_PLACED_DB) \
+		CHECK_NAMES=tests/cases/names_bad.txt $(CHECKS_OPENROAD) scripts/check_names.tcl; \
 	exit $$failed
 
 # sign-off steps of CI
@@ -130,7 +136,7 @@ ci-early-top:
 # older run. Every other step runs whatever failed before it.
 CI_STEPS := ci-signoff-slice ci-signoff-top slice-place check-placed:slice-place ci-early-slice:slice-place \
 	check-floorplan-slice:slice-place top-place ci-early-top:top-place check-floorplan-top:top-place \
-	check-copies check-withdrawn check-vt four-state bench-arrival test-fp32 model-rate model-test check-cases
+	check-names:top-place check-copies check-withdrawn check-vt four-state bench-arrival test-fp32 model-rate model-test check-cases
 
 ci:
 	@mkdir -p $(CI_OUT); \

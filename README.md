@@ -138,7 +138,7 @@ Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutation and coverage checks at both levels, the slice flow through placement with its own checks, `signoff --early` on both levels, the floorplan, Vt, withdrawn-macro and four-state checks, the late reset arrival runs, the FP32 unit test, the rate model and every own check on its cases |
+| `make ci` | the test command: sign-off's lock, design, bench, mutation and coverage checks at both levels, the slice flow through placement with its own checks, `signoff --early` on both levels, the floorplan, name lookup, Vt, withdrawn-macro and four-state checks, the late reset arrival runs, the FP32 unit test, the rate model and every own check on its cases |
 | `make signoff` | outside CI: both levels to GDS from a clean checkout at 12 threads (`signoff-build`), `signoff run --record` on the slice and the top, then the own scripts (`signoff-own`); the top's two ECO rounds run unless `ECO_SKIP=1` |
 | `make kit` | the run-time copy of the ASAP7 platform under `build/kit`, without `fakeram_256x128` |
 | `make slice-final slice-abstract` | the slice to GDS and its abstract, one Liberty file a corner, each in a session of its own |
