@@ -30,3 +30,4 @@ Records
 - `Top closure, seventh round: the release candidate's ECO rounds and sign-off <top_closure_7.rst>`_
 - `Top closure, eighth round: the ECO of 0284267 and 2ae6bd6, a stage for detoured clock nets, and sign-off <top_closure_8.rst>`_
 - `Reset assertion: one flop behind each synchronizer, and the layout run that follows <reset_assertion.rst>`_
+- `Clean rebuild: the ECO stages' name lookup, and make signoff from an empty build <clean_rebuild.rst>`_

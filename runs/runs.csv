@@ -160,3 +160,6 @@ pd-top-32-eco2,11b8928,pingo_gse,"ECO round 2 (41 hold buffers, 5 slew buffers; 
 pd-top-32-detour-a,11b8928,pingo_gse,"detour stage taking 9 nets with setup slack under 50 ps (1 session, 0 violations); net43678 rerouted from 170 to 271 um of M2 to M5",-201.1,-527.6,-8.3,-,0,79610 cells,reset_assertion
 pd-top-32-detour,1a02f72,pingo_gse,"detour stage taking no net (setup margin 0), eco_hold: 3 cells to slower flavours, then final; flow timer",+5.2,0,+0.8,-,0,79610 cells,reset_assertion
 pd-top-32,1a02f72,pingo_gse,"whole sign-off run: SIGNOFF OPEN (28 passed; open: drc, the tool row)",+6.1,0,+3.2,-,0 router; 4647 (M4.W.3 on nested SRAMs),79610 cells,reset_assertion
+pd-top-33,ee642be,pingo_slice,"final, from an empty build by make signoff; its sign-off SIGNOFF PASS (28 passed)",+12.3,0,+2.4,-,0,-,clean_rebuild
+pd-top-33,11bc8c1,pingo_gse,"detailed route, from an empty build by make signoff (the routed figures of pd-top-31)",-33.0,-1726.3,-23.2,0,0,79250 cells,clean_rebuild
+pd-top-33-eco-a,11bc8c1,pingo_gse,"ECO round 1, stopped after its global route: the script was edited during the round (OpenROAD reads a script as it runs it)",-,-,-,0,-,-,clean_rebuild

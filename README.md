@@ -75,6 +75,12 @@ SS and FF; the closest, gather outputs at +9.6 ps and record inputs at +7.7 ps o
 
 Open items:
 
+- `make signoff` from a clean checkout of 94a0089 stopped in the top's first ECO round on a name lookup; 11bc8c1
+  fixes the lookup (runs/Clean rebuild). Run pd-top-33, `make signoff` from an empty build with that fix, has
+  rebuilt the slice (`SIGNOFF PASS pingo_slice: 28 passed`, the committed figures) and the top to its detailed
+  route with pd-top-31's routed figures, and its first ECO round took the same slew buffer as pd-top-32; the
+  top's rounds, sign-off and own scripts of that run had not ended when this was written, so the top's figures
+  above are still pd-top-32's.
 - The top is not signed off: its sign-off run keeps the drc `tool:` row (4,647 M4.W.3 markers on the SRAMs inside
   the slices, whose metal the command, 1.6d, tried again on pd-top-29 to pd-top-32, leaves out at the top; listed
   in `signoff/pending`). `scripts/check_nested_macros.py` stands in and finds all 4,647 inside the slices' macros
@@ -156,6 +162,10 @@ Debian's `rumur`.
 | `make bench-arrival` | the reset runs again in a testbench that holds each flop taking a reset synchronizer's fall for one edge, as a late arrival would |
 | `make bench-depth` | the `workload` and `distance` runs with every slice's scatter queue depth at 2 and 4 as well as the built 8, and the rate at each |
 | `make model` | the Murphi models (outside CI) |
+
+OpenROAD (26Q2) reads a script as it runs it, so a flow script that is edited while a stage runs it stops that
+stage with an error from the text that moved under it (the first ECO round of pd-top-33: `invalid command name
+"from"` after eco.tcl and top.tcl were edited during the round); leave `flow/` as it is while a layout stage runs.
 
 `.ci/run` installs any missing Debian package, runs with an empty HOME and calls `make ci`. `build/` holds every
 generated file; point it at a cache folder with a symbolic link if it should outlive the checkout.
