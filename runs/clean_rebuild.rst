@@ -63,3 +63,37 @@ The first start of round 1 stopped at 22:51 with ``Error: eco.tcl, 467 invalid c
 it runs it. A script of four lines edited during a three-second wait stopped the same way
 (``invalid command name "stuff"``, from the middle of a comment). The round was started again from the routed
 database with the files of ``11bc8c1``.
+
+The rest of the run followed pd-top-32 figure for figure in the flow's timer: round 1 ended at -2.4 ps at SS after
+its Vt swaps (79,550 cells); round 2 took the same five slew buffers (``net809`` and four more) and met setup after
+its Vt swap; the detour stage took none of its 77 listed nets; the hold stage swapped 3 cells (-8.3 to +0.8 ps at
+FF, 0 pins over 300 ps); final.
+
+Sign-off and own scripts
+------------------------
+
+``make signoff`` was stopped once its build had ended (at 01:34, as its slice step started), so that the top's
+sign-off could run at 12 jobs at once. That stop came after the slice step had emptied ``build/signoff/pingo_slice``,
+which held the slice's passing run of this build. ``make signoff-top SIGNOFF_JOBS=12`` then ended::
+
+    SIGNOFF FAIL pingo_gse (not signed off): 27 passed; failed: levels; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail pingo_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    OPEN  drc          3 of 4 items passed, 1779 s
+            fail rule/M4.W.3: 4647 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+    figures: ... setup_slack_ns=0.006077 hold_slack_ns=0.003228 timed_endpoints=81037 ... power_mw=38.512 ...
+
+- levels fails because the slice's run folder was empty when the top's run read it; the slice's layout is the one
+  that passed at 20:30. A slice run was started again at 02:11; its end and a top run after it are not in this
+  record.
+- Power reads 38.5 mW, the top without its slices (pd-top-32: 599.4 mW, which is 38.5 mW plus 8 times the slice's
+  70.1 mW), for the same reason. ``runs/signoff.csv`` keeps pd-top-32's figures, since this run's power is not the
+  block's.
+- Every other check passed with pd-top-32's figures: setup +6.1 ps and hold +3.2 ps (worst over the corners),
+  81,037 timed endpoints, electrical, clocks, routing, LVS, IR, equivalence, gate-level simulation, bench,
+  coverage and mutants; drc open on its ``tool:`` row alone, the same 4,647 M4.W.3 markers.
+
+Own scripts at ``FLOW_THREADS=3`` beside it: ``check-withdrawn`` (6 netlists), ``check-vt`` (top with slices
+247,586 cells, SLVT 2.2%; slice 20,997, 2.9%), both ``check-floorplan`` targets, ``check-names`` and the slice's
+scan shift passed; ``make views`` passed 15 of 15 view checks. The top's scan shift, ``four-state``,
+``check-cases`` and ``flat-timing`` had not ended when this was written.

@@ -163,3 +163,5 @@ pd-top-32,1a02f72,pingo_gse,"whole sign-off run: SIGNOFF OPEN (28 passed; open: 
 pd-top-33,ee642be,pingo_slice,"final, from an empty build by make signoff; its sign-off SIGNOFF PASS (28 passed)",+12.3,0,+2.4,-,0,-,clean_rebuild
 pd-top-33,11bc8c1,pingo_gse,"detailed route, from an empty build by make signoff (the routed figures of pd-top-31)",-33.0,-1726.3,-23.2,0,0,79250 cells,clean_rebuild
 pd-top-33-eco-a,11bc8c1,pingo_gse,"ECO round 1, stopped after its global route: the script was edited during the round (OpenROAD reads a script as it runs it)",-,-,-,0,-,-,clean_rebuild
+pd-top-33,11bc8c1,pingo_gse,"ECO rounds, detour (no net) and hold stages, final: the figures of pd-top-32; flow timer",+5.2,0,+0.8,-,0,79610 cells,clean_rebuild
+pd-top-33,e98892f,pingo_gse,"whole sign-off run: SIGNOFF FAIL (27 passed; failed: levels, the slice's run folder emptied; open: drc, the tool row)",+6.1,0,+3.2,-,0 router; 4647 (M4.W.3 on nested SRAMs),79610 cells,clean_rebuild

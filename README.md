@@ -76,11 +76,13 @@ SS and FF; the closest, gather outputs at +9.6 ps and record inputs at +7.7 ps o
 Open items:
 
 - `make signoff` from a clean checkout of 94a0089 stopped in the top's first ECO round on a name lookup; 11bc8c1
-  fixes the lookup (runs/Clean rebuild). Run pd-top-33, `make signoff` from an empty build with that fix, has
-  rebuilt the slice (`SIGNOFF PASS pingo_slice: 28 passed`, the committed figures) and the top to its detailed
-  route with pd-top-31's routed figures, and its first ECO round took the same slew buffer as pd-top-32; the
-  top's rounds, sign-off and own scripts of that run had not ended when this was written, so the top's figures
-  above are still pd-top-32's.
+  fixes the lookup and `make check-names` (in CI) checks it (runs/Clean rebuild). Run pd-top-33, `make signoff`
+  from an empty build with that fix, rebuilt both levels to GDS with pd-top-32's figures at every stage: the slice
+  `SIGNOFF PASS pingo_slice: 28 passed`; the top's sign-off passed 27 checks with pd-top-32's slack (+6.1 ps setup,
+  +3.2 ps hold) and views 15 of 15, but ended `SIGNOFF FAIL` on levels (the slice's run folder had been emptied by
+  a stopped slice step before the top's run read it) with drc open on its `tool:` row. A sign-off of the top
+  after a slice run in place, and the top's scan shift, four-state, check-cases and flat timing on pd-top-33, are
+  not done yet; the figures above are pd-top-32's, which pd-top-33 repeats.
 - The top is not signed off: its sign-off run keeps the drc `tool:` row (4,647 M4.W.3 markers on the SRAMs inside
   the slices, whose metal the command, 1.6d, tried again on pd-top-29 to pd-top-32, leaves out at the top; listed
   in `signoff/pending`). `scripts/check_nested_macros.py` stands in and finds all 4,647 inside the slices' macros
