@@ -97,3 +97,7 @@ Own scripts at ``FLOW_THREADS=3`` beside it: ``check-withdrawn`` (6 netlists), `
 247,586 cells, SLVT 2.2%; slice 20,997, 2.9%), both ``check-floorplan`` targets, ``check-names`` and the slice's
 scan shift passed; ``make views`` passed 15 of 15 view checks. The top's scan shift, ``four-state``,
 ``check-cases`` and ``flat-timing`` had not ended when this was written.
+
+After the run, the commit that follows ``8b5f198`` changes two comments of ``flow/pingo_gse/top.tcl`` (the top's port
+nets are kept plain) and no command; since every top stage hashes ``top.tcl``, ``make`` at that commit builds the
+top's stages again.

@@ -15,14 +15,15 @@ proc top_load {stage {corners ss}} {
     source $::kit_rc_script
 }
 
-# A name as the database keeps it: the database keeps the brackets of a name escaped (the slice's register
-# ret_data_reg\[0\] and its port net f_addr\[0\]), where the timer prints them plain (ret_data_reg[0]).
+# A name with its brackets escaped, the form in which the database keeps most bracketed names (the slice's register
+# ret_data_reg\[0\] and its port net f_addr\[0\]; the top's port nets, such as rec_data[115], are kept plain),
+# where the timer prints them plain (ret_data_reg[0]).
 proc top_db_name {name} {
     return [string map {\[ \\[ \] \\]} [string map {\\[ [ \\] ]} $name]]
 }
 
 # A net or instance of the loaded database by its name as the timer or a router report prints it: the name as it
-# stands, then in the database's form. A name found in neither form is an error, or with missing "null" gives NULL.
+# stands, then with its brackets escaped. A name found in neither form is an error, or with missing "null" gives NULL.
 proc top_find {kind name {missing error}} {
     set method [dict get {net findNet inst findInst} $kind]
     set block [ord::get_db_block]
