@@ -84,8 +84,9 @@ which held the slice's passing run of this build. ``make signoff-top SIGNOFF_JOB
     figures: ... setup_slack_ns=0.006077 hold_slack_ns=0.003228 timed_endpoints=81037 ... power_mw=38.512 ...
 
 - levels fails because the slice's run folder was empty when the top's run read it; the slice's layout is the one
-  that passed at 20:30. A slice run was started again at 02:11; its end and a top run after it are not in this
-  record.
+  that passed at 20:30. ``make signoff-slice SIGNOFF_JOBS=12`` then ended ``SIGNOFF PASS pingo_slice: 28 passed``
+  again, and ``signoff run signoff/pingo_gse.toml --only levels`` (its own folder) after it ended ``PASS  levels
+  1 of 1 items passed``. The whole top run was not repeated after the slice's, so no single top run holds both.
 - Power reads 38.5 mW, the top without its slices (pd-top-32: 599.4 mW, which is 38.5 mW plus 8 times the slice's
   70.1 mW), for the same reason. ``runs/signoff.csv`` keeps pd-top-32's figures, since this run's power is not the
   block's.
@@ -94,9 +95,10 @@ which held the slice's passing run of this build. ``make signoff-top SIGNOFF_JOB
   coverage and mutants; drc open on its ``tool:`` row alone, the same 4,647 M4.W.3 markers.
 
 Own scripts at ``FLOW_THREADS=3`` beside it: ``check-withdrawn`` (6 netlists), ``check-vt`` (top with slices
-247,586 cells, SLVT 2.2%; slice 20,997, 2.9%), both ``check-floorplan`` targets, ``check-names`` and the slice's
-scan shift passed; ``make views`` passed 15 of 15 view checks. The top's scan shift, ``four-state``,
-``check-cases`` and ``flat-timing`` had not ended when this was written.
+247,586 cells, SLVT 2.2%; slice 20,997, 2.9%), both ``check-floorplan`` targets, ``check-names``, scan shift of both levels,
+``four-state`` and ``check-cases`` (every case as expected) passed; ``make views`` passed 15 of 15 view checks;
+``flat-timing`` passed in both modes at SS and FF (func SS setup +6.1 ps, hold +11.5 ps; func FF +161.0 and
++2.4 ps; shift SS +374.7 and +11.5 ps; shift FF +638.9 and +2.4 ps), pd-top-32's figures.
 
 After the run, the commit that follows ``8b5f198`` changes two comments of ``flow/pingo_gse/top.tcl`` (the top's port
 nets are kept plain) and no command; since every top stage hashes ``top.tcl``, ``make`` at that commit builds the

@@ -80,9 +80,9 @@ Open items:
   from an empty build with that fix, rebuilt both levels to GDS with pd-top-32's figures at every stage: the slice
   `SIGNOFF PASS pingo_slice: 28 passed`; the top's sign-off passed 27 checks with pd-top-32's slack (+6.1 ps setup,
   +3.2 ps hold) and views 15 of 15, but ended `SIGNOFF FAIL` on levels (the slice's run folder had been emptied by
-  a stopped slice step before the top's run read it) with drc open on its `tool:` row. A sign-off of the top
-  after a slice run in place, and the top's scan shift, four-state, check-cases and flat timing on pd-top-33, are
-  not done yet; the figures above are pd-top-32's, which pd-top-33 repeats.
+  a stopped slice step before the top's run read it) with drc open on its `tool:` row. A slice run after it
+  passed again and `--only levels` on the top then passed, but no whole top run has followed it. Every own
+  script and flat timing passed on pd-top-33 with pd-top-32's figures, which the table above gives.
 - The top is not signed off: its sign-off run keeps the drc `tool:` row (4,647 M4.W.3 markers on the SRAMs inside
   the slices, whose metal the command, 1.6d, tried again on pd-top-29 to pd-top-32, leaves out at the top; listed
   in `signoff/pending`). `scripts/check_nested_macros.py` stands in and finds all 4,647 inside the slices' macros
