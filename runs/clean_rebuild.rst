@@ -86,7 +86,8 @@ which held the slice's passing run of this build. ``make signoff-top SIGNOFF_JOB
 - levels fails because the slice's run folder was empty when the top's run read it; the slice's layout is the one
   that passed at 20:30. ``make signoff-slice SIGNOFF_JOBS=12`` then ended ``SIGNOFF PASS pingo_slice: 28 passed``
   again, and ``signoff run signoff/pingo_gse.toml --only levels`` (its own folder) after it ended ``PASS  levels
-  1 of 1 items passed``. The whole top run was not repeated after the slice's, so no single top run holds both.
+  1 of 1 items passed``. ``--only power`` (its own folder) then read ``power_mw=599.4``, pd-top-32's figure. The whole top run was not
+  repeated after the slice's, so no single top run holds both.
 - Power reads 38.5 mW, the top without its slices (pd-top-32: 599.4 mW, which is 38.5 mW plus 8 times the slice's
   70.1 mW), for the same reason. ``runs/signoff.csv`` keeps pd-top-32's figures, since this run's power is not the
   block's.
