@@ -53,7 +53,11 @@ foreach lib $map_libs {
     lappend abc_libs -liberty $lib
 }
 abc {*}$abc_libs {*}$dont_use -D $synth_abc_delay_ps
+# splitnets adds the bit wires in the order of the bus wires' addresses in memory, which changes from run to run and
+# from machine to machine; the order decides the names that the later passes give, and so the netlist that the layout
+# starts from. sort puts the wires and cells in name order, so that the same sources give the same netlist.
 splitnets
+sort
 opt_clean -purge
 hilomap -singleton -hicell {*}$kit_tie_high -locell {*}$kit_tie_low
 insbuf -buf BUFx2_ASAP7_75t_L A Y
