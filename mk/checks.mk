@@ -12,6 +12,7 @@ TOP_EARLY_INPUT ?= $(TOP_PLACED_DB)
 latest_design = $(firstword $(wildcard $(addprefix $(1)/,final.odb route.odb cts.odb place.odb)) $(1)/synth.v)
 
 .PHONY: check-copies check-withdrawn check-vt check-floorplan-slice check-floorplan-top check-placed check-names check-cases ci \
+	check-repeat check-repeat-standin repeat-digests repeat-digests-standin \
 	ci-signoff-slice ci-signoff-top ci-early-slice ci-early-top
 
 # the top's copied registers after synthesis
@@ -40,6 +41,22 @@ check-floorplan-top:
 # the ECO stages' name lookup on the placed top (top_find in flow/pingo_gse/top.tcl)
 check-names:
 	CHECK_DB=$(TOP_PLACED_DB) CHECK_NAMES=tests/cases/names_good.txt $(CHECKS_OPENROAD) scripts/check_names.tcl
+
+# the stage outputs of a build against the digests of the released run (flow/pingo_gse/released.sha256), and of a
+# build with the stand-in slice views, as CI makes it, against flow/pingo_gse/standin.sha256; the first file that
+# differs names the stage where the build left the recorded layout
+check-repeat:
+	python3 scripts/check_repeat.py flow/pingo_gse/released.sha256
+
+check-repeat-standin:
+	python3 scripts/check_repeat.py flow/pingo_gse/standin.sha256
+
+# the digest files written again from the build (after a run that is to be released)
+repeat-digests:
+	python3 scripts/check_repeat.py flow/pingo_gse/released.sha256 --write
+
+repeat-digests-standin:
+	python3 scripts/check_repeat.py flow/pingo_gse/standin.sha256 --write
 
 # constraints, macros and supplies of the placed slice, once for each mode
 check-placed:
@@ -77,6 +94,12 @@ check-cases:
 	expect "unparsed text" python3 scripts/check_withdrawn.py tests/cases/netlist_unparsed_bad.v; \
 	expect "check_copies: FAIL, 115 registers missing" python3 scripts/check_copies.py tests/cases/copies_merged_bad.v; \
 	expect "unparsed text" python3 scripts/check_copies.py tests/cases/netlist_unparsed_bad.v; \
+	expect pass python3 scripts/check_repeat.py tests/cases/repeat_good.sha256; \
+	expect "1 of 2 files differ from tests/cases/repeat_differs_bad.sha256; the first is tests/cases/vt_good.v" \
+		python3 scripts/check_repeat.py tests/cases/repeat_differs_bad.sha256; \
+	expect "1 files missing, the first tests/cases/repeat_no_such_file.v" \
+		python3 scripts/check_repeat.py tests/cases/repeat_missing_bad.sha256; \
+	expect "unparsed line" python3 scripts/check_repeat.py tests/cases/repeat_unparsed_bad.sha256; \
 	expect pass python3 scripts/check_vt.py tests/cases/vt_good.v; \
 	expect "SLVT 30.0% is over 28%" python3 scripts/check_vt.py tests/cases/vt_slvt_bad.v; \
 	expect "unparsed text" python3 scripts/check_vt.py tests/cases/netlist_unparsed_bad.v; \
@@ -136,7 +159,7 @@ ci-early-top:
 # older run. Every other step runs whatever failed before it.
 CI_STEPS := ci-signoff-slice ci-signoff-top slice-place check-placed:slice-place ci-early-slice:slice-place \
 	check-floorplan-slice:slice-place top-place ci-early-top:top-place check-floorplan-top:top-place \
-	check-names:top-place check-copies check-withdrawn check-vt four-state bench-arrival test-fp32 model-rate model-test check-cases
+	check-names:top-place check-repeat-standin:top-place check-copies check-withdrawn check-vt four-state bench-arrival test-fp32 model-rate model-test check-cases
 
 ci:
 	@mkdir -p $(CI_OUT); \

@@ -6,7 +6,7 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_THREADS := 12
 
 # own scripts that follow the sign-off runs
-SIGNOFF_OWN := check-withdrawn check-vt check-floorplan-slice check-floorplan-top check-names flat-timing scan-shift \
+SIGNOFF_OWN := check-withdrawn check-vt check-floorplan-slice check-floorplan-top check-names check-repeat flat-timing scan-shift \
 	four-state check-cases
 
 .PHONY: signoff signoff-build signoff-slice signoff-top signoff-own
