@@ -31,3 +31,4 @@ Records
 - `Top closure, eighth round: the ECO of 0284267 and 2ae6bd6, a stage for detoured clock nets, and sign-off <top_closure_8.rst>`_
 - `Reset assertion: one flop behind each synchronizer, and the layout run that follows <reset_assertion.rst>`_
 - `Clean rebuild: the ECO stages' name lookup, and make signoff from an empty build <clean_rebuild.rst>`_
+- `Repeatable layout: one top netlist from the same sources, and run pd-top-34 <repeatable_layout.rst>`_

@@ -165,3 +165,6 @@ pd-top-33,11bc8c1,pingo_gse,"detailed route, from an empty build by make signoff
 pd-top-33-eco-a,11bc8c1,pingo_gse,"ECO round 1, stopped after its global route: the script was edited during the round (OpenROAD reads a script as it runs it)",-,-,-,0,-,-,clean_rebuild
 pd-top-33,11bc8c1,pingo_gse,"ECO rounds, detour (no net) and hold stages, final: the figures of pd-top-32; flow timer",+5.2,0,+0.8,-,0,79610 cells,clean_rebuild
 pd-top-33,e98892f,pingo_gse,"whole sign-off run: SIGNOFF FAIL (27 passed; failed: levels, the slice's run folder emptied; open: drc, the tool row)",+6.1,0,+3.2,-,0 router; 4647 (M4.W.3 on nested SRAMs),79610 cells,clean_rebuild
+pd-top-34,3e4b4b0,pingo_gse,"placement, the netlist sorted after splitnets (make top-final, 12 threads)",0.0,0.0,0.0,-,-,63729 cells,repeatable_layout
+pd-top-34,3e4b4b0,pingo_gse,"global route, end of stage; flow timer",+7.5,0,-2.6,0,-,79265 cells,repeatable_layout
+pd-top-34,3e4b4b0,pingo_gse,"detailed route; flow timer",-19.3,-183.5,-8.5,0,0,79265 cells,repeatable_layout

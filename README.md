@@ -17,8 +17,12 @@ and the runs that cover them are in [doc/design_review.rst](doc/design_review.rs
 
 ## Targets and measured results
 
-**`pingo_slice` is signed off; `pingo_gse` is not: its sign-off run at the current RTL ends in SIGNOFF OPEN on the
-drc `tool:` row alone.** The figures below come from layout run pd-top-32 (runs/Reset assertion) of the RTL of
+**`pingo_slice` is signed off; `pingo_gse` is not.** Since 3e4b4b0 the top's synthesis gives one netlist on any
+machine, and `make signoff` lays out the top of run pd-top-34 (runs/Repeatable layout), which has no sign-off run
+yet. The top's figures below are those of pd-top-32, a layout that the flow no longer builds: its netlist came
+from a synthesis whose order changed from run to run. They stay here until pd-top-34's sign-off replaces them.
+
+The figures below come from layout run pd-top-32 (runs/Reset assertion) of the RTL of
 ee642be, in which every reset synchronizer's fall is taken by one flop of its clock before it enters logic. It went
 on from pd-top-31's routed database (built from an empty build at ee642be, placement at f864f7c) with the ECO rounds
 of 11b8928 and the detour and hold stages of 1a02f72; at 1a02f72 every layout stage's inputs are those of the run by
@@ -75,14 +79,12 @@ SS and FF; the closest, gather outputs at +9.6 ps and record inputs at +7.7 ps o
 
 Open items:
 
-- `make signoff` from a clean checkout of 94a0089 stopped in the top's first ECO round on a name lookup; 11bc8c1
-  fixes the lookup and `make check-names` (in CI) checks it (runs/Clean rebuild). Run pd-top-33, `make signoff`
-  from an empty build with that fix, rebuilt both levels to GDS with pd-top-32's figures at every stage: the slice
-  `SIGNOFF PASS pingo_slice: 28 passed`; the top's sign-off passed 27 checks with pd-top-32's slack (+6.1 ps setup,
-  +3.2 ps hold) and views 15 of 15, but ended `SIGNOFF FAIL` on levels (the slice's run folder had been emptied by
-  a stopped slice step before the top's run read it) with drc open on its `tool:` row. A slice run after it
-  passed again and `--only levels` on the top then passed, but no whole top run has followed it. Every own
-  script and flat timing passed on pd-top-33 with pd-top-32's figures, which the table above gives.
+- The top's layout depended on the machine: its synthesis put the netlist in an order that changed from run to run
+  (Yosys `splitnets`), so a clean build elsewhere laid out a top that no run had closed. 3e4b4b0 sorts the design
+  after `splitnets`; `make check-repeat-standin` (in CI) and `make check-repeat` (in `make signoff`) compare each
+  stage's output up to placement with recorded digests (runs/Repeatable layout). The top that `make signoff`
+  now builds, pd-top-34, is being laid out by `make top-final` at 12 threads; it has no sign-off run, and no
+  uninterrupted `make signoff` has run at this commit.
 - The top is not signed off: its sign-off run keeps the drc `tool:` row (4,647 M4.W.3 markers on the SRAMs inside
   the slices, whose metal the command, 1.6d, tried again on pd-top-29 to pd-top-32, leaves out at the top; listed
   in `signoff/pending`). `scripts/check_nested_macros.py` stands in and finds all 4,647 inside the slices' macros
@@ -146,8 +148,9 @@ Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutation and coverage checks at both levels, the slice flow through placement with its own checks, `signoff --early` on both levels, the floorplan, name lookup, Vt, withdrawn-macro and four-state checks, the late reset arrival runs, the FP32 unit test, the rate model and every own check on its cases |
+| `make ci` | the test command: sign-off's lock, design, bench, mutation and coverage checks at both levels, the slice flow through placement with its own checks, `signoff --early` on both levels, the floorplan, name lookup, repeat (the stand-in build's stage digests), Vt, withdrawn-macro and four-state checks, the late reset arrival runs, the FP32 unit test, the rate model and every own check on its cases |
 | `make signoff` | outside CI: both levels to GDS from a clean checkout at 12 threads (`signoff-build`), `signoff run --record` on the slice and the top, then the own scripts (`signoff-own`); the top's two ECO rounds run unless `ECO_SKIP=1` |
+| `make check-repeat` | each stage output of the build up to the top's placement, and the slice's layout and abstract, against the released run's digests (`flow/pingo_gse/released.sha256`); `make repeat-digests` writes them from a build |
 | `make kit` | the run-time copy of the ASAP7 platform under `build/kit`, without `fakeram_256x128` |
 | `make slice-final slice-abstract` | the slice to GDS and its abstract, one Liberty file a corner, each in a session of its own |
 | `make top-cts`, `make top-route`, `make top-final` | the top through its clock tree, routing and GDS with the slices merged |
