@@ -75,3 +75,18 @@ outputs equal the rebuild above). Flow timer:
 - Detailed route (1 h 46 min), 0 violations: setup -19.3 ps at SS, TNS -183.5 ps (pd-top-33: -33.0 and -1,726.3
   ps); hold met at SS, -8.5 ps at FF (TNS -168.9 ps); mean register arrival 728.2 ps at SS; worst clock pin slew
   70.1 ps at SS.
+- ECO round 1: design repair buffered one net over the slew limit (``bc_data\[92\]``), setup and hold repair met
+  in the estimate; 456 + 263 nets routed again in six sessions (DRT-1231 on five pins, one new pin a session; one
+  session reported two pins and the loop took only the first), 0 violations. On the extraction: setup -127.0 ps at
+  SS (TNS -294.0 ps), FF hold -6.3 ps; the Vt swaps (130 cells) took setup to -50.3 ps (TNS -96.2 ps).
+- ECO round 2: repair met in the estimate, 79,809 cells; 606 + 493 nets routed in one session, 0 violations; after
+  its Vt swaps setup and hold met at SS and FF in the flow's timer.
+- Detour stage: 3 nets detoured and 121 signal nets over 200 ohm and 1.2 times; the nets with a pin over 300 ps of
+  slew were routed again (``net49179``, ``net831``, ``net826``, ``net808``, ``net800`` among them); the hold
+  stage ended with setup and hold met at SS and FF, one pin over 300 ps of slew.
+- Final: 79,809 cells; flow timer setup and hold met at SS and FF; mean register arrival 731.1 ps at SS. Layout
+  picture ``runs/pictures/pingo_gse_final_34.png``. ``make top-final`` ended at 12:42 after 6 h 18 min.
+
+Not run: the top's sign-off run on pd-top-34, its own scripts and views, ``make repeat-digests`` for its final
+layout, and one uninterrupted ``make signoff`` at this commit (whose slice stages rebuild, since the mend changes a
+file they hash). The README keeps pd-top-32's figures until that run.

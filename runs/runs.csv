@@ -168,3 +168,5 @@ pd-top-33,e98892f,pingo_gse,"whole sign-off run: SIGNOFF FAIL (27 passed; failed
 pd-top-34,3e4b4b0,pingo_gse,"placement, the netlist sorted after splitnets (make top-final, 12 threads)",0.0,0.0,0.0,-,-,63729 cells,repeatable_layout
 pd-top-34,3e4b4b0,pingo_gse,"global route, end of stage; flow timer",+7.5,0,-2.6,0,-,79265 cells,repeatable_layout
 pd-top-34,3e4b4b0,pingo_gse,"detailed route; flow timer",-19.3,-183.5,-8.5,0,0,79265 cells,repeatable_layout
+pd-top-34,3e4b4b0,pingo_gse,"ECO round 1 (six route sessions, DRT-1231 on five pins), after its Vt swaps; flow timer",-50.3,-96.2,-6.3,-,0,79503 cells,repeatable_layout
+pd-top-34,3e4b4b0,pingo_gse,"ECO round 2, detour (5+ nets over the slew limit) and hold stages, final; flow timer",0.0,0,0.0,-,0,79809 cells,repeatable_layout

@@ -83,8 +83,9 @@ Open items:
   (Yosys `splitnets`), so a clean build elsewhere laid out a top that no run had closed. 3e4b4b0 sorts the design
   after `splitnets`; `make check-repeat-standin` (in CI) and `make check-repeat` (in `make signoff`) compare each
   stage's output up to placement with recorded digests (runs/Repeatable layout). The top that `make signoff`
-  now builds, pd-top-34, is being laid out by `make top-final` at 12 threads; it has no sign-off run, and no
-  uninterrupted `make signoff` has run at this commit.
+  now builds, pd-top-34, was laid out by `make top-final` at 12 threads to GDS with setup and hold met at SS and
+  FF in the flow's timer (79,809 cells); it has no sign-off run, and no uninterrupted `make signoff` has run at
+  this commit.
 - The top is not signed off: its sign-off run keeps the drc `tool:` row (4,647 M4.W.3 markers on the SRAMs inside
   the slices, whose metal the command, 1.6d, tried again on pd-top-29 to pd-top-32, leaves out at the top; listed
   in `signoff/pending`). `scripts/check_nested_macros.py` stands in and finds all 4,647 inside the slices' macros
