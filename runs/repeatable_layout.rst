@@ -90,3 +90,21 @@ outputs equal the rebuild above). Flow timer:
 Not run: the top's sign-off run on pd-top-34, its own scripts and views, ``make repeat-digests`` for its final
 layout, and one uninterrupted ``make signoff`` at this commit (whose slice stages rebuild, since the mend changes a
 file they hash). The README keeps pd-top-32's figures until that run.
+
+Sign-off of pd-top-34
+---------------------
+
+``make signoff-top SIGNOFF_JOBS=12`` at ``033fe81`` (flow files of ``3e4b4b0``), with the slice's run folder of
+pd-top-33 in place, ended::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst place49844/A 0.3499 ns (at most 0.32)
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/FF: -0.004073 ns (at least 0), sca_data[512] to u_scatter.port_data[512]/D; 1 of 38856 endpoints miss
+    OPEN  drc          3 of 4 items passed
+    SIGNOFF FAIL pingo_gse (not signed off): 26 passed; failed: slack, electrical; open: drc
+
+The same pin and path fail in the shift mode and at every corner for slew. Setup passes (+3.6 ps); power 599.7
+mW. ``runs/signoff.csv`` holds this run's figures. The pin over the slew limit is the one that the hold stage
+left over 300 ps; the hold miss is on a port input at FF. Neither has been repaired; the own scripts and views
+were not run on this layout.

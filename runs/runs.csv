@@ -170,3 +170,4 @@ pd-top-34,3e4b4b0,pingo_gse,"global route, end of stage; flow timer",+7.5,0,-2.6
 pd-top-34,3e4b4b0,pingo_gse,"detailed route; flow timer",-19.3,-183.5,-8.5,0,0,79265 cells,repeatable_layout
 pd-top-34,3e4b4b0,pingo_gse,"ECO round 1 (six route sessions, DRT-1231 on five pins), after its Vt swaps; flow timer",-50.3,-96.2,-6.3,-,0,79503 cells,repeatable_layout
 pd-top-34,3e4b4b0,pingo_gse,"ECO round 2, detour (5+ nets over the slew limit) and hold stages, final; flow timer",0.0,0,0.0,-,0,79809 cells,repeatable_layout
+pd-top-34,033fe81,pingo_gse,"whole sign-off run: SIGNOFF FAIL (26 passed; failed: slack (FF hold -4.1 ps on sca_data[512]), electrical (place49844/A 349.9 ps of slew); open: drc)",+3.6,0,-4.1,-,0 router,79809 cells,repeatable_layout

@@ -18,8 +18,8 @@ and the runs that cover them are in [doc/design_review.rst](doc/design_review.rs
 ## Targets and measured results
 
 **`pingo_slice` is signed off; `pingo_gse` is not.** Since 3e4b4b0 the top's synthesis gives one netlist on any
-machine, and `make signoff` lays out the top of run pd-top-34 (runs/Repeatable layout), which has no sign-off run
-yet. The top's figures below are those of pd-top-32, a layout that the flow no longer builds: its netlist came
+machine, and `make signoff` lays out the top of run pd-top-34 (runs/Repeatable layout), whose sign-off run fails on one
+hold path and one slew pin (open items). The top's figures below are those of pd-top-32, a layout that the flow no longer builds: its netlist came
 from a synthesis whose order changed from run to run. They stay here until pd-top-34's sign-off replaces them.
 
 The figures below come from layout run pd-top-32 (runs/Reset assertion) of the RTL of
@@ -84,8 +84,10 @@ Open items:
   after `splitnets`; `make check-repeat-standin` (in CI) and `make check-repeat` (in `make signoff`) compare each
   stage's output up to placement with recorded digests (runs/Repeatable layout). The top that `make signoff`
   now builds, pd-top-34, was laid out by `make top-final` at 12 threads to GDS with setup and hold met at SS and
-  FF in the flow's timer (79,809 cells); it has no sign-off run, and no uninterrupted `make signoff` has run at
-  this commit.
+  FF in the flow's timer (79,809 cells); its sign-off run (`make signoff-top`) ends `SIGNOFF FAIL pingo_gse: 26 passed; failed: slack, electrical;
+  open: drc`: FF hold -4.1 ps on `sca_data[512]` to `u_scatter.port_data[512]/D`, and one pin, `place49844/A`,
+  at 349.9 ps of slew against 320 ps; setup +3.6 ps. `runs/signoff.csv` holds that run's figures, while the table
+  below keeps pd-top-32's. Neither miss is repaired, and no uninterrupted `make signoff` has run at this commit.
 - The top is not signed off: its sign-off run keeps the drc `tool:` row (4,647 M4.W.3 markers on the SRAMs inside
   the slices, whose metal the command, 1.6d, tried again on pd-top-29 to pd-top-32, leaves out at the top; listed
   in `signoff/pending`). `scripts/check_nested_macros.py` stands in and finds all 4,647 inside the slices' macros
